@@ -62,8 +62,11 @@ that cycle and marks the next word that the core takes, after that cycle,
 as the even word of the received chip 0. The equalized chip 0 of the slot,
 with that PN phase and modulation, comes 24 chips later, when the marked
 word sits at the centre of the filter window. If several strobes come
-before the marked word, the last one counts. A strobe during
-initialization is held until the first word after it. Keep strobes at
+before the marked word, the last one counts. A strobe counts only once the
+core has taken a word since initialization and since its view of the last
+sample-domain reset ended: earlier strobes are discarded, and so is a
+pending strobe when a sample-domain reset starts or when an overrun drops
+the word it marks. Start the sample stream before the first strobe. Keep strobes at
 least five core cycles away from the sample clock edge that delivers a
 word, or which word is marked depends on the crossing.
 
@@ -179,13 +182,21 @@ Strobe in mid-chip                           the half-formed chip is dropped unf
 Strobe in the cycle a word is taken          marks the word after it
 Access pending while a pass waits 63 cycles  the pass is withdrawn, the access performed, and
 for its odd word                             the pass restarted with the same chip
-Strobe before a sample-domain reset ends     still marks the next word taken
-Strobe during initialization                 held until the first word after initialization
+Strobe pending when a sample-domain reset    discarded, as is every strobe until a word has
+starts, or during it                         been taken after the reset; no chip is formed
+                                             until a later strobe
+Strobe during initialization, or before a    discarded; no chip is formed until a later strobe
+word has been taken after it
 Two strobes before the next word             the last one sets chip 0, offset and modulation
 Strobe before chip 2047 of a slot            the new slot starts, any data symbol in progress
                                              is dropped
-Word while the two-word queue is full        overrun: the word is dropped and counted, and no
-                                             chip is formed until the next strobe
+Word while the two-word queue is full        overrun: the word is dropped and counted, a
+                                             pending strobe is discarded with it, and no chip
+                                             is formed until the next strobe
+Register access with no word arriving        performed at once if no pass is running, as
+                                             before the first chip or after a pass without
+                                             an update; a pass waiting for its odd word is
+                                             withdrawn after 63 cycles
 Error while the queue is full                dropped and counted in ``ERROR_DROPS``
 ===========================================  ==================================================
 
@@ -198,8 +209,12 @@ behind it is in reset or initializing.
 
 ``core_rst_n`` alone
   Resets the core: registers, taps, queues, counters and the chip phase.
-  The core's ready state is cleared at once in both other domains, so the
-  sample domain captures no word and a register request is not served.
+  The core's ready state crosses into both other domains through
+  synchronizers whose first stage the core reset clears at once, so each
+  domain sees ready fall on one of its own clock edges, one or two edges
+  after the reset. From then the sample domain captures no word and a
+  register request is not served; a word or request accepted before it is
+  handled as if it had come during the reset.
   After release the core initializes, then becomes ready. A register
   request that was raised during the reset is performed after
   initialization. A write that the core had performed but whose
@@ -209,10 +224,16 @@ behind it is in reset or initializing.
 
 ``sample_rst_n`` alone
   Resets the sample domain and clears its held word and change flag. The
-  core's view of this reset is set at once and released through a
-  synchronizer. While it lasts the core ignores the crossing, ends a pass
-  that has not formed its chip, empties its word queue, and forms no chip
-  until a strobe-marked word. Taps, history, queues and registers are kept.
+  core's view of this reset comes through a synchronizer whose first stage
+  the reset clears at once: it is set on the first or second core clock
+  edge after the reset, lasts at least three core cycles however short the
+  reset, and ends on the fourth core clock edge after the release. While it
+  lasts the core follows the crossing's change flag without taking a word,
+  so the flag's clearing, which reaches the core on the second or third
+  core edge after the reset, while the view lasts, is never taken for a
+  word. It also ends a pass that has not formed its chip,
+  empties its word queue, discards a pending strobe and forms no chip until
+  a strobe-marked word. Taps, history, queues and registers are kept.
 
 ``reg_rst_n`` alone
   Resets the register domain: ``reg_ack`` falls and a request in progress
@@ -236,8 +257,7 @@ works from the third edge on.
 * The register domain serves ``reg_req`` once the core has seen the
   release, about seven rising edges of ``reg_clk`` after ``reg_rst_n``
   rises. A request that is already high then is served as a new request.
-* The core samples ``slot_strobe`` from the third rising edge of
-  ``core_clk`` after ``core_rst_n`` rises, and holds such a strobe through
+* The core discards every strobe until it has taken a word after
   initialization. Initialization ends about 280 core cycles after the
   release, and the sample and register domains see the ready state two
   or three of their own clock edges later.

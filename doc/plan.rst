@@ -107,10 +107,18 @@ the chip's odd word.
 * ``slot_strobe`` marks the next word that the core takes as the even word
   of the received chip 0 of a slot. ``slot_pn_offset`` and
   ``slot_modulation`` are captured in the strobe's cycle. A word taken in
-  the strobe's own cycle is not marked. A strobe that comes while the core
-  is initializing, or before any word follows it, is held until the next
-  word is taken, also across a sample-domain reset. A later strobe before
+  the strobe's own cycle is not marked. A strobe that comes before any word
+  follows it is held until the next word is taken. A later strobe before
   that word replaces the earlier one.
+* A strobe counts only once the core has taken a word since the end of
+  initialization and since the core's view of the last sample-domain reset
+  ended. Words offered while the core initializes, while its ready state
+  crosses into the sample domain, or during a sample-domain reset are lost,
+  so a strobe held across them would mark a later word than the one it was
+  given for. Such strobes are discarded, a pending strobe is discarded when
+  the core's view of a sample-domain reset starts, and no chip is formed
+  until a later strobe. A strobe in the cycle of the first word taken
+  counts, and marks the word after it.
 * Words then alternate even and odd. The slot position ``c`` of each new
   chip is one more than the last, and wraps from 2047 to 0 with no strobe.
   The chip formed ``D`` chips after the marked one gets position 0, the PN
@@ -329,7 +337,8 @@ These rules settle the cases that the sections above leave open.
 * Each chip's own decision-history entry is written when the chip is
   output. A data decision that meets that write waits a cycle.
 * A word that finds both queue entries full, with none leaving in that
-  cycle, is dropped and counted. It doesn't use up a pending strobe.
+  cycle, is dropped and counted. A pending strobe is discarded with it,
+  since the dropped word is the one that the strobe marked.
 * Initialization takes 256 core cycles.
 * ``STATUS.locked`` rises when a pass starts from a strobe-marked word,
   and falls on an overrun or a sample-domain reset.
@@ -429,8 +438,13 @@ Clock          Functional      Scan shift   Setup uncertainty
 The three clocks are asynchronous, and hold uncertainty is 50 ps on each.
 Each has its own active-low reset, asserted asynchronously and released
 through a reset synchronizer in its own domain. Every crossing passes the
-synchronizer wrapper. What each reset alone does to the other domains is
-given in the interface specification.
+synchronizer wrapper. A reset clears at once only the flip-flops of its
+own domain and the first stages of the synchronizers that carry that
+domain's state into the others. Every other flip-flop is cleared by its own
+domain's reset alone, so logic in a running domain sees another domain's
+reset only as a synchronized signal that changes on its own clock edges.
+What each reset alone does to the other domains is given in the interface
+specification.
 
 In scan shift (``scan_mode`` and ``scan_en`` at 1, every clock at 25 MHz)
 all flip-flops but the synchronizers' first stages are scan flip-flops in
