@@ -67,12 +67,12 @@
       "+test=core_reset",
       "+test=sample_reset",
       "+test=reg_reset",
-      "+test=tap_access",
+      "+test=tap_access +then=tap_idle",
       "+test=slot_change",
-      "+test=echo",
+      "+test=echo +then=late_path",
       "+test=pn_offsets",
       "+test=saturation",
-      "+test=strobes",
+      "+test=strobes +then=strobe_discard",
       "+test=registers"
     ]
   },

@@ -17,6 +17,7 @@ package ingoda_dfe_model_pkg;
   localparam int SYMBOL_CHIPS = 16;
   localparam int PN_PERIOD = 32768;
   localparam int PILOT_LEVEL = 64;
+  localparam int PN_OFFSET_UNIT = 64;
   localparam int POWER_FLOOR = 4096;
 
   // history rings, indexed by sample or chip index modulo their size
@@ -229,6 +230,13 @@ package ingoda_dfe_model_pkg;
     bit have_even;
     bit [31:0] even_word;
 
+    // strobe waiting for its word, and whether a word has been taken since the core became ready
+    bit strobe_waiting;
+    bit [8:0] strobe_offset;
+    bit [1:0] strobe_modulation;
+    bit word_seen;
+    int strobes_discarded;
+
     // slot of the chips being formed
     bit in_slot;
     int position;
@@ -308,6 +316,11 @@ package ingoda_dfe_model_pkg;
       locked = 1'b0;
       have_even = 1'b0;
       even_word = 32'h0;
+      strobe_waiting = 1'b0;
+      strobe_offset = 9'h0;
+      strobe_modulation = 2'h0;
+      word_seen = 1'b0;
+      strobes_discarded = 0;
       in_slot = 1'b0;
       position = 0;
       phase = 0;
@@ -324,22 +337,59 @@ package ingoda_dfe_model_pkg;
     endfunction
 
     // The chips after a loss of phase start with no slot, so the old slot's count does not carry over.
-    function void sample_reset();
+    function void lose_phase();
       locked = 1'b0;
       have_even = 1'b0;
       in_slot = 1'b0;
       pending = 1'b0;
       start_next = 1'b0;
+      discard_strobe("lost with the chip phase");
     endfunction
 
+    // Words offered before the reset's end was seen are lost, so no strobe counts until a word is taken.
+    function void sample_reset();
+      lose_phase();
+      word_seen = 1'b0;
+    endfunction
+
+    // The dropped word is the one that a waiting strobe would have marked.
     function void overrun();
-      sample_reset();
+      lose_phase();
       if (overruns < 16'hffff) overruns++;
     endfunction
 
-    function void take_word(bit [31:0] word, bit strobe, bit [8:0] pn_offset, bit [1:0] modulation);
+    function void discard_strobe(string why);
+      if (!strobe_waiting) return;
+      if (debug) $display("model: strobe %0d discarded, %s", strobe_offset, why);
+      strobe_waiting = 1'b0;
+      strobes_discarded++;
+    endfunction
+
+    function void strobe(bit [8:0] pn_offset, bit [1:0] modulation);
+      if (!word_seen) begin
+        if (debug) $display("model: strobe %0d discarded, no word taken since the core became ready", pn_offset);
+        strobes_discarded++;
+        return;
+      end
+      strobe_waiting = 1'b1;
+      strobe_offset = pn_offset;
+      strobe_modulation = modulation;
+    endfunction
+
+    function int discarded_count();
+      return strobes_discarded;
+    endfunction
+
+    function void take_word(bit [31:0] word);
+      bit [8:0] pn_offset;
+      bit [1:0] modulation;
+      word_seen = 1'b1;
+
       // mark received chip 0, dropping any half-formed chip
-      if (strobe) begin
+      if (strobe_waiting) begin
+        strobe_waiting = 1'b0;
+        pn_offset = strobe_offset;
+        modulation = strobe_modulation;
         if (debug && have_even) $display("model: chip %0d dropped by strobe", formed);
         locked = 1'b1;
         have_even = 1'b1;
@@ -352,7 +402,7 @@ package ingoda_dfe_model_pkg;
         end
         pending = 1'b1;
         pending_chips = DECISION_DELAY;
-        pending_phase = PILOT_LEVEL * pn_offset;
+        pending_phase = PN_OFFSET_UNIT * pn_offset;
         pending_modulation = int'(modulation);
         return;
       end

@@ -108,6 +108,13 @@ module ingoda_dfe_tb;
   bit [7:0] tap_select = 8'h00;
   bit tap_select_known = 1'b0;
   int late_acks = 0;
+  int last_transfer_cycles = 0;
+  int chips_before = 0;
+  longint last_edge_cycle = -1000;
+  longint last_strobe_cycle = -1000;
+
+  // strobes and word edges closer than this leave the marked word to the crossing
+  localparam int STROBE_CLEARANCE = 5;
 
   // sample words, one sample clock in four, strobes a sample clock and a half ahead of the marked word
   initial begin
@@ -145,7 +152,13 @@ module ingoda_dfe_tb;
       strobe_stage = 0;
       @(posedge sample_clk);
       words_delivered++;
-      if (words_taken) sb.take(item, core_cycles);
+      if (words_taken) begin
+        if (core_cycles - last_strobe_cycle < STROBE_CLEARANCE)
+          sb.fail($sformatf("word edge %0d core cycles after a strobe, so the marked word is not defined",
+                            core_cycles - last_strobe_cycle));
+        last_edge_cycle = core_cycles;
+        sb.take(item, core_cycles);
+      end
     end
   end
 
@@ -155,6 +168,11 @@ module ingoda_dfe_tb;
     slot_strobe = 1'b1;
     slot_pn_offset = pn_offset;
     slot_modulation = modulation;
+    if (words_taken && core_cycles - last_edge_cycle < STROBE_CLEARANCE)
+      sb.fail($sformatf("strobe %0d core cycles after a word edge, so the marked word is not defined",
+                        core_cycles - last_edge_cycle));
+    last_strobe_cycle = core_cycles;
+    sb.strobe(pn_offset, modulation);
     @(negedge core_clk);
     slot_strobe = 1'b0;
     slot_pn_offset = ~pn_offset;
@@ -195,8 +213,8 @@ module ingoda_dfe_tb;
   task automatic finish();
     sb.check_all_out("at the end of the run");
     if (late_acks > 0) $display("%t reg_ack fell late in %0d transfers", $realtime, late_acks);
-    $display("%t %0d chips compared, %0d words delivered, %0d errors", $realtime, sb.chips, words_delivered,
-             sb.errors);
+    $display("%t %0d chips compared, %0d words delivered, %0d errors", $realtime, chips_before + sb.chips,
+             words_delivered, sb.errors);
     if (sb.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -226,6 +244,7 @@ module ingoda_dfe_tb;
     end
     rdata = reg_rdata;
     seen_ack = sb.chips_since_reset;
+    last_transfer_cycles = cycles;
     reg_req = 1'b0;
     cycles = 0;
     while (reg_ack !== 1'b0) begin
@@ -373,7 +392,7 @@ module ingoda_dfe_tb;
     words_taken = 1'b1;
   endtask
 
-  task automatic power_on();
+  task automatic power_on(bit offer_words = 1'b1);
     repeat (4) @(negedge sample_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
@@ -384,6 +403,71 @@ module ingoda_dfe_tb;
     core_release_cycle = core_cycles;
     monitor_on = 1'b1;
     wait_ready("after power-on");
+    if (offer_words) lead_in();
+  endtask
+
+  // Offer two words ahead of the first strobe, because a strobe counts only once the core has taken a word.
+  task automatic lead_in();
+    tx.add_junk_words(2);
+    stream_on = 1'b1;
+    while (tx.items.size() > 0) @(negedge sample_clk);
+    repeat (2) @(negedge sample_clk);
+    stream_on = 1'b0;
+  endtask
+
+  // no chip phase: STATUS.locked clear and the chip count where the model has it
+  task automatic expect_unlocked(string where);
+    bit [31:0] value;
+    sb.flush();
+    read_register(ADDR_STATUS, value);
+    if (value[1] !== 1'b0) sb.fail($sformatf("STATUS.locked is set %s, with no strobe that counts", where));
+    read_register(ADDR_CHIP_COUNT, value);
+    if (value !== sb.model.read_register(ADDR_CHIP_COUNT))
+      sb.fail($sformatf("CHIP_COUNT %s reads %0d, the model formed %0d", where, value,
+                        sb.model.read_register(ADDR_CHIP_COUNT)));
+    $display("%t unlocked %s, %0d chips formed", $realtime, where, value);
+  endtask
+
+  // the model must have discarded the strobes that the case gave
+  function automatic void expect_discarded(int earlier, int count, string what);
+    sb.flush();
+    if (sb.model.discarded_count() - earlier != count)
+      sb.fail($sformatf("%s: the model discarded %0d strobes, the case gave %0d to be discarded", what,
+                        sb.model.discarded_count() - earlier, count));
+  endfunction
+
+  // parts of a run, each with its own error count and display limit
+  string part_name;
+  int part_errors;
+
+  task automatic begin_part(string name);
+    part_name = name;
+    part_errors = sb.errors;
+    sb.shown = 0;
+    $display("%t part %s", $realtime, name);
+  endtask
+
+  task automatic end_part();
+    $display("%t part %s: %s, %0d errors", $realtime, part_name, sb.errors == part_errors ? "pass" : "FAIL",
+             sb.errors - part_errors);
+  endtask
+
+  // core reset alone with the stream idle, so that the next part starts from the model's state
+  task automatic restart_core();
+    stream_on = 1'b0;
+    repeat (4) @(negedge sample_clk);
+    core_rst_n = 1'b0;
+    hold_valid = 1'b0;
+    last_pulse_cycle = -1;
+    words_taken = 1'b0;
+    tap_select_known = 1'b0;
+    sb.core_reset();
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycles;
+    wait_ready("after a core reset");
+    lead_in();
+    stream_on = 1'b1;
   endtask
 
   // wait until every word is out and its chip is formed
@@ -483,6 +567,7 @@ module ingoda_dfe_tb;
     longint ack_cycle;
     bit request_done;
     int cycles;
+    int discarded;
     standard_channel();
     power_on();
     tx.start_slot(12, 0);
@@ -551,6 +636,7 @@ module ingoda_dfe_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     core_release_cycle = core_cycles;
+    discarded = sb.model.discarded_count();
     @(negedge core_clk);
     strobe_pulse(9'd200, 2'd2);
     while (core_cycles - core_release_cycle < 100) begin
@@ -570,10 +656,16 @@ module ingoda_dfe_tb;
     compare_taps(1'b0, "feedback taps after the core reset");
     wait_ready("after the core reset");
 
-    // the held strobe marks the first word taken after initialization
-    tx.start_slot(200, 2, 1'b0);
-    tx.add_chips(200);
+    // the strobe given during initialization is discarded, so the words after it form no chip
+    tx.add_chips(12);
     stream_on = 1'b1;
+    drain();
+    expect_discarded(discarded, 1, "strobe during initialization");
+    expect_unlocked("after the strobe given during initialization");
+
+    // a later strobe sets the chip phase
+    tx.start_slot(201, 2);
+    tx.add_chips(200);
     drain();
     compare_registers("after the core reset run");
   endtask
@@ -602,6 +694,7 @@ module ingoda_dfe_tb;
   endtask
 
   task automatic test_sample_reset();
+    int discarded;
     standard_channel();
     power_on();
     tx.start_slot(300, 0);
@@ -610,9 +703,11 @@ module ingoda_dfe_tb;
     drain();
 
     // reset after a whole chip, junk words and a strobe while it lasts
+    begin_part("sample reset between chips");
     sample_rst_n = 1'b0;
     words_taken = 1'b0;
     sb.sample_reset();
+    discarded = sb.model.discarded_count();
     $display("%t sample reset asserted between chips", $realtime);
     tx.add_junk_words(2);
     while (tx.items.size() > 0) @(negedge sample_clk);
@@ -621,34 +716,51 @@ module ingoda_dfe_tb;
     strobe_pulse(9'd301, 2'd1);
     repeat (2) @(negedge sample_clk);
 
-    // first word on the third sample edge after the release
-    tx.start_slot(301, 1, 1'b0);
+    // first word on the third sample edge after the release, then no chip until a later strobe
+    tx.add_chips(10);
+    release_sample_reset();
+    drain();
+    expect_discarded(discarded, 1, "strobe during the first sample reset");
+    expect_unlocked("after the first sample reset");
+    tx.start_slot(301, 1);
     tx.add_chips(150);
     tx.add_even_word();
-    release_sample_reset();
-    while (tx.items.size() > 0) @(negedge sample_clk);
-    repeat (2) @(negedge sample_clk);
+    drain();
+    end_part();
     #7;
 
     // reset with the even word of a chip taken
+    begin_part("sample reset with half a chip taken");
     sample_rst_n = 1'b0;
     words_taken = 1'b0;
     sb.sample_reset();
+    discarded = sb.model.discarded_count();
     $display("%t sample reset asserted with half a chip taken", $realtime);
     check_status_in_sample_reset("during the second sample reset");
     stream_on = 1'b0;
+
+    // strobe while the core still sees the reset, after the release
     @(negedge sample_clk);
     sample_rst_n = 1'b1;
     strobe_pulse(9'd302, 2'd2);
+
+    // A single word on the third sample edge after the release is the only word that the next strobe can count on.
+    tx.add_junk_words(1);
     @(negedge sample_clk);
     #1;
-    tx.start_slot(302, 2, 1'b0);
-    tx.add_chips(150);
     words_taken = 1'b1;
     since_word = 100;
     stream_on = 1'b1;
+    while (tx.items.size() > 0) @(negedge sample_clk);
+    stream_on = 1'b0;
+    expect_discarded(discarded, 1, "strobe at the release of the second sample reset");
+    expect_unlocked("after the second sample reset");
+    tx.start_slot(302, 2);
+    tx.add_chips(150);
+    stream_on = 1'b1;
     drain();
     compare_registers("after the sample resets");
+    end_part();
   endtask
 
   // register domain reset alone during traffic
@@ -1156,9 +1268,485 @@ module ingoda_dfe_tb;
     compare_registers("after the capacity-rate reads");
   endtask
 
-  // run selection
+  // strongest path three chips after a weaker first path, which the strobe marks
+  localparam real LATE_PATH_AGREEMENT = 0.95;
+  localparam real UNEQUALIZED_AGREEMENT = 0.8;
+
+  // two half slots, so that the second pilot burst (positions 1488 to 1583) is equalized
+  localparam int LATE_PATH_CHIPS = DECISION_DELAY + 1584 + 4;
+
+  // The late path of the estimated chip lies at taps 43 and 42, which start at zero.
+  localparam int LATE_TAP = 43;
+  localparam real LATE_TAP_MAGNITUDE = 1024.0;
+  localparam real LATE_TAP_DEGREES = 30.0;
+
+  task automatic test_late_path();
+    real initial_share;
+    real final_share;
+    int initial_count;
+    int final_count;
+    real late_degrees[2];
+    bit [31:0] value;
+    real tap_i;
+    real tap_q;
+    real magnitude;
+    real error_degrees;
+    late_degrees = '{-70.0, 50.0};
+    tx.clear_paths();
+    tx.add_path(0, 0.5, 20.0, 0.45, -10.0);
+    tx.add_path(6, 0.9, late_degrees[0], 0.85, late_degrees[1]);
+    tx.noise = 1.0;
+    power_on();
+
+    // Keep the feedback filter off: its lags of 20 to 35 chips can't reach this path, and adapting it on the
+    // early decisions of this channel drives it away. Step mu_shift 1, so that the taps settle within the run.
+    write_register(ADDR_CONTROL, 32'h0000_0221);
+    tx.start_slot(45, 0);
+    tx.add_chips(LATE_PATH_CHIPS);
+    stream_on = 1'b1;
+
+    // initial taps through the first pilot burst, then adaptation
+    wait_chips(DECISION_DELAY + 560);
+    write_register(ADDR_CONTROL, 32'h0000_0321);
+    drain();
+
+    // pilot chips of the first burst, with the initial taps, and of the last burst
+    initial_share = sb.pilot_sign_agreement(DECISION_DELAY + 464, DECISION_DELAY + 559, initial_count);
+    final_share = sb.pilot_sign_agreement(DECISION_DELAY + 1488, DECISION_DELAY + 1583, final_count);
+    $display("%t pilot sign agreement %0.3f over %0d chips with the initial taps, %0.3f over %0d chips after adaptation (bound %0.2f)",
+             $realtime, initial_share, initial_count, final_share, final_count, LATE_PATH_AGREEMENT);
+    if (initial_count != 96 || final_count != 96)
+      sb.fail($sformatf("%0d and %0d pilot chips compared, expected a whole burst of 96 each", initial_count, final_count));
+    if (initial_share > UNEQUALIZED_AGREEMENT)
+      sb.fail($sformatf("pilot sign agreement %0.3f with the initial taps: the late path does not dominate", initial_share));
+    if (final_share < LATE_PATH_AGREEMENT)
+      sb.fail($sformatf("pilot sign agreement %0.3f after adaptation, below %0.2f", final_share, LATE_PATH_AGREEMENT));
+
+    // the late taps must have grown towards the conjugate of the path on each antenna
+    sb.flush();
+    for (int a = 0; a < 2; a++) begin
+      write_register(ADDR_TAP_SELECT, {24'h0, 1'(a), 7'(LATE_TAP)});
+      read_register(ADDR_TAP_DATA, value);
+      if (value !== sb.model.read_register(ADDR_TAP_DATA))
+        sb.fail($sformatf("tap %0d of antenna %0d reads %08h, model %08h", LATE_TAP, a, value,
+                          sb.model.read_register(ADDR_TAP_DATA)));
+      tap_i = real'(sign_extend(value, 16));
+      tap_q = real'(sign_extend(value >> 16, 16));
+      magnitude = $sqrt(tap_i * tap_i + tap_q * tap_q);
+      error_degrees = $atan2(tap_q, tap_i) * 180.0 / 3.14159265358979 + late_degrees[a];
+      while (error_degrees > 180.0) error_degrees -= 360.0;
+      while (error_degrees < -180.0) error_degrees += 360.0;
+      $display("%t tap %0d of antenna %0d (%0.0f, %0.0f), magnitude %0.0f, %0.1f degrees from the path's conjugate",
+               $realtime, LATE_TAP, a, tap_i, tap_q, magnitude, error_degrees);
+      if (magnitude < LATE_TAP_MAGNITUDE || error_degrees > LATE_TAP_DEGREES || error_degrees < -LATE_TAP_DEGREES)
+        sb.fail($sformatf("tap %0d of antenna %0d is (%0.0f, %0.0f): the window does not take the late path", LATE_TAP, a,
+                          tap_i, tap_q));
+    end
+    compare_registers("after the late path");
+  endtask
+
+  // outcomes of one attempt at an overrun that drops the word a waiting strobe marks
+  localparam int OVERRUN_NONE = 0;
+  localparam int OVERRUN_BEFORE_STROBE = 1;
+  localparam int OVERRUN_DROPS_MARK = 2;
+  localparam int OVERRUN_BEFORE_TRIGGER = 3;
+  bit reads_running = 1'b0;
+  bit reads_stopped = 1'b1;
+
+  task automatic back_to_back_reads();
+    bit [31:0] value;
+    reads_stopped = 1'b0;
+    while (reads_running) begin
+      read_register(ADDR_ID, value);
+      if (value !== ID_VALUE) sb.fail($sformatf("ID reads %08h during the overrun attempt", value));
+    end
+    reads_stopped = 1'b1;
+  endtask
+
+  // Reads back to back at the capacity rate delay the passes until a word finds the queue full. Once a chip comes
+  // out with a latency of trigger or more, the word offset places on is strobe-marked and ends the stream.
+  task automatic overrun_attempt(int trigger, int offset, bit [8:0] pn_offset, output int outcome,
+                                 output longint last_latency);
+    int seen;
+    int quiet;
+    bit [31:0] count_before;
+    bit [31:0] value;
+    tx.start_slot(pn_offset, 0);
+    tx.add_chips(300);
+    wait_chips(sb.chips_since_reset + 16);
+    read_register(ADDR_OVERRUNS, count_before);
+    reads_running = 1'b1;
+    reads_stopped = 1'b0;
+    fork
+      back_to_back_reads();
+    join_none
+    seen = sb.chips_since_reset;
+    quiet = 0;
+    outcome = -1;
+    last_latency = 0;
+    while (outcome < 0) begin
+      @(negedge core_clk);
+      if (sb.chips_since_reset != seen) begin
+        seen = sb.chips_since_reset;
+        quiet = 0;
+        last_latency = sb.latency_last;
+        if (last_latency >= trigger) break;
+      end else if (++quiet > 400) begin
+        outcome = OVERRUN_BEFORE_TRIGGER;
+      end
+    end
+
+    // mark the chosen word and end the stream with it
+    if (outcome < 0) begin
+      if (tx.items.size() <= offset) sb.fail("too few words left for the overrun attempt");
+      tx.items[offset].mark = 1'b1;
+      tx.items[offset].pulse = 1'b1;
+      tx.items[offset].decoy = 1'b0;
+      tx.items[offset].pn_offset = pn_offset + 9'd1;
+      tx.items[offset].modulation = 2'd1;
+      while (tx.items.size() > offset + 1) void'(tx.items.pop_back());
+      while (tx.items.size() > 0) @(negedge sample_clk);
+      repeat (150) @(negedge core_clk);
+    end else begin
+      tx.items.delete();
+    end
+    reads_running = 1'b0;
+    while (!reads_stopped) @(negedge reg_clk);
+    repeat (300) @(negedge core_clk);
+
+    // the overrun count and STATUS.locked tell where the overrun fell
+    read_register(ADDR_OVERRUNS, value);
+    if (value - count_before > 1) sb.fail($sformatf("%0d overruns in one attempt", value - count_before));
+    if (outcome == OVERRUN_BEFORE_TRIGGER) begin
+      if (value == count_before) sb.fail("chips stopped in the overrun attempt with no overrun counted");
+      sb.overrun_cut();
+      return;
+    end
+    if (value == count_before) begin
+      outcome = OVERRUN_NONE;
+      return;
+    end
+    read_register(ADDR_STATUS, value);
+    if (value[1]) begin
+      outcome = OVERRUN_BEFORE_STROBE;
+      sb.overrun_before_strobe();
+    end else begin
+      outcome = OVERRUN_DROPS_MARK;
+      sb.overrun_after_strobe();
+    end
+  endtask
+
+  // strobes that come before the core has taken a word, or that a sample reset finds waiting
+  localparam int OVERRUN_ATTEMPTS = 12;
+
+  task automatic test_strobe_discard();
+    longint ack_cycle;
+    bit [31:0] value;
+    int seen_request;
+    int seen_ack;
+    bit read_done;
+    int discarded;
+    int outcome;
+    int attempt;
+    longint calibrated;
+    longint latency;
+    int trigger_steps[OVERRUN_ATTEMPTS];
+    int offset_steps[OVERRUN_ATTEMPTS];
+    string outcome_names[4];
+    trigger_steps = '{-1, -1, -1, -1, 0, 0, 0, -2, -2, -2, -2, -2};
+    offset_steps = '{0, 1, 2, 3, 0, 1, 2, 2, 3, 4, 5, 6};
+    outcome_names = '{"no overrun", "overrun before the strobe", "overrun dropped the marked word",
+                      "overrun before the trigger"};
+    standard_channel();
+    begin_part("(i) and (ii), strobes before and just after the end of initialization");
+
+    // words from before the core reset is released, lost until the core is ready
+    repeat (4) @(negedge sample_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge sample_clk);
+    sample_rst_n = 1'b1;
+    tx.add_junk_words(6);
+    stream_on = 1'b1;
+    repeat (5) @(negedge sample_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycles;
+    monitor_on = 1'b1;
+    $display("%t core reset released with the sample stream running", $realtime);
+
+    // a STATUS read raised during initialization is served once it ends
+    read_done = 1'b0;
+    fork
+      begin
+        repeat (20) @(negedge core_clk);
+        transfer(1'b0, ADDR_STATUS, 32'h0, value, seen_request, seen_ack);
+        ack_cycle = core_cycles;
+        read_done = 1'b1;
+      end
+    join_none
+
+    // (i) strobe about 60 core cycles before initialization ends
+    while (core_cycles - core_release_cycle < 220) @(negedge core_clk);
+    strobe_pulse(9'd40, 2'd1);
+    if (read_done) sb.fail("the STATUS read raised during initialization was served before its end");
+
+    // No word is offered from here to the next strobe, so none can have been taken before it.
+    while (core_cycles - core_release_cycle < 240) @(negedge core_clk);
+    stream_on = 1'b0;
+    tx.items.delete();
+    while (!read_done) @(negedge core_clk);
+    if (value[1] !== 1'b0) sb.fail("STATUS.locked set at the end of initialization");
+
+    // (ii) strobe just after initialization, with the ready state still crossing into the sample domain
+    strobe_pulse(9'd41, 2'd2);
+    $display("%t strobes %0d and %0d core cycles after the release, initialization acknowledged at %0d", $realtime,
+             220, core_cycles - core_release_cycle, ack_cycle - core_release_cycle);
+
+    // words after the ready state has crossed, then no chip until a later strobe
+    repeat (4) @(negedge sample_clk);
+    words_taken = 1'b1;
+    tx.add_chips(10);
+    stream_on = 1'b1;
+    drain();
+    expect_discarded(0, 2, "strobes during and just after initialization");
+    expect_unlocked("after the strobes around initialization");
+    tx.start_slot(42, 0);
+    tx.add_chips(60);
+    drain();
+    compare_registers("after the strobes around initialization");
+    end_part();
+
+    // (iii) strobe waiting for its word when a sample reset shorter than a core clock period starts
+    restart_core();
+    begin_part("(iii) strobe waiting at a sample reset of 4 ns");
+    tx.start_slot(43, 0);
+    tx.add_chips(40);
+    drain();
+    discarded = sb.model.discarded_count();
+    strobe_pulse(9'd44, 2'd1);
+    repeat (10) @(negedge core_clk);
+    #1.5;
+    sample_rst_n = 1'b0;
+    words_taken = 1'b0;
+    sb.sample_reset();
+    #4;
+    sample_rst_n = 1'b1;
+    $display("%t sample reset pulse of 4 ns with a strobe waiting", $realtime);
+    repeat (2) @(negedge sample_clk);
+    #1;
+    words_taken = 1'b1;
+    since_word = 100;
+    tx.add_chips(10);
+    drain();
+    expect_discarded(discarded, 1, "strobe waiting at the short sample reset");
+    expect_unlocked("after the short sample reset");
+    tx.start_slot(45, 2);
+    tx.add_chips(60);
+    drain();
+    compare_registers("after the short sample reset");
+    end_part();
+
+    // (iii) strobe during a sample reset
+    restart_core();
+    begin_part("(iii) strobe during a sample reset");
+    tx.start_slot(46, 0);
+    tx.add_chips(40);
+    drain();
+    discarded = sb.model.discarded_count();
+    sample_rst_n = 1'b0;
+    words_taken = 1'b0;
+    sb.sample_reset();
+    repeat (3) @(negedge sample_clk);
+    strobe_pulse(9'd47, 2'd0);
+    repeat (3) @(negedge sample_clk);
+    tx.add_chips(10);
+    release_sample_reset();
+    drain();
+    expect_discarded(discarded, 1, "strobe during the sample reset");
+    expect_unlocked("after the strobe during the sample reset");
+    tx.start_slot(48, 1);
+    tx.add_chips(60);
+    drain();
+    compare_registers("after the strobe during the sample reset");
+    end_part();
+
+    // (iv) strobe waiting when an overrun drops its word, found by moving the mark a word at a time
+    restart_core();
+    begin_part("(iv) strobe waiting when an overrun drops its word");
+    stream_on = 1'b0;
+    sample_period = 101.725 / 1.5;
+    spacing_check = 1'b0;
+    repeat (4) @(negedge sample_clk);
+    stream_on = 1'b1;
+    overrun_attempt(1 << 20, 0, 9'd100, outcome, calibrated);
+    $display("%t overrun with no strobe after a chip of latency %0d", $realtime, calibrated);
+    tx.add_chips(4);
+    drain();
+    attempt = 0;
+    outcome = OVERRUN_NONE;
+    while (outcome != OVERRUN_DROPS_MARK && attempt < OVERRUN_ATTEMPTS) begin
+      discarded = sb.model.discarded_count();
+      overrun_attempt(calibrated + trigger_steps[attempt], offset_steps[attempt], 9'(110 + 2 * attempt), outcome,
+                      latency);
+      $display("%t overrun attempt %0d, mark %0d words after a chip of latency %0d: %s", $realtime, attempt,
+               offset_steps[attempt], latency, outcome_names[outcome]);
+      attempt++;
+      tx.add_chips(10);
+      drain();
+    end
+    if (outcome == OVERRUN_DROPS_MARK) begin
+      expect_discarded(discarded, 1, "strobe whose word an overrun dropped");
+      expect_unlocked("after the overrun that dropped the marked word");
+    end else begin
+      sb.fail($sformatf("no overrun dropped a strobe-marked word in %0d attempts", attempt));
+    end
+    tx.start_slot(140, 2);
+    tx.add_chips(40);
+    drain();
+    sample_period = 101.725;
+    spacing_check = 1'b1;
+    compare_registers("after the overrun attempts");
+    end_part();
+  endtask
+
+  // Register accesses with no word arriving, bounded in reg_clk cycles from reg_req rising to reg_ack seen high:
+  // a round trip of six edges as for the acknowledge's fall, two more for the core to capture and answer, and the
+  // access itself, which takes at most six core cycles (three reg_clk cycles).
+  localparam int IDLE_ACK_CYCLES = 11;
+
+  // An access after a chip also waits for its feedback update, about 21 core cycles after slot 47 (ten more).
+  localparam int AFTER_CHIP_ACK_CYCLES = IDLE_ACK_CYCLES + 10;
+
+  // An access to a stopped stream waits for the pass to reach slot 47 again (48 core cycles), 63 cycles there
+  // and two more for the withdrawal, 113 core cycles or 53 reg_clk cycles in all.
+  localparam int STOPPED_ACK_CYCLES = IDLE_ACK_CYCLES + 53;
+
+  task automatic timed_write(bit [7:0] addr, bit [31:0] data, int bound, string where);
+    write_register(addr, data);
+    $display("%t write %02h %s acknowledged after %0d reg_clk cycles (bound %0d)", $realtime, addr, where,
+             last_transfer_cycles, bound);
+    if (last_transfer_cycles > bound)
+      sb.fail($sformatf("write %02h %s took %0d reg_clk cycles, bound %0d", addr, where, last_transfer_cycles, bound));
+  endtask
+
+  task automatic timed_read(bit [7:0] addr, int bound, string where);
+    bit [31:0] value;
+    read_register(addr, value);
+    $display("%t read %02h %s acknowledged after %0d reg_clk cycles (bound %0d)", $realtime, addr, where,
+             last_transfer_cycles, bound);
+    if (last_transfer_cycles > bound)
+      sb.fail($sformatf("read %02h %s took %0d reg_clk cycles, bound %0d", addr, where, last_transfer_cycles, bound));
+    sb.flush();
+    if (value !== sb.model.read_register(addr))
+      sb.fail($sformatf("read %02h %s returned %08h, model %08h", addr, where, value, sb.model.read_register(addr)));
+  endtask
+
+  // select a tap, read it, write it and read it back, then read ID
+  task automatic idle_tap_accesses(int antenna, int k, int value_i, int value_q, int bound, string where);
+    timed_write(ADDR_TAP_SELECT, {24'h0, 1'(antenna), 7'(k)}, bound, where);
+    timed_read(ADDR_TAP_DATA, bound, where);
+    timed_write(ADDR_TAP_DATA, pack_tap(value_i, value_q), bound, where);
+    timed_read(ADDR_TAP_DATA, bound, where);
+    if (sb.model.read_register(ADDR_TAP_DATA) !== pack_tap(value_i, value_q))
+      sb.fail($sformatf("model tap %0d of antenna %0d %s is not the value written", k, antenna, where));
+    timed_read(ADDR_ID, bound, where);
+  endtask
+
+  task automatic test_tap_idle();
+    standard_channel();
+
+    // (i) after initialization, before any sample word
+    power_on(1'b0);
+    idle_tap_accesses(1, 49, 8000, -300, IDLE_ACK_CYCLES, "before any word");
+
+    // (ii) stream stopped right after the even word of a chip, whose pass then waits at slot 47
+    lead_in();
+    tx.start_slot(60, 0);
+    tx.add_chips(40);
+    tx.add_even_word();
+    stream_on = 1'b1;
+    while (tx.items.size() > 0) @(negedge sample_clk);
+    repeat (100) @(negedge core_clk);
+    idle_tap_accesses(0, 49, 7000, 900, STOPPED_ACK_CYCLES, "with the odd word missing");
+
+    // the withdrawn pass forms the same chip with the written tap
+    tx.add_odd_word();
+    tx.add_chips(30);
+    drain();
+
+    // (iii) after a pass with ff_adapt clear
+    write_register(ADDR_CONTROL, 32'h0000_0623);
+    tx.add_chips(10);
+    while (tx.items.size() > 0) @(negedge sample_clk);
+    @(posedge sample_clk);
+    #1;
+    sb.flush();
+    wait_chips(sb.model.formed_count());
+    timed_read(ADDR_CHIP_COUNT, AFTER_CHIP_ACK_CYCLES, "right after a chip without an update");
+    repeat (200) @(negedge core_clk);
+    idle_tap_accesses(1, 2, -1234, 4321, IDLE_ACK_CYCLES, "after a pass without an update");
+    write_register(ADDR_CONTROL, CONTROL_RESET);
+    tx.add_chips(40);
+    drain();
+    compare_taps(1'b1, "after the idle tap accesses");
+    compare_registers("after the idle tap accesses");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "capacity": test_capacity();
+      "core_reset": test_core_reset();
+      "sample_reset": test_sample_reset();
+      "reg_reset": test_reg_reset();
+      "tap_access": test_tap_access();
+      "slot_change": test_slot_change();
+      "echo": test_echo();
+      "pn_offsets": test_pn_offsets();
+      "saturation": test_saturation();
+      "strobes": test_strobes();
+      "registers": test_registers();
+      "late_path": test_late_path();
+      "strobe_discard": test_strobe_discard();
+      "tap_idle": test_tap_idle();
+      default: sb.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // put every domain back into reset and start the bench afresh, keeping the error count
+  task automatic restart();
+    scoreboard previous;
+    stream_on = 1'b0;
+    repeat (8) @(negedge sample_clk);
+    sb.check_all_out("at the end of the test");
+    monitor_on = 1'b0;
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    words_taken = 1'b0;
+    since_word = 100;
+    strobe_stage = 0;
+    hold_valid = 1'b0;
+    last_pulse_cycle = -1;
+    spacing_check = 1'b1;
+    overrun_count_known = 1'b1;
+    tap_select_known = 1'b0;
+    last_edge_cycle = -1000;
+    last_strobe_cycle = -1000;
+    sample_period = 101.725;
+    chips_before += sb.chips;
+    previous = sb;
+    sb = new();
+    sb.errors = previous.errors;
+    tx = new(seed);
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  // run selection, with an optional second test after a reset of every domain
   initial begin
     real period;
+    string next_name;
     tx = new(1);
     sb = new();
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
@@ -1177,21 +1765,12 @@ module ingoda_dfe_tb;
         fatal("watchdog: the run did not finish in 8 ms");
       end
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "capacity": test_capacity();
-      "core_reset": test_core_reset();
-      "sample_reset": test_sample_reset();
-      "reg_reset": test_reg_reset();
-      "tap_access": test_tap_access();
-      "slot_change": test_slot_change();
-      "echo": test_echo();
-      "pn_offsets": test_pn_offsets();
-      "saturation": test_saturation();
-      "strobes": test_strobes();
-      "registers": test_registers();
-      default: sb.fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_name)) begin
+      restart();
+      $display("%t test %s after a reset of every domain, %0d errors so far", $realtime, next_name, sb.errors);
+      run_test(next_name);
+    end
     finish();
   end
 

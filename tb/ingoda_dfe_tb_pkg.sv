@@ -46,6 +46,7 @@ package ingoda_dfe_tb_pkg;
   // one step of the model's input
   typedef enum int {
     FEED_WORD,
+    FEED_STROBE,
     FEED_SAMPLE_RESET,
     FEED_OVERRUN
   } feed_kind_t;
@@ -54,6 +55,8 @@ package ingoda_dfe_tb_pkg;
     feed_kind_t kind;
     stimulus_t stimulus;
     longint edge_cycle;
+    bit [8:0] pn_offset;
+    bit [1:0] modulation;
   } feed_t;
 
   // a tap write that the core performed
@@ -443,12 +446,14 @@ package ingoda_dfe_tb_pkg;
     tap_write_t tap_writes[$];
 
     int errors;
+    int shown;
     int chips;
     int chips_since_reset;
     int last_write_count;
     int watches_judged;
     int progress_step;
     longint latency_max;
+    longint latency_last;
     int latency_count;
 
     // outputs against transmitted chips
@@ -457,11 +462,13 @@ package ingoda_dfe_tb_pkg;
     int out_burst[$];
     int sent_i[$];
     int sent_q[$];
+    int sent_burst[$];
     longint out_cycle[$];
 
     function new();
       model = new();
       errors = 0;
+      shown = 0;
       chips = 0;
       chips_since_reset = 0;
       last_write_count = 0;
@@ -473,8 +480,9 @@ package ingoda_dfe_tb_pkg;
 
     function void fail(string message);
       errors++;
-      if (errors <= 25) $display("%t ERROR %s", $realtime, message);
-      if (errors == 25) $display("%t further errors not shown", $realtime);
+      shown++;
+      if (shown <= 25) $display("%t ERROR %s", $realtime, message);
+      if (shown == 25) $display("%t further errors not shown", $realtime);
     endfunction
 
     function void take(stimulus_t stimulus, longint edge_cycle);
@@ -482,6 +490,14 @@ package ingoda_dfe_tb_pkg;
       entry.kind = FEED_WORD;
       entry.stimulus = stimulus;
       entry.edge_cycle = edge_cycle;
+      pending.push_back(entry);
+    endfunction
+
+    function void strobe(bit [8:0] pn_offset, bit [1:0] modulation);
+      feed_t entry;
+      entry.kind = FEED_STROBE;
+      entry.pn_offset = pn_offset;
+      entry.modulation = modulation;
       pending.push_back(entry);
     endfunction
 
@@ -499,14 +515,40 @@ package ingoda_dfe_tb_pkg;
       pending.push_back(entry);
     endfunction
 
+    // An overrun before the waiting strobe dropped every word after the core's last chip.
+    function void overrun_before_strobe();
+      feed_t kept[$];
+      feed_t entry;
+      bit reached;
+      entry.kind = FEED_OVERRUN;
+      kept.push_back(entry);
+      reached = 1'b0;
+      foreach (pending[p]) begin
+        if (pending[p].kind == FEED_STROBE) reached = 1'b1;
+        if (reached) kept.push_back(pending[p]);
+      end
+      pending = kept;
+    endfunction
+
+    // An overrun dropped the word that the waiting strobe marked, and every word after the core's last chip.
+    function void overrun_after_strobe();
+      feed_t kept[$];
+      feed_t entry;
+      foreach (pending[p])
+        if (pending[p].kind == FEED_STROBE) kept.push_back(pending[p]);
+      entry.kind = FEED_OVERRUN;
+      kept.push_back(entry);
+      pending = kept;
+    endfunction
+
     function void feed_one();
       feed_t entry;
       int chips_before;
       entry = pending.pop_front();
       chips_before = model.chips.size();
       case (entry.kind)
-        FEED_WORD: model.take_word(entry.stimulus.word, entry.stimulus.mark, entry.stimulus.pn_offset,
-                                   entry.stimulus.modulation);
+        FEED_WORD: model.take_word(entry.stimulus.word);
+        FEED_STROBE: model.strobe(entry.pn_offset, entry.modulation);
         FEED_SAMPLE_RESET: model.sample_reset();
         default: model.overrun();
       endcase
@@ -537,13 +579,15 @@ package ingoda_dfe_tb_pkg;
       if (expected.i != chip_i || expected.q != chip_q)
         fail($sformatf("chip %0d (c %0d, burst %0d) is (%0d, %0d), model (%0d, %0d)", expected.index,
                        expected.position, expected.burst, chip_i, chip_q, expected.i, expected.q));
-      if (cycle - source.edge_cycle > latency_max) latency_max = cycle - source.edge_cycle;
+      latency_last = cycle - source.edge_cycle;
+      if (latency_last > latency_max) latency_max = latency_last;
       latency_count++;
       out_i.push_back(chip_i);
       out_q.push_back(chip_q);
       out_burst.push_back(expected.burst);
       sent_i.push_back(source.stimulus.chip_i);
       sent_q.push_back(source.stimulus.chip_q);
+      sent_burst.push_back(source.stimulus.burst);
       out_cycle.push_back(cycle);
       if (chips % progress_step == 0) $display("%t %0d chips compared", $realtime, chips);
     endfunction
@@ -671,6 +715,23 @@ package ingoda_dfe_tb_pkg;
     function void close_watches();
       settle_watches(1'b1);
       watches.delete();
+    endfunction
+
+    // share of pilot chips, among outputs first to last, whose I and Q signs both match the pilot chip sent D chips earlier
+    function real pilot_sign_agreement(int first, int last, output int count);
+      int agree;
+      int sent;
+      agree = 0;
+      count = 0;
+      if (last >= out_i.size()) last = out_i.size() - 1;
+      for (int n = first; n <= last; n++) begin
+        sent = n - DECISION_DELAY;
+        if (sent < 0 || sent_burst[sent] != BURST_PILOT) continue;
+        count++;
+        if ((out_i[n] < 0) == (sent_i[sent] < 0) && (out_q[n] < 0) == (sent_q[sent] < 0)) agree++;
+      end
+      if (count == 0) return -1.0;
+      return real'(agree) / real'(count);
     endfunction
 
     // root mean square of output minus the chip sent D chips earlier, over equalized chips of the given bursts
