@@ -4,6 +4,7 @@
     "rtl/ingoda_dfe_pkg.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/reset_view.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1p_wrapper.sv",
     "rtl/sram_2p_wrapper.sv",

@@ -39,6 +39,7 @@ module ingoda_dfe
 
   // sample queue
   logic                   word_taken;
+  logic                   word_dropped;
   logic                   overrun;
   logic                   sample_reset;
   logic                   head_valid;
@@ -147,12 +148,12 @@ module ingoda_dfe
     .rst_n_out(sample_reset_n)
   );
 
-  // core's view of the sample reset, asserted at once
-  reset_synchronizer u_sample_view (
-    .clk      (core_clk),
-    .rst_n_in (sample_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n_out(sample_view_n)
+  // core's view of the sample reset
+  reset_view u_sample_view (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .foreign_rst_n(sample_rst_n),
+    .view_n       (sample_view_n)
   );
 
   reset_synchronizer u_reg_reset (
@@ -176,6 +177,7 @@ module ingoda_dfe
     .pop_word      (pop_word),
     .pop_chip      (pop_chip),
     .word_taken    (word_taken),
+    .word_dropped  (word_dropped),
     .overrun       (overrun),
     .sample_reset  (sample_reset),
     .head_valid    (head_valid),
@@ -192,6 +194,7 @@ module ingoda_dfe
     .slot_pn_offset    (slot_pn_offset),
     .slot_modulation   (slot_modulation),
     .word_taken        (word_taken),
+    .word_dropped      (word_dropped),
     .overrun           (overrun),
     .sample_reset      (sample_reset),
     .head_valid        (head_valid),

@@ -56,18 +56,22 @@ module register_port (
   logic abandoned;
   logic [31:0] hold_rdata;
 
-  // core ready into reg_clk, cleared at once by a core reset
+  // core ready into reg_clk
   synchronizer #(.WIDTH(1)) u_ready_sync (
     .clk(reg_clk),
-    .rst_n(rst_n),
+    .rst_n(reg_rst_n),
+    .first_rst_n(rst_n),
     .d(core_ready),
     .q(ready_seen)
   );
 
-  // acknowledge and the core's view of this domain's reset, kept through a reset of this domain
+  // Acknowledge and the core's view of this domain's reset. The last stage
+  // keeps its value through a reset of this domain, which then waits for
+  // the view to fall and rise again.
   synchronizer #(.WIDTH(2)) u_reply_sync (
     .clk(reg_clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
+    .first_rst_n(rst_n),
     .d({acknowledge, reg_alive_seen}),
     .q({ack_seen, echo_seen})
   );
@@ -76,6 +80,7 @@ module register_port (
   synchronizer #(.WIDTH(2)) u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
+    .first_rst_n(rst_n),
     .d({request_level, reg_alive}),
     .q({request_seen, reg_alive_seen})
   );

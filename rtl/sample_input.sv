@@ -19,6 +19,7 @@ module sample_input
   input  logic                   pop_word,
   input  logic                   pop_chip,
   output logic                   word_taken,
+  output logic                   word_dropped,
   output logic                   overrun,
   output logic                   sample_reset,
   output logic                   head_valid,
@@ -34,7 +35,6 @@ module sample_input
   logic        change_q;
 
   // core domain
-  logic        crossing_rst_n;
   logic        change_sync;
   logic        change_seen_q;
   logic        take;
@@ -46,12 +46,13 @@ module sample_input
   logic [1:0]  entry_valid_q;
   logic [31:0] history_q [2:WINDOW-1];
 
-  // A core reset clears the ready view here at once.
+  // core ready into the sample domain
   synchronizer u_ready_sync (
-    .clk  (sample_clk),
-    .rst_n(rst_n),
-    .d    (core_ready),
-    .q    (ready_sample)
+    .clk        (sample_clk),
+    .rst_n      (sample_rst_n),
+    .first_rst_n(rst_n),
+    .d          (core_ready),
+    .q          (ready_sample)
   );
 
   // capture the word and toggle the change flag
@@ -65,32 +66,31 @@ module sample_input
     end
   end
 
-  // The core's view of the sample reset also clears the flag's synchronizer
-  // and the seen flag, at the moment the sample domain clears the flag
-  // itself. A short sample reset then can't leave the two sides apart and
-  // pass for a word.
-  assign crossing_rst_n = rst_n & sample_view_n;
-
+  // change flag into the core
   synchronizer u_change_sync (
-    .clk  (clk),
-    .rst_n(crossing_rst_n),
-    .d    (change_q),
-    .q    (change_sync)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .first_rst_n(rst_n),
+    .d          (change_q),
+    .q          (change_sync)
   );
 
-  // follow the flag without taking a word until the core is ready
-  always_ff @(posedge clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
+  // Follow the flag without taking a word while the core is not ready or
+  // sees the sample domain in reset. The reset clears the flag, and that
+  // change arrives while the view lasts, so it is never taken for a word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       change_seen_q <= 1'b0;
-    end else if (!core_ready || take) begin
+    end else if (!core_ready || flush || take) begin
       change_seen_q <= change_sync;
     end
   end
 
-  assign take = core_ready & ~hold_take & (change_sync != change_seen_q);
   assign flush = ~sample_view_n;
+  assign take = core_ready & ~flush & ~hold_take & (change_sync != change_seen_q);
   assign full = entry_valid_q[0] & entry_valid_q[1] & ~pop_word;
   assign word_taken = take & ~full;
+  assign word_dropped = take & full;
 
   // Two-word queue. A word that finds it full is an overrun, and the queue
   // is emptied with it because the chip phase is lost.

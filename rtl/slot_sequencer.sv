@@ -13,6 +13,7 @@ module slot_sequencer
 
   // sample queue
   input  logic                               word_taken,
+  input  logic                               word_dropped,
   input  logic                               overrun,
   input  logic                               sample_reset,
   input  logic                               head_valid,
@@ -156,6 +157,8 @@ module slot_sequencer
 
   // slot timing and chip phase
   logic                      strobe_pending_q;
+  logic                      strobe_counts;
+  logic                      word_seen_q;
   logic [8:0]                pending_offset_q;
   logic [1:0]                pending_modulation_q;
   logic [8:0]                marked_offset_q;
@@ -438,19 +441,32 @@ module slot_sequencer
 
   assign mark_taken = word_taken & strobe_pending_q;
 
+  // Words offered during initialization or a sample reset are lost, so a
+  // strobe counts only once a word has been taken since. A word dropped by
+  // an overrun takes the pending strobe with it.
+  assign strobe_counts = slot_strobe & (word_seen_q | word_taken);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_seen_q <= 1'b0;
       strobe_pending_q <= 1'b0;
       pending_offset_q <= '0;
       pending_modulation_q <= '0;
       marked_offset_q <= '0;
       marked_modulation_q <= '0;
     end else begin
-      if (slot_strobe) begin
+      if (sample_reset) begin
+        word_seen_q <= 1'b0;
+      end else if (word_taken) begin
+        word_seen_q <= 1'b1;
+      end
+      if (sample_reset) begin
+        strobe_pending_q <= 1'b0;
+      end else if (strobe_counts) begin
         strobe_pending_q <= 1'b1;
         pending_offset_q <= slot_pn_offset;
         pending_modulation_q <= slot_modulation;
-      end else if (word_taken) begin
+      end else if (word_taken || word_dropped) begin
         strobe_pending_q <= 1'b0;
       end
       if (mark_taken) begin

@@ -34,7 +34,7 @@ reason = "scan flops replace plain ones after the floorplan and are stitched aft
 scheme = "reset"
 from = ["core_rst_n", "sample_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset port is asserted asynchronously and released through the reset synchronizer of its own domain, and the sample reset also through the core's own view of it (u_sample_view)"
+reason = "each reset port is asserted asynchronously and released through the reset synchronizer of its own domain; the sample reset also clears the first stage of the core's view of it (u_sample_view) and nothing else in the core"
 
 [[crossing]]
 scheme = "other"
@@ -46,7 +46,7 @@ reason = "scan mode bypasses the reset synchronizers, and the tester holds every
 scheme = "reset"
 from = ["u_core_reset.stage2_q"]
 modes = ["func"]
-reason = "a core reset clears the ready synchronizers of the sample and register domains at once; it ends while the core ready state is still low, so their first stages load the value they hold"
+reason = "a core reset clears only the first stages of the ready and reply synchronizers in the sample and register domains; their last stages follow on those domains' own clock edges"
 
 # Sample and core clocks
 [[crossing]]
