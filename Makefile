@@ -181,6 +181,24 @@ check-reset-x-rtl:
 check-reset-x-bad:
 	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash tests/cases/reset_xcheck_bad/run.sh $(CHECKS_BUILD)/reset_xcheck_bad
 
+# Only its own domain's reset clears a register, apart from synchronizer first stages
+check-reset-domains: $(BLOCK_BUILD)/place.odb
+	FLOW_DEF=$(BLOCK_BUILD)/place.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/reset_domains.tcl 2>&1 | tee $(LOGS)/reset_domains.log
+
+# The reset domain check must fail on a register cleared by another domain's reset
+RESET_BAD_CASE := tests/cases/reset_domains_bad
+check-reset-domains-bad: $(BLOCK_BUILD)/place.odb
+	mkdir -p $(BLOCK_BUILD)/bad
+	FLOW_DEF=$(BLOCK_BUILD)/place.def FLOW_BAD_DEF=$(BLOCK_BUILD)/bad/reset_domains.def \
+	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(RESET_BAD_CASE)/damage.tcl \
+	  2>&1 | tee $(LOGS)/reset_domains_damage.log
+	FLOW_DEF=$(BLOCK_BUILD)/bad/reset_domains.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/reset_domains.tcl > $(LOGS)/reset_domains_bad.log 2>&1; \
+	  status=$$?; cat $(LOGS)/reset_domains_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-reset-domains-bad: the check passed a damaged layout"; exit 1; fi
+	tclsh $(RESET_BAD_CASE)/expect.tcl $(RESET_BAD_CASE)/expected.txt $(LOGS)/reset_domains_bad.log
+
 floorplan: $(BLOCK_BUILD)/floorplan.odb
 place: $(BLOCK_BUILD)/place.odb $(BLOCK_BUILD)/place.png
 cts: $(BLOCK_BUILD)/cts.odb
@@ -205,7 +223,7 @@ signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_point
 	python3 checks/power/feed_points.py $< $@
 
 # Sign-off of the rebuilt block, then the project's own checks
-OWN_CHECKS := check-floorplan check-scan check-reset-x check-correlation check-margins check-current-density check-wells
+OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check-correlation check-margins check-current-density check-wells
 
 signoff: synth final signoff/$(DESIGN).sources.toml
 	@status=0; \

@@ -43,6 +43,10 @@ step scan_bad make check-scan-bad TOOL_THREADS="$threads"
 step reset_x make check-reset-x TOOL_THREADS="$threads"
 step reset_x_bad make check-reset-x-bad TOOL_THREADS="$threads"
 
+# Only its own domain's reset clears a register, and the check's failure on a foreign clear
+step reset_domains make check-reset-domains TOOL_THREADS="$threads"
+step reset_domains_bad make check-reset-domains-bad TOOL_THREADS="$threads"
+
 # Placed netlist against the RTL
 step equivalence make equivalence-place TOOL_THREADS="$threads"
 

@@ -1,0 +1,30 @@
+# Damaged copy of the placed layout for the reset domain check
+
+source $::env(FLOW_SETUP)
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+
+proc find_register {block pattern} {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "damage: no register matches $pattern"
+}
+
+# Clear the register domain's ready view from the core reset, as a core reset once did
+set core_register [find_register $block {u_sequencer.ready_q*}]
+set core_clear [[$core_register findITerm RESET_B] getNet]
+set victim [find_register $block {u_register_port.u_ready_sync.stage2_q*}]
+set pin [$victim findITerm RESET_B]
+$pin disconnect
+$pin connect $core_clear
+puts "damage: [$victim getName] now cleared by [$core_clear getName]"
+
+write_def $::env(FLOW_BAD_DEF)
