@@ -108,6 +108,52 @@ Plan
      - Products are rounded by 6 bits before the 26-bit accumulate, the tap
        write-back saturates, and the output saturates to 10 bits.
      - Bench run ``test=saturation``, with taps driven to their bound.
+   * - R11
+     - Without a stated decision delay, a window that ends at the chip it
+       estimates can't use a stronger path that arrives later, and a centre
+       tap without a matching delay puts PN and pilot errors 24 chips out.
+     - serious
+     - Already in the plan: a decision delay of 24 chips, the initial tap at
+       the window centre, and slot position, PN, bursts and modulation
+       taken from the chip formed 24 chips after the marked one.
+     - Bench run ``test=late_path``, whose strongest path is 3 chips after
+       the marked one.
+   * - R12
+     - A strobe held through initialization, the ready crossing or a
+       sample-domain reset marks the first word taken, while the word it
+       was given for was lost, so the slot forms half a chip or whole chips
+       out. A word dropped by an overrun does the same to a pending strobe.
+     - serious
+     - A strobe counts only once a word has been taken since initialization
+       and since the last sample-domain reset. A pending strobe is
+       discarded when a sample-domain reset starts and with a word dropped
+       by an overrun. This replaces the fix of R9.
+     - Bench run ``test=strobe_discard``, and ``test=core_reset`` and
+       ``test=sample_reset``.
+   * - R13
+     - A reset that cleared flip-flops of a running domain at once (the
+       ready view in the sample and register domains, the core's view of
+       the sample reset) could change them inside another clock's setup
+       window, leaving a state machine and its outputs in disagreement,
+       such as a register request accepted but never sent.
+     - serious
+     - A foreign reset clears only the first stage of a synchronizer. The
+       core's view of the sample reset lasts at least three core cycles,
+       so the change flag that the reset clears arrives while it lasts, and
+       the core follows the flag without taking a word meanwhile. This
+       replaces the fixes of R8 and S10.
+     - ``make check-reset-domains``, which fails on any register that a
+       foreign reset can clear between its clock edges, and the sign-off
+       crossing check.
+   * - R14
+     - A tap access waits for a gap after an update pass, so it never
+       completes before the first chip, or while a pass waits for an odd
+       word that does not come, and blocks the register port.
+     - serious
+     - Already in the plan: an access is performed whenever no pass is
+       running, and a pass that waits 63 cycles at slot 47 with an access
+       pending is withdrawn and restarted after it.
+     - Bench run ``test=tap_idle``.
 
 Specification
 -------------
