@@ -104,11 +104,14 @@ write-back of one pass, after the feedback filter's update, and before the
 next pass starts. A pending access delays the next pass by six core cycles
 or less after a feedforward update and by one cycle otherwise, and every
 access also waits for the pass's feedback update, which ends about 21
-cycles after slot 47. A pass that has waited 63 cycles at slot 47
-for its odd word while an access is pending is withdrawn and started again
-after the access, so an access never waits on a stopped sample stream. At the chip rate every
-chip leaves such a gap, so an access takes under one chip period plus the
-crossings. A write performed with formed-chip count ``N`` takes effect
+cycles after slot 47. A pass that has waited at least 63 cycles at slot
+47 for its odd word, counted from its arrival there, is withdrawn as soon
+as an access is pending and started again after the access, so an access
+never waits on a stopped sample stream. At the chip rate every chip leaves
+such a gap, so an access takes under one chip period plus the crossings.
+With no pass running, as before the first chip, ``reg_ack`` rises within
+11 rising edges of ``reg_clk`` after ``reg_req``, and with the stream
+stopped in mid-chip within 64. A write performed with formed-chip count ``N`` takes effect
 from the pass of chip ``N`` on, and a read returns the state after the
 pass of chip ``N - 1``.
 

@@ -129,8 +129,9 @@ the chip's odd word.
 * A strobe-marked word that arrives while a chip has only its even word
   ends that chip's pass unformed. Nothing of it is output, and its index
   ``n`` is given to the next chip.
-* A pass that has waited 63 core cycles at slot 47 while a register
-  access is pending is withdrawn: the access is performed, and the pass
+* A pass that has waited at least 63 core cycles at slot 47, counted from
+  its arrival there, is withdrawn as soon as a register access is
+  pending: the access is performed, and the pass
   starts again from slot 0 with the same even word, so no chip is lost
   when the sample stream stops in mid-chip.
 * A sample-domain reset or an overrun ends a pass that has not issued slot
