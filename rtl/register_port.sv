@@ -56,10 +56,10 @@ module register_port (
   logic abandoned;
   logic [31:0] hold_rdata;
 
-  // core ready into reg_clk
+  // core ready into reg_clk, cleared only by the core reset
   synchronizer #(.WIDTH(1)) u_ready_sync (
     .clk(reg_clk),
-    .rst_n(reg_rst_n),
+    .rst_n(1'b1),
     .first_rst_n(rst_n),
     .d(core_ready),
     .q(ready_seen)

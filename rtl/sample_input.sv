@@ -46,10 +46,11 @@ module sample_input
   logic [1:0]  entry_valid_q;
   logic [31:0] history_q [2:WINDOW-1];
 
-  // core ready into the sample domain
+  // Core ready into the sample domain. Only the core reset clears it, so a
+  // sample reset does not delay the first capture after its release.
   synchronizer u_ready_sync (
     .clk        (sample_clk),
-    .rst_n      (sample_rst_n),
+    .rst_n      (1'b1),
     .first_rst_n(rst_n),
     .d          (core_ready),
     .q          (ready_sample)
