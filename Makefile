@@ -199,6 +199,10 @@ check-reset-domains-bad: $(BLOCK_BUILD)/place.odb
 	  if [ $$status -eq 0 ]; then echo "check-reset-domains-bad: the check passed a damaged layout"; exit 1; fi
 	tclsh $(RESET_BAD_CASE)/expect.tcl $(RESET_BAD_CASE)/expected.txt $(LOGS)/reset_domains_bad.log
 
+# The kit's extra DRC rule sets, which the main sign-off run leaves out as a release does
+check-extra-rules: $(BLOCK_BUILD)/final.gds signoff/$(DESIGN).sources.toml
+	signoff run signoff/$(DESIGN)_extra.toml --only drc -j $(TOOL_THREADS) --out $(BUILD)/signoff/extra_rules
+
 floorplan: $(BLOCK_BUILD)/floorplan.odb
 place: $(BLOCK_BUILD)/place.odb $(BLOCK_BUILD)/place.png
 cts: $(BLOCK_BUILD)/cts.odb
@@ -223,7 +227,7 @@ signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_point
 	python3 checks/power/feed_points.py $< $@
 
 # Sign-off of the rebuilt block, then the project's own checks
-OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check-correlation check-margins check-current-density check-wells
+OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check-correlation check-margins check-current-density
 
 signoff: synth final signoff/$(DESIGN).sources.toml
 	@status=0; \

@@ -6,6 +6,13 @@ synth = "build/synth/ingoda_dfe.v"
 def = "build/ingoda_dfe/final.def"
 gds = "build/ingoda_dfe/final.gds"
 
+# Layout decks
+# The kit's extra rule sets run on one thread each and take hours on this die,
+# so they are left out here, as at a release of a design of this size, and run
+# on their own with 'make check-extra-rules'.
+[decks]
+extra_rules = false
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
