@@ -16,6 +16,7 @@ SHARE = 0.90
 WNS_SHARE = 0.05
 MARGIN_PERCENTILE = 99.0
 MARGIN_STEP = 0.01
+NEAR_CRITICAL_SHARE = 0.10
 PERCENTILES = (1, 5, 10, 25, 50, 75, 90, 95, 99)
 
 
@@ -108,32 +109,51 @@ def correlation(args):
     return 0
 
 
+def percentile_margin(loss):
+    losing = loss[loss > 0]
+    if not len(losing):
+        return 0.0, 0
+    value = np.percentile(losing, MARGIN_PERCENTILE)
+    return math.ceil(value / MARGIN_STEP - 1e-9) * MARGIN_STEP, len(losing)
+
+
 def margins(args):
     final = read_slacks(args.extracted_slack)
+    with open(args.period_file) as handle:
+        clock, period = handle.read().split()
+    band = NEAR_CRITICAL_SHARE * float(period)
     failures = []
     sized = {}
     lines = [f"# Setup margins sized by '{args.command}'", ""]
-    print(f"margins: margin = {MARGIN_PERCENTILE:g}th percentile of the slack lost by the endpoints that lose "
-          f"slack to extraction, rounded up to {1000 * MARGIN_STEP:g} ps")
+    print(f"margins: margin = {MARGIN_PERCENTILE:g}th percentile of the slack lost to extraction by the "
+          f"near-critical endpoints, those within {band:.3f} ns ({100 * NEAR_CRITICAL_SHARE:g}% of the {clock} "
+          f"period) of the stage's WNS, rounded up to {1000 * MARGIN_STEP:g} ps")
     for stage, path in zip(args.stages, args.stage_slacks):
         slacks = read_slacks(path)
         common = [name for name in slacks if name in final]
         if len(common) < 0.9 * len(final):
             failures.append(f"{stage}: only {len(common)} of {len(final)} extracted endpoints found at the stage")
         drift = np.array([final[name] - slacks[name] for name in common])
+        stage_slack = np.array([slacks[name] for name in common])
         loss = -drift
-        losing = loss[loss > 0]
-        margin = 0.0
-        if len(losing):
-            margin = math.ceil(np.percentile(losing, MARGIN_PERCENTILE) / MARGIN_STEP - 1e-9) * MARGIN_STEP
+        near = stage_slack < stage_slack.min() + band
+        margin, losing = percentile_margin(loss[near])
+        overall, _ = percentile_margin(loss)
         sized[stage] = margin
         if args.written is not None:
             margin = args.written[args.stages.index(stage)]
-        print(f"margins: {stage:5} {len(common)} endpoints, WNS {min(slacks.values()):.3f} ns, "
+        print(f"margins: {stage:5} {len(common)} endpoints, WNS {stage_slack.min():.3f} ns, "
               f"drift extracted minus stage: {spread(drift)}, worst {drift.min():+.3f} ns")
-        print(f"margins: {stage:5} {len(losing)} endpoints lose slack, sized margin {sized[stage]:.2f} ns, "
-              f"judged margin {margin:.2f} ns; {np.mean(loss > margin) * 100:.2f}% of endpoints lose more")
+        print(f"margins: {stage:5} {near.sum()} near-critical endpoints, {losing} of them lose slack, "
+              f"worst loss {max(loss[near].max(), 0.0):.3f} ns, sized margin {sized[stage]:.2f} ns "
+              f"(over all endpoints {overall:.2f} ns), judged margin {margin:.2f} ns")
         lines.append(f"set {stage}_setup_margin {sized[stage]:.2f}")
+        if args.carried is not None:
+            carried = args.carried[args.stages.index(stage)]
+            print(f"margins: {stage:5} the flow carries {carried:.2f} ns")
+            if carried < sized[stage]:
+                failures.append(f"the {stage} stage carries {carried:.2f} ns, less than its sized margin of "
+                                f"{sized[stage]:.2f} ns")
 
         # Check endpoints that met the margin at the stage
         kept = [name for name in common if slacks[name] >= margin]
@@ -174,6 +194,8 @@ def main():
     second.add_argument("--stages", nargs="+", required=True)
     second.add_argument("--stage-slacks", nargs="+", required=True)
     second.add_argument("--judged", default="cts")
+    second.add_argument("--period-file", required=True)
+    second.add_argument("--carried", type=float, nargs="+", help="margins that the flow's stages repair to, by stage")
     second.add_argument("--written", type=float, nargs="+", help="margins to judge in place of the sized ones, by stage")
     second.add_argument("--output", required=True)
     second.add_argument("--command", required=True)

@@ -50,10 +50,15 @@ check-correlation: $(CORRELATION_WORK)/nets.csv $(CORRELATION_WORK)/route_slack.
 	  --route-slack $(CORRELATION_WORK)/route_slack.tsv --extracted-slack $(CORRELATION_WORK)/extracted_slack.tsv \
 	  --period-file $(CORRELATION_WORK)/period.txt 2>&1 | tee $(CORRELATION_WORK)/correlation.rpt
 
+# Margins that the flow's stages repair to
+carried_margin = $(shell awk '$$1 == "set" && $$2 == "$(1)_setup_margin" {print $$3}' flow/$(DESIGN)/$(2).tcl)
+CARRIED_MARGINS = $(call carried_margin,place,setup) $(call carried_margin,clock,clock) $(call carried_margin,route,route)
+
 # Slack drift by stage, the margins sized from it, and the clock tree stage's check
 check-margins: $(CORRELATION_WORK)/extracted.spef $(foreach stage,$(CORRELATION_STAGES),$(CORRELATION_WORK)/$(stage)_slack.tsv)
 	python3 -B checks/correlation/compare.py margins --extracted-slack $(CORRELATION_WORK)/extracted_slack.tsv \
 	  --stages $(CORRELATION_STAGES) --stage-slacks $(foreach stage,$(CORRELATION_STAGES),$(CORRELATION_WORK)/$(stage)_slack.tsv) \
+	  --period-file $(CORRELATION_WORK)/period.txt --carried $(CARRIED_MARGINS) \
 	  --output $(CORRELATION_WORK)/margins.tcl --command "make check-margins" 2>&1 | tee $(CORRELATION_WORK)/margins.rpt
 
 # The fit must fail on a table whose resistance does not follow its lengths
@@ -84,7 +89,8 @@ check-margins-bad:
 	@mkdir -p $(CORRELATION_WORK)/bad
 	python3 -B checks/correlation/compare.py margins --extracted-slack $(CORRELATION_BAD)/slack/extracted.tsv \
 	  --stages $(CORRELATION_STAGES) --stage-slacks $(foreach stage,$(CORRELATION_STAGES),$(CORRELATION_BAD)/slack/$(stage).tsv) \
-	  --written $(shell cat $(CORRELATION_BAD)/margins.txt) \
+	  --written $(shell cat $(CORRELATION_BAD)/margins.txt) --carried $(shell cat $(CORRELATION_BAD)/margins.txt) \
+	  --period-file $(CORRELATION_BAD)/period.txt \
 	  --output $(CORRELATION_WORK)/bad/margins.tcl --command "make check-margins-bad" > $(CORRELATION_WORK)/bad/margins.log 2>&1; \
 	  status=$$?; cat $(CORRELATION_WORK)/bad/margins.log; \
 	  bash $(CORRELATION_BAD)/expect.sh $$status $(CORRELATION_WORK)/bad/margins.log "FAIL margins: "

@@ -1,7 +1,7 @@
 # Ingoda-DFE routing settings
 
 # Margins for repair on the global routes
-# Sized from the slack that endpoints lost between global route and extraction (99th percentile, see runs)
+# At or above the margin sized from the slack that near-critical endpoints lost between global route and extraction (see runs)
 set route_setup_margin 0.41
 set route_hold_margin 0.25
 set route_cap_margin 25

@@ -25,11 +25,12 @@ buffer_ports
 repair_design
 read_checked_constraints
 
-# Repair setup only where placement misses its limit
+# Repair setup to the placement margin
 estimate_parasitics -placement
-if {[sta::worst_slack -max] < $placed_wns_limit} {
-  puts [format "place: worst setup slack %.3f ns is below %.3f ns, repairing" [sta::worst_slack -max] $placed_wns_limit]
-  repair_timing -setup
+if {[sta::worst_slack -max] < $place_setup_margin} {
+  puts [format "place: worst setup slack %.3f ns is below the margin of %.3f ns, repairing" \
+    [sta::worst_slack -max] $place_setup_margin]
+  repair_timing -setup -setup_margin $place_setup_margin
 }
 
 # Legalize
