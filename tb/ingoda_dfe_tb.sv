@@ -1439,8 +1439,15 @@ module ingoda_dfe_tb;
   // strobes that come before the core has taken a word, or that a sample reset finds waiting
   localparam int OVERRUN_ATTEMPTS = 12;
 
+  // The core is ready 258 core cycles after its reset is released: two edges in the reset synchronizer and 256
+  // of initialization. The sample domain sees it two or three sample clocks later, so a word on the first sample
+  // edge after six more cycles is lost even if the core is ready up to seven cycles earlier or six later.
+  localparam int INIT_END_CYCLES = 258;
+  localparam int CROSSING_MARGIN = 6;
+
   task automatic test_strobe_discard();
     longint ack_cycle;
+    longint word_cycle;
     bit [31:0] value;
     int seen_request;
     int seen_ack;
@@ -1607,6 +1614,54 @@ module ingoda_dfe_tb;
     sample_period = 101.725;
     spacing_check = 1'b1;
     compare_registers("after the overrun attempts");
+    end_part();
+
+    // (v) word offered while the ready state crosses into the sample domain, then a strobe before any other word
+    begin_part("(v) strobe after a word offered in the ready crossing");
+    stream_on = 1'b0;
+    repeat (4) @(negedge sample_clk);
+    core_rst_n = 1'b0;
+    hold_valid = 1'b0;
+    last_pulse_cycle = -1;
+    words_taken = 1'b0;
+    tap_select_known = 1'b0;
+    sb.core_reset();
+    discarded = sb.model.discarded_count();
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycles;
+
+    // Drive the word at once, so that it meets the first sample edge after the chosen cycle.
+    while (core_cycles - core_release_cycle < INIT_END_CYCLES + CROSSING_MARGIN) @(negedge core_clk);
+    if (sample_clk === 1'b1) begin
+      @(negedge sample_clk);
+      #1;
+    end
+    sample_valid = 1'b1;
+    sample_data = tx.next();
+    @(posedge sample_clk);
+    word_cycle = core_cycles;
+    since_word = 0;
+    words_delivered++;
+
+    // strobe once a word taken at that edge would have reached the core
+    repeat (10) @(negedge core_clk);
+    strobe_pulse(9'd60, 2'd1);
+    $display("%t word offered %0d core cycles after the release, strobe %0d after it", $realtime,
+             word_cycle - core_release_cycle, last_strobe_cycle - word_cycle);
+
+    // words after the ready state has crossed, then no chip until a later strobe
+    repeat (4) @(negedge sample_clk);
+    words_taken = 1'b1;
+    tx.add_chips(10);
+    stream_on = 1'b1;
+    drain();
+    expect_discarded(discarded, 1, "strobe after the word offered in the ready crossing");
+    expect_unlocked("after the word offered in the ready crossing");
+    tx.start_slot(61, 1);
+    tx.add_chips(60);
+    drain();
+    compare_registers("after the word offered in the ready crossing");
     end_part();
   endtask
 
