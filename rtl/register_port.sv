@@ -57,7 +57,7 @@ module register_port (
   logic [31:0] hold_rdata;
 
   // core ready into reg_clk, cleared only by the core reset
-  synchronizer #(.WIDTH(1)) u_ready_sync (
+  synchronizer #(.WIDTH(1), .CLEAR_LAST(1'b0)) u_ready_sync (
     .clk(reg_clk),
     .rst_n(1'b1),
     .first_rst_n(rst_n),
@@ -68,7 +68,7 @@ module register_port (
   // Acknowledge and the core's view of this domain's reset. The last stage
   // keeps its value through a reset of this domain, which then waits for
   // the view to fall and rise again.
-  synchronizer #(.WIDTH(2)) u_reply_sync (
+  synchronizer #(.WIDTH(2), .CLEAR_LAST(1'b0)) u_reply_sync (
     .clk(reg_clk),
     .rst_n(1'b1),
     .first_rst_n(rst_n),

@@ -48,7 +48,7 @@ module sample_input
 
   // Core ready into the sample domain. Only the core reset clears it, so a
   // sample reset does not delay the first capture after its release.
-  synchronizer u_ready_sync (
+  synchronizer #(.CLEAR_LAST(1'b0)) u_ready_sync (
     .clk        (sample_clk),
     .rst_n      (1'b1),
     .first_rst_n(rst_n),

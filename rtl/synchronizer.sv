@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module synchronizer #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit CLEAR_LAST = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,10 +25,17 @@ module synchronizer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_q <= '0;
-    end else begin
+  // last stage, with or without this domain's reset
+  if (CLEAR_LAST) begin : g_cleared
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage2_q <= '0;
+      end else begin
+        stage2_q <= stage1_q;
+      end
+    end
+  end else begin : g_kept
+    always_ff @(posedge clk) begin
       stage2_q <= stage1_q;
     end
   end
