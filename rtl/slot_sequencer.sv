@@ -460,12 +460,14 @@ module slot_sequencer
       end else if (word_taken) begin
         word_seen_q <= 1'b1;
       end
+      if (slot_strobe) begin
+        pending_offset_q <= slot_pn_offset;
+        pending_modulation_q <= slot_modulation;
+      end
       if (sample_reset) begin
         strobe_pending_q <= 1'b0;
       end else if (strobe_counts) begin
         strobe_pending_q <= 1'b1;
-        pending_offset_q <= slot_pn_offset;
-        pending_modulation_q <= slot_modulation;
       end else if (word_taken || word_dropped) begin
         strobe_pending_q <= 1'b0;
       end
