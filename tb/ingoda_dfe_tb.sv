@@ -9,16 +9,16 @@ module ingoda_dfe_tb;
 
   // ports
   logic sample_clk = 1'b0;
-  logic sample_rst_n = 1'b0;
+  logic sample_rst_n = 1'b1;
   logic sample_valid = 1'b0;
   logic [31:0] sample_data = 32'h0;
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic slot_strobe = 1'b0;
   logic [8:0] slot_pn_offset = 9'h0;
   logic [1:0] slot_modulation = 2'h0;
   logic reg_clk = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic reg_rst_n = 1'b1;
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
   logic [7:0] reg_addr = 8'h0;
@@ -62,6 +62,16 @@ module ingoda_dfe_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Assert every reset with a falling edge before the first clock edge. A
+  // reset that is low from time 0 gives no edge, so asynchronous clears
+  // would wait for a clock and four-state simulation would start from X.
+  initial begin
+    #1;
+    sample_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
 
   // clocks
   real core_period = 7.518;
