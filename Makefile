@@ -231,7 +231,7 @@ OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check
 
 signoff: synth final signoff/$(DESIGN).sources.toml
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) TOOL_THREADS=$(TOOL_THREADS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: sign-off and own checks passed"; else echo "signoff: something failed, see above"; fi; \
 	exit $$status

@@ -33,6 +33,17 @@ The design is not signed off. The whole sign-off run on the rebuilt layout (run 
 
 The RTL is frozen at commit `670b3f6` ("Add the RTL of every unit with the decision delay"), after the first full sign-off run on a routed layout found no fault that calls for an RTL change: bench, coverage, mutants, gate-level simulation on both netlists, equivalence and the RTL comparison pass. An RTL change from here on needs a reason from a report, a review or a failing test.
 
+These changes were made after the freeze, each for the reason given:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `e4105c9` | strobes count only after a word has been taken; a foreign reset clears only a synchronizer's first stage, and the core's view of the sample reset comes through its own synchronizer | review cases R12 and R13 (design review), `test=strobe_discard` and `make check-reset-domains` failing on the frozen RTL |
+| `457b968` | the ready views keep their last stage through their own domain's reset | `test=sample_reset` failing: the first capture after a sample reset came a sample clock late |
+| `9a1aa47` | the synchronizer's last stage has no reset where none is wanted, in place of a clear tied high | the constant asynchronous clear in the RTL |
+| `824eb48` | a strobe's offset and modulation are captured on every strobe | sign-off's RTL comparison left 3,352 registers unpaired (Review fixes and the full pass) |
+
+The RTL as signed off is at the commit of the last run in the table of runs.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -44,7 +55,7 @@ The RTL is frozen at commit `670b3f6` ("Add the RTL of every unit with the decis
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | flow library (`flow/lib`), this block's settings (`flow/ingoda_dfe`), kit cell lists (`flow/kit`) |
 | `tools/` | the synthesis, layout, simulation and equivalence tools' commands; `tools/README.rst` names them, their versions and which step each runs |
-| `checks/` | the project's own checks: floorplan and scan targets, scan shift through every chain, the four-state reset check, parasitic correlation and stage margins, supply feed points, the landing checks |
+| `checks/` | the project's own checks: floorplan and scan targets, scan shift through every chain, the four-state reset check, reset domains, parasitic correlation and stage margins, supply feed points, the landing checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks are tested with |
@@ -59,8 +70,8 @@ The test command is:
 make ci
 ```
 
-It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift and the four-state reset check, the reset domain check, each with its failure on a bad case, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make views` (LEF, netlist, SPEF, a Liberty view per corner, GDS and SDC for hand-off), `make signoff` (rebuild and the whole sign-off run), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-correlation`, `check-margins`, each with a `-bad` twin that must see its check fail. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make views` (LEF, netlist, SPEF, a Liberty view per corner, GDS and SDC for hand-off), `make signoff` (rebuild, the whole sign-off run and the project's own checks), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-correlation`, `check-margins`, `check-current-density`, each with a `-bad` twin that must see its check fail. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply.
 
-Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the correlation and margin records; current density against the kit's DC limits. Where the command's own DRC copy of the layout alters the kit's SRAMs, `make check-wells` runs the kit deck's well tables on the block's own GDS in its place (see `signoff/pending`).
+Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records; current density against the kit's DC limits. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
