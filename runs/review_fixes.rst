@@ -124,3 +124,67 @@ The strobe change had made the capture of ``slot_pn_offset`` and
 now captured on every strobe, and only the pending flag depends on
 whether the strobe counts. A strobe is discarded only while none is
 pending, so the ports see no difference.
+
+Run 13: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff`` was run on a fresh clone of commit ``fbbeb1a`` with an
+empty build folder and eight threads: synthesis, the layout to GDS, the
+whole sign-off run and the project's own checks.
+
+.. image:: images/routed.png
+
+.. code-block:: text
+
+   PASS  design, size, structure, equiv, bench, coverage, crossings, antenna, placement, grid, power
+   PASS  parasitics, electrical, slack (39 items), corners, lvs, routing, drc (3 items), clocks
+   PASS  constrained, exceptions, sdc, macros, gatesim, rtl (7 items), mutants, ir, goals
+   N/A   lock (the clone has no locked limits beside it), frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ingoda_dfe: 28 passed
+
+``signoff run --only lock`` in the project's own checkout passes (2 of 2
+items). The project's own checks passed but one:
+
+.. code-block:: text
+
+   PASS  floorplan, scan (8 chains), scan shift, four-state reset, reset domains, current density
+   PASS  margins: no endpoint that met its cts margin of 0.05 ns fails after extraction
+   FAIL  correlation: capacitance: 67.3% of nets over 100 um within 10%, below 90%
+         WNS 0.876 ns at global route, 0.922 ns extracted, difference -0.045 ns
+
+The capacitance correlation stays open with the cause given in the first
+sign-off record. The near-critical margins of this run (0.06, 0.05 and
+0.13 ns) rest on few endpoints (228, 68 and 1,076) and lie below those
+carried (0.36, 0.52 and 0.41 ns). Placement repairs to its margin before
+legalization, which took its WNS to 0.308 ns.
+
+The worst setup path of the functional mode at the slow corner runs
+inside the feedback filter's sum:
+
+.. code-block:: text
+
+   Startpoint: u_feedback.stage_update[2]$_DFF_PP0_
+   Endpoint: u_feedback.combined_i[26]$_DFFE_PP0P_
+   Path Group: core_clk
+                                            1.1360   slack (MET)
+
+The core reset's recovery paths have 2.12 ns, through a reset net that
+repair buffered as a chain of up to a dozen buffers. Global routing ended
+with an overflow of 2 tracks on vertical gcell edges, and detailed
+routing with no violation. Hold repair added 8,361
+buffers. Cell area is 1,578,510 um2, 56% of the core, and power on the
+workload 67.5 mW.
+
+The mutant check caught enough, and left five survivors, each unseen at
+the ports: ``u_despread.tail_final`` and ``u_sequencer.stall_count_q``
+without reset (both loaded before use after any reset), the change
+flag's first synchronizer stage inverted (the core compares only changes
+of the flag, and follows it while not ready), and the two stuck
+conditions in ``u_nlms`` and ``u_despread`` listed in the first sign-off
+record. A sample capture that ignores the ready view, which had
+survived, is now caught by the last part of ``test=strobe_discard``.
+
+Not checked in this run: the kit's extra DRC rule sets (``make
+check-extra-rules``, see below), and the rule that a strobe in the cycle
+of the first word taken counts, which the bench can't place, since it
+keeps strobes five core cycles from the edges that deliver words.

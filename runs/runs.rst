@@ -98,3 +98,30 @@ Placement figures use ideal clocks and estimated wires.
      - see record
      - not recorded
      - First sign-off
+   * - 11
+     - review fixes, sign-off without bench and DRC
+     - +1.544 (flow)
+     - 0
+     - +0.184 slow, +0.057 fast (flow)
+     - not recorded
+     - not run
+     - 1,576,648 um2, 56%
+     - Review fixes and the full pass
+   * - 12
+     - placement repaired to 1.86 ns, to final
+     - +1.292 (flow)
+     - 0
+     - +0.136 slow, +0.016 fast (flow)
+     - not recorded
+     - not run
+     - 1,591,584 um2, 56%
+     - Review fixes and the full pass
+   * - 13
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +1.136 (sign-off)
+     - 0
+     - +0.193 (sign-off)
+     - 2
+     - 0
+     - 1,578,510 um2, 56%
+     - Review fixes and the full pass
