@@ -261,9 +261,10 @@ works from the third edge on.
   release, about seven rising edges of ``reg_clk`` after ``reg_rst_n``
   rises. A request that is already high then is served as a new request.
 * The core discards every strobe until it has taken a word after
-  initialization. Initialization ends about 280 core cycles after the
-  release, and the sample and register domains see the ready state two
-  or three of their own clock edges later.
+  initialization. The core is ready 258 core cycles after the release
+  (two edges in the reset synchronizer and 256 cycles of
+  initialization), and the sample and register domains see the ready
+  state two or three of their own clock edges later.
 
 Test
 ----
