@@ -50,7 +50,7 @@ These changes were made after the freeze, each for the reason given:
 | `9a1aa47` | the synchronizer's last stage has no reset where none is wanted, in place of a clear tied high | the constant asynchronous clear in the RTL |
 | `824eb48` | a strobe's offset and modulation are captured on every strobe | sign-off's RTL comparison left 3,352 registers unpaired (Review fixes and the full pass) |
 
-The RTL as signed off is at the commit of the last run in the table of runs.
+Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four.
 
 ## Layout of the repository
 
