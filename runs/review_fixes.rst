@@ -86,9 +86,20 @@ DRC on the earlier layout
 -------------------------
 
 Sign-off's DRC was run again on run 10's GDS, with the main rule sets:
-``PASS drc 3 of 3 items passed, 1321 s``. The 260 NW.b1 markers inside
-the history SRAMs are gone, so the ``tool:`` row and its stand-in (``make
-check-wells``) left ``make signoff``.
+``PASS drc 3 of 3 items passed, 1321 s``. The well table's report still
+holds the 260 NW.b1 markers inside the history SRAMs, but sign-off now
+takes the kit's SRAMs as black boxes and counts no marker inside them:
+
+.. code-block:: text
+
+   note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+         RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+The ``tool:`` row was therefore removed, and its stand-in (``make
+check-wells``, which finds no marker on the block's own GDS) left ``make
+signoff`` and stays as a target. Run 13 shows the same 260 markers and
+the same pass. Sign-off does not check metal density by default, and
+this run didn't ask it to.
 
 RTL comparison
 --------------
