@@ -98,7 +98,8 @@ takes the kit's SRAMs as black boxes and counts no marker inside them:
 The ``tool:`` row was therefore removed, and its stand-in (``make
 check-wells``, which finds no marker on the block's own GDS) left ``make
 signoff`` and stays as a target. Run 13 shows the same 260 markers and
-the same pass. Sign-off does not check metal density by default, and
+the same pass, and ``make check-wells`` on run 13's GDS reports
+``wells: 0 markers in 507 s``. Sign-off does not check metal density by default, and
 this run didn't ask it to.
 
 RTL comparison
