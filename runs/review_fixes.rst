@@ -155,7 +155,9 @@ whole sign-off run and the project's own checks.
    SIGNOFF PASS ingoda_dfe: 28 passed
 
 ``signoff run --only lock`` in the project's own checkout passes (2 of 2
-items). The project's own checks passed but one:
+items). The same layout under the release bars, ``signoff run
+--release``, also ends in ``SIGNOFF PASS ingoda_dfe: 29 passed``, with
+the record check matching all 17 figures of ``runs/signoff.csv``. The project's own checks passed but one:
 
 .. code-block:: text
 
@@ -196,7 +198,11 @@ conditions in ``u_nlms`` and ``u_despread`` listed in the first sign-off
 record. A sample capture that ignores the ready view, which had
 survived, is now caught by the last part of ``test=strobe_discard``.
 
-Not checked in this run: the kit's extra DRC rule sets (``make
-check-extra-rules``, see below), and the rule that a strobe in the cycle
+``make check-extra-rules`` ran the kit's extra rule sets on run 13's GDS,
+each on one thread. Sets 1, 2, 3 and 5 found no marker; sets 0 and 4 had
+not finished after 80 minutes, when this record was written, so their
+result is not part of it.
+
+Not checked in this run: extra rule sets 0 and 4, and the rule that a strobe in the cycle
 of the first word taken counts, which the bench can't place, since it
 keeps strobes five core cycles from the edges that deliver words.

@@ -4,7 +4,7 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 
 ![Routed layout](runs/images/routed.png)
 
-The sign-off command passes the block: `make signoff` from a clean checkout (run 13) ends in `SIGNOFF PASS`, with every check passed or not applicable. One of the project's own targets is open (see `signoff/pending`): the estimated capacitance of long nets lies within 10% of extraction for 67.3% of them, against 90%.
+The sign-off command passes the block: `make signoff` from a clean checkout (run 13) ends in `SIGNOFF PASS`, with every check passed or not applicable, and so does the same layout under the release bars. One of the project's own targets is open (see `signoff/pending`): the estimated capacitance of long nets lies within 10% of extraction for 67.3% of them, against 90%.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ The sign-off command passes the block: `make signoff` from a clean checkout (run
 | Capacitance correlation, nets over 100 um | 90% within 10% | 67.3% (open) | Run 13, own check |
 | WNS correlation, global route against extracted | within 0.376 ns | 0.045 ns | Run 13, own check |
 | Margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met (placement, clock tree and global route carry 0.36, 0.52 and 0.41 ns) | Run 13, own check |
-| DRC, LVS, antennas | clean | clean; sign-off takes the kit's SRAMs as black boxes and does not count the 260 NW.b1 markers that its copy of the layout shows inside the history SRAMs (the block's own GDS has none, `make check-wells`); density not checked; the kit's extra DRC rule sets are run apart (`make check-extra-rules`) | Run 13 |
+| DRC, LVS, antennas | clean | clean; sign-off takes the kit's SRAMs as black boxes and does not count the 260 NW.b1 markers that its copy of the layout shows inside the history SRAMs (the block's own GDS has none, `make check-wells`); density not checked; the kit's extra DRC rule sets run apart (`make check-extra-rules`): sets 1, 2, 3 and 5 clean, sets 0 and 4 not finished | Run 13 |
 | Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through | Run 13, own checks |
 | Resets | each domain cleared by its own reset only | no register cleared by another domain's reset, apart from synchronizer first stages | Run 13, own check |
 | Equivalence and RTL comparison | equal | pass | Run 13 |
