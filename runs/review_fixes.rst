@@ -200,7 +200,7 @@ survived, is now caught by the last part of ``test=strobe_discard``.
 
 ``make check-extra-rules`` ran the kit's extra rule sets on run 13's GDS,
 each on one thread. Sets 1, 2, 3 and 5 found no marker; sets 0 and 4 had
-not finished after 80 minutes, when this record was written, so their
+not finished after two hours, when this record was written, so their
 result is not part of it.
 
 Not checked in this run: extra rule sets 0 and 4, and the rule that a strobe in the cycle
