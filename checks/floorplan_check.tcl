@@ -37,6 +37,7 @@ proc covers {box x1 y1 x2 y2} {
 # Targets of the floorplan and scan plan
 set target_utilization 0.52
 set target_aspect 1.6
+set target_die {2159.04 1349.46}
 set target_keepout_side 0.25
 set target_signal_layers {Metal1 Metal5}
 set target_chains {core_clk 6 sample_clk 1 reg_clk 1}
@@ -103,6 +104,9 @@ set height [microns [$die dy]]
 set ratio [expr {$width / $height}]
 result outline/aspect [expr {abs($ratio - $target_aspect) <= 0.005 * $target_aspect}] \
   [format "die %.2f x %.2f um, %.4f to 1" $width $height $ratio]
+lassign $target_die target_width target_height
+result outline/fixed [expr {abs($width - $target_width) < 0.005 && abs($height - $target_height) < 0.005}] \
+  [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um" $width $height $target_width $target_height]
 
 # Keep-out in the northeast corner
 set side [expr {round($target_keepout_side * [$die dy])}]

@@ -485,8 +485,12 @@ East part of the middle band               NLMS, chip sum, despread, outputs
 South edge, east of the south row          sequencer, register port, test pins
 =========================================  =====================================
 
-The outline is sized from the synthesized netlist at the floorplan
-stage. At two lanes the standard cells take 792,000 um2, the scan
+The outline was sized from the synthesized netlist at RTL freeze and is
+now fixed at 2159.04 x 1349.46 um (2,913,538 um2, within the
+specification's 2,914,000 um2). The floorplan takes it as a setting,
+checks that it is a whole number of rows and sites and that the macro rows
+fit, and reports the utilization that it gives the current netlist. The
+derivation at freeze was as follows. At two lanes the standard cells take 792,000 um2, the scan
 flip-flops that replace the plain ones add 116,000 um2, placement buffers
 are allowed 3%, and the SRAMs take 484,000 um2. At 52% this needs
 2,730,000 um2 of core less the keep-out. A die of height ``H`` at 1.6 to

@@ -103,3 +103,9 @@ max = 60
 [[goal]]
 figure = "bench_chip_cycles"
 max = 72
+
+# outline at RTL freeze: 1.6 to 1 with the northeast keep-out, sized for 52% utilization
+# (2159.04 x 1349.46 um = 2,913,538 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 2914000

@@ -38,8 +38,9 @@ set needed [expr {($placed_area + $macro_area) / $utilization}]
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, buffers %.0f%%, macros %.0f um2, usable core needed %.0f um2" \
   $cell_area $scan_area [expr {100 * $buffer_allowance}] $macro_area $needed]
 
-# Size the outline for utilization
-# Usable core is (aH - 2m)(H - 2m) less the keep-out's share (kH - m)^2; solve for H.
+# Check the fixed outline against the netlist and the macro rows
+# The outline was sized at RTL freeze and is now a setting, so only the
+# utilization that it gives this netlist is reported.
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set row_site [$lib findSite $site]
@@ -55,30 +56,29 @@ set history_width [microns [$history getWidth]]
 set history_height [microns [$history getHeight]]
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
-set m [expr {($margin_x + $margin_y) / 2.0}]
-set a [expr {$aspect - $keepout_side * $keepout_side}]
-set b [expr {-2.0 * $m * ($aspect + 1.0) + 2.0 * $keepout_side * $m}]
-set c [expr {3.0 * $m * $m - $needed}]
-set height_area [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+lassign $die_size die_width die_height
+set rows [expr {($die_height - 2.0 * $margin_y) / $row_height}]
+set sites [expr {($die_width - 2.0 * $margin_x) / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error "floorplan: die $die_width x $die_height um is not a whole number of rows and sites"
+}
+set rows [expr {int(round($rows))}]
+set sites [expr {int(round($sites))}]
 
-# Size the outline for the macro rows
-# A tap row and its gap must fit west of the keep-out, with a halo to it, and
-# each lane's band must be at least twice the history halo high.
-set row_length [expr {2.0 * $tap_width + $tap_gap}]
-set height_rows [expr {($row_length + 2.0 * $margin_x + $macro_halo) / ($aspect - $keepout_side)}]
-set height_stack [expr {2.0 * ($tap_height + $history_height + $margin_y) + $history_gap + 4.0 * $history_halo}]
-set height [tcl::mathfunc::max $height_area $height_rows $height_stack]
-if {$height == $height_area} {
-  puts [format "floorplan: height %.1f um set by utilization" $height]
-} else {
-  puts [format "floorplan: height %.1f um set by the macros, utilization alone needs %.1f um" $height $height_area]
+# Keep room for a tap row west of the keep-out and for each lane's band
+set row_length [expr {2.0 * $tap_width + $tap_gap + 2.0 * $margin_x + $macro_halo}]
+set stack_height [expr {2.0 * ($tap_height + $history_height + $margin_y) + $history_gap + 4.0 * $history_halo}]
+if {$row_length > $die_width - $keepout_side * $die_height || $stack_height > $die_height} {
+  error "floorplan: the macro rows need [format %.1f $row_length] x [format %.1f $stack_height] um"
 }
 
-# Snap to whole rows and sites
-set rows [expr {int(ceil(($height - 2.0 * $margin_y) / $row_height))}]
-set die_height [expr {$rows * $row_height + 2.0 * $margin_y}]
-set sites [expr {int(round(($aspect * $die_height - 2.0 * $margin_x) / $site_width))}]
-set die_width [expr {$sites * $site_width + 2.0 * $margin_x}]
+# Report the utilization of the fixed outline
+set keepout_core [expr {$keepout_side * $die_height - $margin_y}]
+set usable [expr {($die_width - 2.0 * $margin_x) * ($die_height - 2.0 * $margin_y) - $keepout_core * $keepout_core}]
+puts [format "floorplan: fixed outline gives %.1f%% utilization with buffers, %.1f%% without" \
+  [expr {100.0 * ($placed_area + $macro_area) / $usable}] \
+  [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $usable}]]
+
 set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 lassign $core core_left core_bottom core_right core_top
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core
