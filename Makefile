@@ -26,7 +26,7 @@ export FLOW_THREADS := $(TOOL_THREADS)
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(wildcard $(KIT)/sg13g2_sram/lef/RM_IHPSG13_[12]P_256x32_c2_bm_bist.lef) \
   $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
 LIBRARY := flow/lib/start.tcl flow/lib/checks.tcl flow/lib/scan.tcl
@@ -73,7 +73,7 @@ $(BLOCK_BUILD)/place.odb: $(BLOCK_BUILD)/place.stamp
 	$(PNR) flow/lib/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 # Stages after placement at the slow and fast corners
-FAST_KIT_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FAST_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_fast_1p32V_m55C.lib)
 CORNER_FILES := flow/lib/corners.tcl flow/$(DESIGN)/corners.tcl $(FAST_KIT_FILES)
 STAGE_FILES := $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) $(CORNER_FILES) $(FLOW_SETUP) flow/$(DESIGN)/layer_rc.tcl \

@@ -15,8 +15,12 @@ set tech_lef $platform/sg13g2_tech.lef
 set cell_lef $platform/sg13g2_stdcell.lef
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set macro_lefs [lmap macro $macros {string cat $kit/sg13g2_sram/lef/$macro.lef}]
+# The cells' Liberty is the platform's too, because sign-off times with it. The
+# kit's later revision is about 0.2 ns slower on the worst path, so timing on it
+# made the flow disagree with sign-off.
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set slow_corner slow_1p08V_125C
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib]
+set slow_libs [list $cell_libs/sg13g2_stdcell_$slow_corner.lib]
 foreach macro $macros {
   lappend slow_libs $kit/sg13g2_sram/lib/${macro}_$slow_corner.lib
 }

@@ -91,3 +91,29 @@ proc report_memory_paths {stage} {
       -group_path_count 2 -format full_clock_expanded -digits 3]
   }
 }
+
+# Copy a parasitics file with its capacitance unit scaled for a corner
+proc scale_spef {source target factor} {
+  set in [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# Read a corner's parasitics for that corner's scene in each mode
+proc read_corner_parasitics {stem} {
+  dict for {corner factor} $::corner_capacitance {
+    scale_spef $stem.spef ${stem}_$corner.spef $factor
+    foreach mode {func shift} {
+      read_spef -corner ${mode}_$corner ${stem}_$corner.spef
+    }
+  }
+}

@@ -27,8 +27,12 @@ report_to final_antennas.rpt {check_antennas -verbose}
 # Save before extraction, which drops the router's patches
 save_stage final
 
-# Time the extracted block
+# Time the extracted block at each corner
+# The timer reads extraction only from a parasitics file, with each corner's
+# capacitance scaled from the nominal rules as sign-off scales it.
 extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/final.spef
+read_corner_parasitics $build/final
 report_memory_paths final
 report_corner_paths final
 report_corner_slack final
