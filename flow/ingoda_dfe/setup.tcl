@@ -99,6 +99,17 @@ set scan_out_buffer sg13g2_buf_2
 set scan_out_gate sg13g2_and2_1
 set scan_mode_port scan_mode
 
+# Reset trees
+# Each reset synchronizer's net is rebuilt as a tree of buffers by location
+# after global placement, at the Liberty fanout limit, so repair finds it legal.
+set reset_pin RESET_B
+set reset_tree_fanout 8
+set reset_leaf_buffer sg13g2_buf_2
+set reset_tree_buffer sg13g2_buf_8
+set reset_root_buffer sg13g2_buf_16
+set reset_buffer_input A
+set reset_buffer_output X
+
 # Placement
 set place_density 0.60
 set setup_derate 0.05

@@ -3,15 +3,32 @@
 source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
+source flow/lib/reset.tcl
 
 open_stage floorplan
 set_dont_use [concat [kit_list dont_use.txt] [kit_list hold_cells.txt]]
 
 # Place for wire length and timing
+# The reset nets are held from the placer's repairs, so that their trees are
+# built once, from the placement, below.
+set reset_nets [reset_tree_nets]
+foreach net $reset_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
 global_placement -timing_driven -density $place_density
 
 # Stitch the chains by location
 scan_stitch
+
+# Build the reset trees from the placement
+# Their nets are then kept from later repairs, which would string the tree
+# out into chains of a dozen buffers.
+foreach net $reset_nets {
+  unset_dont_touch [get_nets [$net getName]]
+  build_reset_tree $net
+  set_dont_touch [get_nets [$net getName]]
+}
+set_dont_touch [get_nets [reset_tree_net_names]]
 read_checked_constraints
 check_endpoints
 
@@ -48,5 +65,6 @@ report_to place_summary.rpt {report_tns -digits 3}
 report_to place_summary.rpt {report_wns -digits 3}
 report_to place_summary.rpt {report_worst_slack -max -digits 3}
 report_to place_area.rpt {report_design_area}
+report_reset_trees place
 puts [format "place: worst setup slack %.3f ns, limit %.3f ns" [sta::worst_slack -max] $placed_wns_limit]
 save_stage place
