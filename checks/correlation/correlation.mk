@@ -96,3 +96,39 @@ check-margins-bad:
 	  bash $(CORRELATION_BAD)/expect.sh $$status $(CORRELATION_WORK)/bad/margins.log "FAIL margins: "
 
 .PHONY: correlation-fit check-correlation check-margins check-correlation-fit-bad check-correlation-bad check-margins-bad
+
+# Endpoint slack of each stage, mode and corner, each in a session of its own
+HOLD_STAGES := cts route extracted
+HOLD_SCENES := func_slow func_fast shift_slow shift_fast
+HOLD_TABLES := $(foreach stage,$(HOLD_STAGES),$(foreach scene,$(HOLD_SCENES),$(CORRELATION_WORK)/$(stage)_$(scene).tsv))
+
+define hold_table
+$(CORRELATION_WORK)/$(1)_$(2)_$(3).tsv: $(CORRELATION_FROM)/$(if $(filter extracted,$(1)),final,$(1)).odb $(CORRELATION_WORK)/extracted.spef \
+  checks/correlation/hold.tcl $(CORRELATION_LAYER_RC)
+	$$(call correlation_env,$(CORRELATION_WORK)) CORRELATION_STAGE=$(1) CORRELATION_MODE=$(2) CORRELATION_CORNER=$(3) \
+	  CORRELATION_LAYER_RC=$(CORRELATION_LAYER_RC) $$(PNR) checks/correlation/hold.tcl > $(CORRELATION_WORK)/hold_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(CORRELATION_WORK)/hold_$(1)_$(2)_$(3).log; exit 1; }
+	grep "^hold:" $(CORRELATION_WORK)/hold_$(1)_$(2)_$(3).log
+endef
+$(foreach stage,$(HOLD_STAGES),$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call hold_table,$(stage),$(mode),$(corner))))))
+
+# Hold margins that the flow's stages repair to
+hold_margin = $(shell awk '$$1 == "set" && $$2 == "$(1)_hold_margin" {print $$3}' flow/$(DESIGN)/$(2).tcl)
+CARRIED_HOLD_MARGINS = cts=$(call hold_margin,clock,clock) route=$(call hold_margin,route,route) memory=$(call hold_margin,memory,clock)
+
+# Hold slack lost by stage, the margins sized from it, and hold buffers by class
+check-hold-margins: $(HOLD_TABLES)
+	python3 -B checks/correlation/hold_margins.py --work $(CORRELATION_WORK) --carried $(CARRIED_HOLD_MARGINS) \
+	  2>&1 | tee $(CORRELATION_WORK)/hold_margins.rpt
+	$(call correlation_env,$(CORRELATION_WORK)) HOLD_STAGE=final $(PNR) checks/correlation/hold_buffers.tcl 2>&1 \
+	  | grep "^hold_buffers:" | tee -a $(CORRELATION_WORK)/hold_margins.rpt
+
+# The hold margin check must fail where an endpoint that met its margin fails after extraction
+check-hold-margins-bad:
+	@mkdir -p $(CORRELATION_WORK)/bad
+	python3 -B checks/correlation/hold_margins.py --work tests/cases/hold_margins_bad --carried cts=0.13 route=0.10 memory=0.16 \
+	  > $(CORRELATION_WORK)/bad/hold_margins.log 2>&1; \
+	  status=$$?; cat $(CORRELATION_WORK)/bad/hold_margins.log; \
+	  bash $(CORRELATION_BAD)/expect.sh $$status $(CORRELATION_WORK)/bad/hold_margins.log "FAIL hold margins: core/u_b/SCD met"
+
+.PHONY: check-hold-margins check-hold-margins-bad

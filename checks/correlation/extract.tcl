@@ -20,7 +20,14 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
 adjust_rc -cc_factor $slow_capacitance_factor -gndc_factor $slow_capacitance_factor
 write_spef $work/extracted.spef
+file copy -force $work/extracted.spef $work/extracted_slow.spef
 puts "extract: wrote $work/extracted.spef"
+
+# Write the fast corner's parasitics for hold
+set fast_factor [expr {$fast_capacitance_factor / $slow_capacitance_factor}]
+adjust_rc -cc_factor $fast_factor -gndc_factor $fast_factor
+write_spef $work/extracted_fast.spef
+puts "extract: wrote $work/extracted_fast.spef"
 
 # Time the extracted block at the slow corner
 set ::clock_tree_built 1

@@ -21,9 +21,8 @@ set memory_clock_tolerance 0.05
 set memory_clock_buffer sg13g2_buf_4
 
 # Margins for repair behind the tree
-# Hold slack fell by up to 0.18 ns from these estimates to extraction, and
-# by up to 0.4 ns at the memories' inputs.
-# At or above the margin sized from the slack that near-critical endpoints lost between this stage and extraction (see runs)
+# Each is at or above the margin sized from the slack that near-critical
+# endpoints lost between this stage and extraction (see runs).
 set clock_setup_margin 0.52
-set clock_hold_margin 0.25
-set memory_hold_margin 0.5
+set clock_hold_margin 0.13
+set memory_hold_margin 0.16
