@@ -5,6 +5,7 @@ TOOL_THREADS ?= 6
 
 all: place
 
+include flow/lib/design.mk
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -27,8 +28,8 @@ export FLOW_THREADS := $(TOOL_THREADS)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(wildcard $(KIT)/sg13g2_sram/lef/RM_IHPSG13_[12]P_256x32_c2_bm_bist.lef) \
-  $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+  $(MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef) \
+  $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 LIBRARY := flow/lib/start.tcl flow/lib/checks.tcl flow/lib/scan.tcl
 FLOORPLAN_FILES := $(FLOW_SETUP) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
 CONSTRAINT_FILES := $(wildcard constraints/$(DESIGN)_*.sdc)
@@ -74,7 +75,7 @@ $(BLOCK_BUILD)/place.odb: $(BLOCK_BUILD)/place.stamp
 
 # Stages after placement at the slow and fast corners
 FAST_KIT_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_fast_1p32V_m55C.lib)
+  $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
 CORNER_FILES := flow/lib/corners.tcl flow/$(DESIGN)/corners.tcl $(FAST_KIT_FILES)
 STAGE_FILES := $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) $(CORNER_FILES) $(FLOW_SETUP) flow/$(DESIGN)/layer_rc.tcl \
   $(FLOW_TECH_DIR)/*.tcl $(KIT_LISTS)/*.txt
@@ -107,9 +108,9 @@ $(BLOCK_BUILD)/final.odb: $(BLOCK_BUILD)/final.stamp
 # GDS of the routed block with the kit's cell and memory layouts
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(wildcard $(KIT)/sg13g2_sram/lef/RM_IHPSG13_[12]P_256x32_c2_bm_bist.lef)
+  $(MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef)
 LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-  $(wildcard $(KIT)/sg13g2_sram/gds/RM_IHPSG13_[12]P_256x32_c2_bm_bist.gds)
+  $(MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds)
 
 $(BLOCK_BUILD)/final.gds: $(BLOCK_BUILD)/final.odb flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd design=$(BLOCK_BUILD)/final.def -rd output=$@ \
