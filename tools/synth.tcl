@@ -1,13 +1,13 @@
-# Synthesis of ingoda_dfe
+# Block synthesis
 
-# Arguments: file list, output folder, cell lists folder, SDC
-if {[llength $argv] != 4} {
-    puts stderr "usage: gatesyn tools/synth.tcl FILE_LIST OUT_DIR KIT_LISTS SDC"
+# Arguments: file list, output folder, cell lists folder, SDC, top module, memories, reset ports, threads
+if {[llength $argv] != 8} {
+    puts stderr "usage: gatesyn tools/synth.tcl FILE_LIST OUT_DIR KIT_LISTS SDC TOP MEMORIES RESETS THREADS"
     exit 2
 }
-lassign $argv file_list out_dir kit_lists sdc_file
+lassign $argv file_list out_dir kit_lists sdc_file top memories resets threads
 file mkdir $out_dir
-set_thread_count 4
+set_thread_count $threads
 
 proc read_list {path} {
     set handle [open $path r]
@@ -22,7 +22,6 @@ proc read_list {path} {
 
 # Read the slow corner, standard cells first for the units
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memories {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach memory $memories {
     read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
@@ -54,13 +53,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Name the reset ports, asserted low at the start
-set_reset_inputs {core_rst_n sample_rst_n reg_rst_n}
+# Name the reset ports
+set_reset_inputs $resets
 
 # Read the RTL
 set sources [read_list $file_list]
 puts "synth: [llength $sources] source files from $file_list"
-read_rtl -top ingoda_dfe {*}$sources
+read_rtl -top $top {*}$sources
 link_design
 
 # Keep every instantiated clock gate, also one whose enable is constant
@@ -82,5 +81,5 @@ report_checks -path_count 20 > $out_dir/paths.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_check_types > $out_dir/electrical.rpt
 write_register_record $out_dir/registers.tsv
-write_netlist $out_dir/ingoda_dfe.v
-puts "synth: wrote $out_dir/ingoda_dfe.v"
+write_netlist $out_dir/$top.v
+puts "synth: wrote $out_dir/$top.v"

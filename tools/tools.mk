@@ -1,11 +1,11 @@
-# Tool commands for the Ingoda-DFE build
+# Tool commands of the flow
 
 TOOL_THREADS ?= 4
 BUILD ?= build
 RTL_LIST ?= rtl/files.f
 KIT_LISTS ?= $(BUILD)/kit
 SYNTH_DIR ?= $(BUILD)/synth
-FUNC_SDC ?= constraints/ingoda_dfe_func.sdc
+FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 RTL_SOURCES = $(shell cat $(RTL_LIST) 2>/dev/null)
 
@@ -24,30 +24,32 @@ $(KIT_LISTS)/dont_use.txt: flow/kit/cell_lists.tcl
 kit-lists: $(KIT_LISTS)/dont_use.txt
 
 # Synthesis
-SYNTH_NETLIST := $(SYNTH_DIR)/ingoda_dfe.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) $(KIT_LISTS)/dont_use.txt
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) $(KIT_LISTS)/dont_use.txt $(DESCRIPTION)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) $(KIT_LISTS) $(FUNC_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) $(KIT_LISTS) $(FUNC_SDC) $(DESIGN) "$(MACROS)" "$(RESET_PORTS)" \
+	  $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^synth:|FLOW-040' $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
 
 # Equivalence of the synthesized netlist with the RTL
 EQCHECK_WALL ?= 3600
+EQCHECK_BLOCK = --top $(DESIGN) --clocks $(CLOCK_PORTS) --resets $(RESET_LEVELS) --memories $(MACROS) \
+  --scan-enable $(SCAN_ENABLE) --scan-outputs $(SCAN_OUTPUTS)
 
 equivalence-synth: $(SYNTH_NETLIST)
 	python3 tools/eqcheck_job.py --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) \
-	  --work $(BUILD)/eqcheck/synth --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS)
+	  $(EQCHECK_BLOCK) --work $(BUILD)/eqcheck/synth --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS)
 
 .PHONY: kit-lists synth equivalence-synth
 
 # Equivalence of the placed, stitched netlist with the RTL
-PLACED_NETLIST ?= $(BUILD)/ingoda_dfe/place.v
+PLACED_NETLIST ?= $(BUILD)/$(DESIGN)/place.v
 
 equivalence-place: $(PLACED_NETLIST)
 	python3 tools/eqcheck_job.py --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) \
-	  --work $(BUILD)/eqcheck/place --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS)
+	  $(EQCHECK_BLOCK) --work $(BUILD)/eqcheck/place --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS)
 
 .PHONY: equivalence-place
