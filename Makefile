@@ -24,6 +24,7 @@ export FLOW_SDC := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 export FLOW_KIT_LISTS := $(KIT_LISTS)
 export FLOW_THREADS := $(TOOL_THREADS)
+export FLOW_MAIN_CLOCK := $(firstword $(CLOCK_PORTS))
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

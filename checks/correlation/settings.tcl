@@ -4,4 +4,4 @@
 set slow_capacitance_factor 1.12
 
 # Clock whose period sets the WNS tolerance
-set main_clock core_clk
+set main_clock $::env(FLOW_MAIN_CLOCK)
