@@ -92,8 +92,8 @@ file mkdir $out_dir
 
 # Build the don't-use list
 # The kit's exclusion lists for synthesis and layout come first, unchanged.
-# They hold the clock gates lgcp_1 and slgcp_1, which only the clock_gate
-# wrapper instantiates, the bus keeper sighold, the scan flop with set and
+# They hold the clock gates lgcp_1 and slgcp_1, which the RTL may still
+# instantiate, the bus keeper sighold, the scan flop with set and
 # reset sdfbbp_1, which scan insertion never needs, and dfrbp_2, which the kit
 # bars without a stated reason (dfrbpq_2 gives the same drive).
 set dont_use [lsort -unique [concat \
@@ -104,12 +104,12 @@ set dont_use [lsort -unique [concat \
 # barred, so that no step sizes logic into them.
 lappend dont_use {*}$library_barred
 
-# Tighten the kit: bar three-state drivers, because the design has no
-# internal bus and sign-off fails a net with several drivers.
+# Tighten the kit: bar three-state drivers, because sign-off fails a net
+# with several drivers.
 lappend dont_use {*}[matching $kit(TRISTATE_CELLS)]
 
-# Tighten the kit: bar the latches, because the design is edge-triggered
-# throughout and sign-off fails any latch that is not listed.
+# Tighten the kit: bar the latches, because sign-off fails any latch that
+# is not listed.
 lappend dont_use {*}[matching {sg13g2_dlh* sg13g2_dll*}]
 set dont_use [lsort -unique $dont_use]
 require $dont_use "the don't-use list"

@@ -170,7 +170,7 @@ proc scan_order {flops count} {
 }
 
 # Drive a scan output port from the end of a chain
-# The chain end is gated by scan_mode, so the port stays at 0 in functional
+# The chain end is gated by the scan mode port, so the port stays at 0 in functional
 # operation instead of following a flop that the reset may leave unknown.
 proc drive_scan_output {port net tail} {
   set block [ord::get_db_block]
