@@ -1,0 +1,158 @@
+Flow guide
+==========
+
+The flow takes a block from RTL through synthesis, floorplan, placement, clock trees and routing to a GDS on
+IHP SG13G2, and runs the sign-off command on the result. It is made of the flow library in ``flow/lib``, the
+kit cell lists that ``flow/kit/cell_lists.tcl`` derives from the installed kit, and the tool commands in
+``tools/``. None of these names a block. What belongs to a block lies in its own files, listed below, so you
+bring a new block to the flow by writing those files and nothing else. Ingoda-DFE's files serve as the
+example throughout.
+
+Choosing the block
+------------------
+
+make takes the block by the variable ``DESIGN``, which is ``ingoda_dfe`` unless you give another::
+
+    make final DESIGN=your_block TOOL_THREADS=4
+
+``DESIGN`` is also the name of the block's top module, and make stops when the design description names
+another top. ``TOOL_THREADS`` sets the threads of synthesis, layout, equivalence and sign-off runs. The
+layout stages write under ``build/DESIGN/``, with reports in ``build/DESIGN/reports`` and logs in
+``build/DESIGN/logs``. Synthesis writes under ``build/synth/``. A layout stage reruns only when the content
+of one of its inputs changes.
+
+Block files
+-----------
+
+You write the files below, with your block's name in place of ``DESIGN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``signoff/DESIGN.toml``
+     - The sign-off configuration. Its ``design`` key names the design description. make writes the supply
+       feed points to ``signoff/DESIGN.sources.toml`` for it to include.
+   * - Design description (``design.json`` for Ingoda-DFE)
+     - Top module, clock ports with the main clock first, reset ports with their active level, the kit
+       memories under ``macros``, and the RTL files and testbench that sign-off reads. The main clock's
+       period sets the correlation check's WNS tolerance.
+   * - ``rtl/files.f``
+     - The RTL files in reading order.
+   * - ``constraints/DESIGN_func.sdc``
+     - Constraints of the functional mode. Files that both modes source are named
+       ``constraints/DESIGN_*.sdc`` too, so that a change to them reruns the stages.
+   * - ``constraints/DESIGN_shift.sdc``
+     - Constraints of the scan shift mode.
+   * - ``flow/DESIGN/setup.tcl``
+     - Block settings: the top (``design``), the kit views (``tech_lef``, ``cell_lef``, ``macro_lefs``,
+       ``slow_libs``), routing layers, scan (``scan_chains``, ``scan_enable``, ``scan_outputs``, the scan
+       flops' pins), ``test_ports``, placement density, derate and ``place_setup_margin``.
+   * - ``flow/DESIGN/floorplan.tcl``
+     - Outline, rows and tracks, macro placement and blockages, pin edges. It must leave every macro fixed.
+   * - ``flow/DESIGN/pdn.tcl``
+     - Supply connections and the power grid.
+   * - ``flow/DESIGN/clock.tcl``
+     - Tree cells, clustering and skew bound, the memories' clock pins (``memory_clock_pins``) and how far
+       ahead of their feeding registers they are clocked, and the repair margins behind the tree.
+   * - ``flow/DESIGN/route.tcl``
+     - Repair margins on the global routes, the antenna margin, and the extraction rules
+       (``extraction_rules``).
+   * - ``flow/DESIGN/corners.tcl``
+     - ``corner_libs``, the Liberty files of the corners ``slow`` and ``fast``.
+   * - ``flow/DESIGN/layer_rc.tcl``
+     - Layer resistance and capacitance for the estimates. ``make correlation-fit`` rewrites it from a
+       routed run. It may start empty, and the first-order values of the technology stage then stand.
+   * - ``signoff/DESIGN_extra.toml``
+     - Sign-off configuration of the kit's extra DRC rule sets.
+
+Stages
+------
+
+Each layout stage is a script of ``flow/lib``. Besides the block files in the table, every stage from the
+floorplan on reads ``setup.tcl`` and the functional constraints, and the clock tree, global route and
+detailed route stages read ``corners.tcl`` and the constraints of both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 34 28
+
+   * - Stage
+     - make target
+     - Reads from the block files
+     - Writes
+   * - Cell lists
+     - ``kit-lists``
+     - nothing
+     - ``build/kit/*.txt``
+   * - Synthesis
+     - ``synth``
+     - ``rtl/files.f``, the functional constraints, memories and resets of the description
+     - ``build/synth/DESIGN.v``, reports, stages for the equivalence check
+   * - Technology
+     - ahead of ``floorplan``
+     - ``tech_lef`` and the layer settings of ``setup.tcl``
+     - ``build/DESIGN/technology/``
+   * - Floorplan
+     - ``floorplan``
+     - ``floorplan.tcl``, ``pdn.tcl``
+     - ``floorplan.odb``, ``.def``, ``.v``
+   * - Placement
+     - ``place``
+     - ``layer_rc.tcl``
+     - ``place.odb``, ``.def``, ``.v``, ``place.png``
+   * - Clock trees
+     - ``cts``
+     - ``clock.tcl``, ``layer_rc.tcl``
+     - ``cts.odb``, ``.def``, ``.v``
+   * - Global route
+     - ``route``
+     - ``clock.tcl``, ``route.tcl``, ``layer_rc.tcl``
+     - ``route.odb``, ``.def``, ``.v``, ``route.guide``
+   * - Detailed route
+     - ``final``
+     - ``route.tcl``, ``layer_rc.tcl``
+     - ``final.odb``, ``.def``, ``.v``, ``final.gds``, ``final.png``
+   * - Hand-off views
+     - ``views``
+     - ``corners.tcl``, ``route.tcl``, every ``constraints/*.sdc``
+     - ``build/DESIGN/views/``
+   * - Equivalence
+     - ``equivalence-synth``, ``equivalence-place``
+     - ``rtl/files.f``, clocks, resets and memories of the description, ``scan_enable`` and
+       ``scan_outputs`` of ``setup.tcl``
+     - a work folder of the check under ``build/``
+   * - Correlation
+     - ``correlation-fit``, ``check-correlation``, ``check-margins``
+     - main clock of the description, ``route.tcl``, the setup margins of ``setup.tcl``, ``clock.tcl``
+       and ``route.tcl``
+     - ``flow/DESIGN/layer_rc.tcl``, ``build/correlation/``
+   * - Sign-off
+     - ``signoff``
+     - ``signoff/DESIGN.toml`` and the files it includes
+     - ``signoff/DESIGN.sources.toml``, sign-off's record, then the project's own checks
+
+The floorplan stage links the netlist, sources your ``floorplan.tcl``, swaps flops for their scan twins, and
+sources your ``pdn.tcl``. It stops on a constraint that matches nothing and on an endpoint without a
+timing check, and after the grid on a macro that is loose, outside the core, off the grid or overlapping
+another, on an unconnected supply pin and on a broken grid. Placement stitches the chains by location, one
+group of chains per clock as ``scan_chains`` gives them, and repairs setup to ``place_setup_margin``. The
+clock tree stage takes the memories' clock pins off the tree and hangs them higher on it once it stands.
+The detailed route stage fills the rows and times the extracted block.
+
+What the library assumes
+------------------------
+
+Memories are kit SRAMs. make, synthesis and the equivalence check find their views in the kit's SRAM folder
+by the names in the description, while the layout stages read the views that ``setup.tcl`` and
+``corners.tcl`` list, so name the same memories in all three. Every block has scan. Chain *i* runs from
+bit *i* of the input port that ``scan_inputs`` names in ``setup.tcl`` to bit *i* of the output port that
+``scan_outputs`` names, and the port that ``scan_mode_port`` names gates each chain end. The block has a
+functional and a scan shift mode, and the corners ``slow`` and ``fast``.
+
+The floorplan, scan shift, reset and current density checks in ``checks/``, and ``checks/ci.sh``, which
+``make signoff``, ``make ci-flow`` and ``make ci`` run, were written for Ingoda-DFE. They hold its chain
+counts, pin edges, reset domains and paths. Give your block checks of its own before you rely on those
+targets.

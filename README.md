@@ -56,7 +56,7 @@ Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, design review, the flow guide for a new block (`flow_guide.rst`) |
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench |
