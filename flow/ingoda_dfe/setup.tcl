@@ -101,12 +101,15 @@ set scan_mode_port scan_mode
 
 # Reset trees
 # Each reset synchronizer's net is rebuilt as a tree of buffers by location
-# after global placement, at the Liberty fanout limit, so repair finds it legal.
+# after global placement. Leaves take eight pins, the Liberty fanout limit.
+# Upper levels take four and are strong, because their long wires were seen
+# by repair to be at risk of being flipped by switching neighbours.
 set reset_pin RESET_B
 set reset_tree_fanout 8
-set reset_leaf_buffer sg13g2_buf_2
-set reset_tree_buffer sg13g2_buf_8
+set reset_level_fanouts {8 8 4}
+set reset_level_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 set reset_root_buffer sg13g2_buf_16
+set reset_spaced_level 3
 set reset_buffer_input A
 set reset_buffer_output X
 

@@ -29,6 +29,7 @@ foreach net $reset_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 set_dont_touch [get_nets [reset_tree_net_names]]
+space_reset_trees
 read_checked_constraints
 check_endpoints
 

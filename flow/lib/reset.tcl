@@ -47,8 +47,8 @@ proc node_input {node} {
 }
 
 # Split nodes by median cuts across the longer side until each group fits one driver
-proc split_nodes {nodes} {
-  if {[llength $nodes] <= $::reset_tree_fanout} {
+proc split_nodes {nodes fanout} {
+  if {[llength $nodes] <= $fanout} {
     return [list $nodes]
   }
   set points [lmap node $nodes {list $node {*}[node_location $node]}]
@@ -60,9 +60,9 @@ proc split_nodes {nodes} {
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
 
   # Cut at a multiple of the fanout, so that leaves come out full
-  set groups [expr {int(ceil([llength $nodes] / double($::reset_tree_fanout)))}]
-  set cut [expr {int(ceil($groups / 2.0)) * $::reset_tree_fanout}]
-  return [concat [split_nodes [lrange $sorted 0 $cut-1]] [split_nodes [lrange $sorted $cut end]]]
+  set groups [expr {int(ceil([llength $nodes] / double($fanout)))}]
+  set cut [expr {int(ceil($groups / 2.0)) * $fanout}]
+  return [concat [split_nodes [lrange $sorted 0 $cut-1] $fanout] [split_nodes [lrange $sorted $cut end] $fanout]]
 }
 
 # Build a tree of buffers from a net to its reset pins, level by level
@@ -73,12 +73,16 @@ proc build_reset_tree {net} {
   set sink_count [llength $nodes]
   set level 0
   set buffers 0
-  while {[llength $nodes] > $::reset_tree_fanout} {
+  while 1 {
+    set fanout [lindex $::reset_level_fanouts [expr {min($level + 1, [llength $::reset_level_fanouts]) - 1}]]
+    if {[llength $nodes] <= $fanout} {
+      break
+    }
     incr level
-    set master [[ord::get_db] findMaster [expr {$level == 1 ? $::reset_leaf_buffer : $::reset_tree_buffer}]]
+    set master [[ord::get_db] findMaster [lindex $::reset_level_buffers [expr {min($level, [llength $::reset_level_buffers]) - 1}]]]
     set next {}
     set index 0
-    foreach group [split_nodes $nodes] {
+    foreach group [split_nodes $nodes $fanout] {
       set name reset_tree_${root}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block ${name}_net]
@@ -171,4 +175,20 @@ proc report_reset_slack {stage} {
     report_to ${stage}_reset_trees.rpt [list report_checks -to $pins -path_delay max -scenes $name -format end -digits 3]
     report_to ${stage}_reset_trees.rpt [list report_checks -to $pins -path_delay min -scenes $name -format end -digits 3]
   }
+}
+
+# Space the upper levels' nets from their neighbours
+# Their wires cross the core, and coupling to switching neighbours could
+# otherwise pull a reset pin half way to the other supply.
+proc space_reset_trees {} {
+  create_ndr -name reset_spacing -spacing *2
+  set spaced 0
+  foreach name [reset_tree_net_names] {
+    if {[regexp {_(\d+)_\d+_net$} $name -> level] && $level < $::reset_spaced_level} {
+      continue
+    }
+    assign_ndr -ndr reset_spacing -net $name
+    incr spaced
+  }
+  puts "reset: $spaced nets of the upper levels get double spacing"
 }
