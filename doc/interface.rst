@@ -166,6 +166,38 @@ it in progress. ``queue_level`` depends on when in the chip the read is
 performed and serves monitoring only.
 ======  ================  ===========================================================
 
+Start-up sequence
+-----------------
+
+After a core reset, bring the taps up with the steps below. They train
+the feedforward taps on the pilot chips of one slot before the feedback
+filter adapts, because feedback taps that adapt on the wrong decisions of
+untrained feedforward taps spread out and keep the decisions wrong. Counts
+are the formed-chip counts that write acknowledges return, in which the
+first marked chip is chip 0, and the strobes of consecutive slots are
+2048 chips apart.
+
+====  =====================================  =====================================================
+Step  When                                   Action
+====  =====================================  =====================================================
+1     after the core is ready, before the    write ``CONTROL`` = 0x0000_0121: ``ff_adapt`` set,
+      first strobe                           ``mu_shift`` 1, ``fb_adapt`` and ``fb_enable`` clear
+2     first strobe                           ``slot_modulation`` 3, so that only the slot's 192
+                                             pilot chips train the taps
+3     every later strobe                     the slot's own modulation
+4     after the second strobe, performed     write ``CONTROL`` = 0x0000_0723, its reset value:
+      with a count of 2536 or less           ``fb_enable`` and ``fb_adapt`` set in this one write,
+                                             ``fb_shift`` 2, ``mu_shift`` 3
+====  =====================================  =====================================================
+
+A count of 2536 or less lets the feedback filter adapt from the second
+slot's first pilot chip on. Set ``fb_enable`` and ``fb_adapt`` together:
+``fb_adapt`` does nothing while ``fb_enable`` is clear, and ``fb_enable``
+alone adds feedback taps that do not adapt. A sample-domain reset or an
+overrun keeps the taps, so the sequence is needed only after a core
+reset. Model runs of the sequence are recorded in Feedback adaptation on
+the late-path channel.
+
 Where requests meet
 -------------------
 

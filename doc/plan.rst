@@ -314,6 +314,37 @@ window. Feedback taps, decision history and error queue
 are cleared by the reset itself. Until this pass ends, the core accepts no
 sample word and no register access.
 
+Adaptation after a reset
+------------------------
+
+The feedback filter can only learn from decisions that the feedforward
+taps already get right. The initial tap at the window centre takes the
+path that the strobe marks as the strongest, and when a stronger path
+comes later most re-spread decisions are wrong until the feedforward taps
+have moved to it. Feedback taps that adapt meanwhile correlate the errors
+with those wrong decisions and spread out, and their output then adds
+enough noise to keep the decisions wrong, so the two filters hold each
+other back for about a slot (Feedback adaptation on the late-path
+channel).
+
+After a core reset the taps are therefore brought up in two phases.
+
+* Training, for the first slot. Only the feedforward taps adapt, with a
+  larger step than in tracking, and only on pilot chips. The slot is
+  given modulation code 3, so no data decision is made and no data error
+  is queued, and the feedback filter is off.
+* Tracking, from the second slot on. Data decisions are made, the
+  feedforward step returns to its reset value, and the feedback filter is
+  added to the output and starts adapting from zero taps in the same
+  write.
+
+Training on decisions instead of pilot chips alone settles faster on a
+QPSK slot, but on a 16-QAM slot with a late strongest path it takes
+several more half slots. The register writes and their timing are given in
+the interface specification (Start-up sequence). The reset value of
+``CONTROL`` adapts both filters from the first chip, which suits a channel
+whose first path is the strongest.
+
 Order and boundary rules
 ------------------------
 
