@@ -1290,6 +1290,14 @@ module ingoda_dfe_tb;
   localparam real LATE_TAP_MAGNITUDE = 1024.0;
   localparam real LATE_TAP_DEGREES = 30.0;
 
+  // weak first path and the strongest path three chips later
+  function automatic void late_path_channel(real late_degrees[2]);
+    tx.clear_paths();
+    tx.add_path(0, 0.5, 20.0, 0.45, -10.0);
+    tx.add_path(6, 0.9, late_degrees[0], 0.85, late_degrees[1]);
+    tx.noise = 1.0;
+  endfunction
+
   task automatic test_late_path();
     real initial_share;
     real final_share;
@@ -1302,10 +1310,7 @@ module ingoda_dfe_tb;
     real magnitude;
     real error_degrees;
     late_degrees = '{-70.0, 50.0};
-    tx.clear_paths();
-    tx.add_path(0, 0.5, 20.0, 0.45, -10.0);
-    tx.add_path(6, 0.9, late_degrees[0], 0.85, late_degrees[1]);
-    tx.noise = 1.0;
+    late_path_channel(late_degrees);
     power_on();
 
     // Keep the feedback filter off: its lags of 20 to 35 chips can't reach this path, and adapting it on the
@@ -1353,6 +1358,83 @@ module ingoda_dfe_tb;
                           tap_i, tap_q));
     end
     compare_registers("after the late path");
+  endtask
+
+  // the late-path channel with the feedback filter brought up by the start-up sequence
+  localparam int SLOT_CHIPS = 2048;
+  localparam int LATE_PATH_OFFSET = 45;
+  localparam bit [31:0] CONTROL_TRAINING = 32'h0000_0121;
+
+  // The tracking write must be performed after the second strobe and with a count of 2536 or less, so that the
+  // feedback filter adapts from the second slot's first pilot chip on.
+  localparam int TRACKING_WRITE_LAST = 2536;
+
+  // second slot through its second pilot burst (positions 1488 to 1583)
+  localparam int STARTUP_CHIPS = SLOT_CHIPS + DECISION_DELAY + 1584 + 4;
+
+  // Feedback taps that have adapted through the second slot reach a norm of 800 to 1,200 (unity is 16,384), and
+  // taps left at zero show that fb_adapt never took effect.
+  localparam real FEEDBACK_NORM_LEAST = 256.0;
+
+  task automatic test_late_path_feedback();
+    real late_degrees[2];
+    real share;
+    real norm;
+    int count;
+    int first;
+    int write_count;
+    int tap_i;
+    int tap_q;
+    late_degrees = '{-70.0, 50.0};
+    late_path_channel(late_degrees);
+    power_on();
+
+    // train the feedforward taps alone on the first slot's pilot chips
+    write_register(ADDR_CONTROL, CONTROL_TRAINING);
+    tx.start_slot(LATE_PATH_OFFSET, 3);
+    tx.add_chips(SLOT_CHIPS);
+
+    // track from the second slot on, with its own modulation and the PN phase 2048 chips on
+    tx.start_slot(LATE_PATH_OFFSET + SLOT_CHIPS / 64, 0);
+    tx.add_chips(STARTUP_CHIPS - SLOT_CHIPS);
+    stream_on = 1'b1;
+
+    // return to the reset value once the second slot's marked chip is out
+    wait_chips(SLOT_CHIPS + 1);
+    write_register(ADDR_CONTROL, CONTROL_RESET);
+    write_count = sb.last_write_count;
+    $display("%t CONTROL %08h performed with count %0d (second strobe at %0d, last allowed %0d)", $realtime,
+             CONTROL_RESET, write_count, SLOT_CHIPS, TRACKING_WRITE_LAST);
+    if (write_count <= SLOT_CHIPS || write_count > TRACKING_WRITE_LAST)
+      sb.fail($sformatf("tracking write performed with count %0d, outside %0d to %0d", write_count, SLOT_CHIPS + 1,
+                        TRACKING_WRITE_LAST));
+    drain();
+
+    // Every burst after the first must agree: the first slot's second burst ends the training, and the second
+    // slot's bursts are the first with the feedback filter added and adapting.
+    for (int b = 0; b < 4; b++) begin
+      first = DECISION_DELAY + 464 + 1024 * b;
+      share = sb.pilot_sign_agreement(first, first + 95, count);
+      $display("%t pilot sign agreement %0.3f over %0d chips of burst %0d, chips %0d to %0d%s", $realtime, share,
+               count, b, first, first + 95, b == 0 ? ", during training" : $sformatf(" (bound %0.2f)",
+               LATE_PATH_AGREEMENT));
+      if (count != 96) sb.fail($sformatf("%0d pilot chips compared in burst %0d, expected 96", count, b));
+      if (b > 0 && share < LATE_PATH_AGREEMENT)
+        sb.fail($sformatf("pilot sign agreement %0.3f in burst %0d, below %0.2f", share, b, LATE_PATH_AGREEMENT));
+    end
+
+    // the feedback taps must have adapted, and match the model
+    compare_taps(1'b0, "after the start-up sequence");
+    norm = 0.0;
+    for (int j = 0; j < 16; j++) begin
+      sb.model.fb_tap(j, tap_i, tap_q);
+      norm += real'(tap_i * tap_i + tap_q * tap_q);
+    end
+    norm = $sqrt(norm);
+    $display("%t feedback tap norm %0.0f (least %0.0f)", $realtime, norm, FEEDBACK_NORM_LEAST);
+    if (norm < FEEDBACK_NORM_LEAST)
+      sb.fail($sformatf("feedback tap norm %0.0f: the feedback filter did not adapt", norm));
+    compare_registers("after the start-up sequence");
   endtask
 
   // outcomes of one attempt at an overrun that drops the word a waiting strobe marks
@@ -1773,6 +1855,7 @@ module ingoda_dfe_tb;
       "strobes": test_strobes();
       "registers": test_registers();
       "late_path": test_late_path();
+      "late_path_feedback": test_late_path_feedback();
       "strobe_discard": test_strobe_discard();
       "tap_idle": test_tap_idle();
       default: sb.fail($sformatf("unknown test %s", name));
