@@ -72,7 +72,7 @@
       "+test=slot_change",
       "+test=echo +then=late_path",
       "+test=pn_offsets",
-      "+test=saturation",
+      "+test=saturation +then=late_path_feedback",
       "+test=strobes +then=strobe_discard",
       "+test=registers"
     ]
