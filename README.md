@@ -33,7 +33,7 @@ The sign-off command passes the block: `make signoff` from a clean checkout (run
 
 ## Known limitations
 
-- The feedback filter settles late if it adapts while the feedforward taps are still training, because it then learns from wrong decisions. On a channel whose strongest path comes three chips after the first, with both filters adapting from the same chip, the model's pilot signs agree on 60 to 88% of the chips of the first slot's second pilot burst, against 99 to 100% under the start-up sequence of the interface specification (Feedback adaptation on the late-path channel). No bench run covers that sequence yet, and the bench run `test=late_path` runs with the feedback off.
+- The feedback filter settles late if it adapts while the feedforward taps are still training, because it then learns from wrong decisions. On a channel whose strongest path comes three chips after the first, with both filters adapting from the same chip, the model's pilot signs agree on 60 to 88% of the chips of the first slot's second pilot burst, against 99 to 100% under the start-up sequence of the interface specification (Feedback adaptation on the late-path channel). The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on that channel with the RTL and the model in agreement on every chip, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95%. The bench run `test=late_path` runs with the feedback off.
 - The rule that a strobe in the cycle of the first word taken counts is not exercised, because the bench keeps strobes five core cycles from the edges that deliver words.
 - Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass).
 
