@@ -101,7 +101,7 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
      - ``floorplan.odb``, ``.def``, ``.v``
    * - Placement
      - ``place``
-     - ``layer_rc.tcl``
+     - ``layer_rc.tcl``, the reset tree settings of ``setup.tcl``
      - ``place.odb``, ``.def``, ``.v``, ``place.png``
    * - Clock trees
      - ``cts``
@@ -125,9 +125,9 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
        ``scan_outputs`` of ``setup.tcl``
      - a work folder of the check under ``build/``
    * - Correlation
-     - ``correlation-fit``, ``check-correlation``, ``check-margins``
-     - main clock of the description, ``route.tcl``, the setup margins of ``setup.tcl``, ``clock.tcl``
-       and ``route.tcl``
+     - ``correlation-fit``, ``check-correlation``, ``check-margins``, ``check-hold-margins``
+     - main clock of the description, ``route.tcl``, ``corners.tcl``, the setup margins of ``setup.tcl``,
+       ``clock.tcl`` and ``route.tcl``, and the hold margins of ``clock.tcl`` and ``route.tcl``
      - ``flow/DESIGN/layer_rc.tcl``, ``build/correlation/``
    * - Sign-off
      - ``signoff``
@@ -135,12 +135,18 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
      - ``signoff/DESIGN.sources.toml``, sign-off's record, then the project's own checks
 
 The floorplan stage links the netlist, sources your ``floorplan.tcl``, swaps flops for their scan twins, and
-sources your ``pdn.tcl``. It stops on a constraint that matches nothing and on an endpoint without a
+sources your ``pdn.tcl``. Ingoda-DFE's ``floorplan.tcl`` takes the die from ``die_size`` in ``setup.tcl``,
+because the outline is frozen once the RTL is. It stops on a constraint that matches nothing and on an endpoint without a
 timing check, and after the grid on a macro that is loose, outside the core, off the grid or overlapping
 another, on an unconnected supply pin and on a broken grid. Placement stitches the chains by location, one
-group of chains per clock as ``scan_chains`` gives them, and repairs setup to ``place_setup_margin``. The
+group of chains per clock as ``scan_chains`` gives them, rebuilds every net that drives more than
+``reset_tree_fanout`` pins named ``reset_pin`` as a buffer tree (``reset_level_fanouts``,
+``reset_level_buffers``, ``reset_root_buffer``, with double spacing from ``reset_spaced_level`` up), keeps
+the tree from later repairs, and repairs setup to ``place_setup_margin``. The
 clock tree stage takes the memories' clock pins off the tree and hangs them higher on it once it stands.
-The detailed route stage fills the rows and times the extracted block.
+The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
+the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, extracts the block,
+and times it at each corner with the capacitance scaled by ``corner_capacitance`` of ``corners.tcl``.
 
 What the library assumes
 ------------------------
