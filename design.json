@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=capacity",
       "+test=core_reset",
-      "+test=sample_reset",
+      "+test=sample_reset +then=strobe_first_word",
       "+test=reg_reset",
       "+test=tap_access +then=tap_idle",
       "+test=slot_change",

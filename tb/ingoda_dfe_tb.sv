@@ -99,6 +99,9 @@ module ingoda_dfe_tb;
 
   always @(posedge core_clk) core_cycles <= core_cycles + 1;
 
+  realtime core_rise_time = 0.0;
+  always @(posedge core_clk) core_rise_time = $realtime;
+
   // bench state
   transmitter tx;
   scoreboard sb;
@@ -175,6 +178,11 @@ module ingoda_dfe_tb;
   // strobe for one core cycle, with the settings valid only in that cycle
   task automatic strobe_pulse(bit [8:0] pn_offset, bit [1:0] modulation);
     @(negedge core_clk);
+    strobe_from_here(pn_offset, modulation);
+  endtask
+
+  // strobe sampled on the next core clock rise, called just after a fall
+  task automatic strobe_from_here(bit [8:0] pn_offset, bit [1:0] modulation);
     slot_strobe = 1'b1;
     slot_pn_offset = pn_offset;
     slot_modulation = modulation;
@@ -463,7 +471,7 @@ module ingoda_dfe_tb;
   endtask
 
   // core reset alone with the stream idle, so that the next part starts from the model's state
-  task automatic restart_core();
+  task automatic restart_core(bit offer_words = 1'b1);
     stream_on = 1'b0;
     repeat (4) @(negedge sample_clk);
     core_rst_n = 1'b0;
@@ -476,8 +484,10 @@ module ingoda_dfe_tb;
     core_rst_n = 1'b1;
     core_release_cycle = core_cycles;
     wait_ready("after a core reset");
-    lead_in();
-    stream_on = 1'b1;
+    if (offer_words) begin
+      lead_in();
+      stream_on = 1'b1;
+    end
   endtask
 
   // wait until every word is out and its chip is formed
@@ -1675,6 +1685,132 @@ module ingoda_dfe_tb;
     end_part();
   endtask
 
+  // The change flag of a word reaches the core on the second core clock rise after the word's sample clock
+  // rise, and the core takes the word on the third.
+  localparam int TAKE_EDGE = 3;
+
+  // A sample clock rise this close to a core clock rise could meet the synchronizer on either side of it.
+  localparam real EDGE_MARGIN = 1.0;
+
+  // enough chips after the first word to reach chip 0 of the slot and two data symbols
+  localparam int FIRST_WORD_CHIPS = 60;
+
+  // wait for a sample clock fall whose next rise keeps EDGE_MARGIN from every core clock rise
+  task automatic wait_clear_sample_edge();
+    real phase;
+    for (int tries = 0; tries < 40; tries++) begin
+      @(negedge sample_clk);
+      phase = $realtime + sample_period / 2.0 - core_rise_time;
+      phase -= core_period * $floor(phase / core_period);
+      if (phase >= EDGE_MARGIN && phase <= core_period - EDGE_MARGIN) return;
+    end
+    fatal("no sample clock rise clear of the core clock rises in 40 sample clocks");
+  endtask
+
+  // Offer the first word since initialization or a sample reset with a strobe lead core cycles before the cycle
+  // that takes it, then a slot with no strobe of its own.
+  task automatic first_word_strobe(int lead, bit [8:0] pn_offset, bit [1:0] modulation, string where);
+    stimulus_t item;
+    longint word_cycle;
+    bit [31:0] count_before;
+    bit [31:0] value;
+    int discarded;
+    int strobe_edge;
+    int formed;
+
+    // state before the word
+    read_register(ADDR_CHIP_COUNT, count_before);
+    sb.flush();
+    discarded = sb.model.discarded_count();
+    stream_on = 1'b0;
+    tx.add_junk_words(1);
+    item = tx.items.pop_front();
+
+    // Keep words_taken clear until the stream restarts, since the strobe lies inside STROBE_CLEARANCE of the
+    // word's edge on purpose. The word is driven 1 ns after the fall, once the stream has cleared sample_valid.
+    words_taken = 1'b0;
+    wait_clear_sample_edge();
+    #1;
+    sample_valid = 1'b1;
+    sample_data = item.word;
+    @(posedge sample_clk);
+    word_cycle = core_cycles;
+    since_word = 0;
+    words_delivered++;
+
+    // Feed the model a strobe in the take cycle after the word, and an earlier one before it.
+    if (lead == 0) sb.take(item, word_cycle);
+    do @(negedge core_clk); while (core_cycles < word_cycle + TAKE_EDGE - 1 - lead);
+    strobe_from_here(pn_offset, modulation);
+    if (lead != 0) sb.take(item, word_cycle);
+    strobe_edge = int'(last_strobe_cycle + 1 - word_cycle);
+    $display("%t strobe %s, sampled on core clock rise %0d after the word's sample clock rise", $realtime, where,
+             strobe_edge);
+    if (strobe_edge != TAKE_EDGE - lead)
+      sb.fail($sformatf("strobe %s sampled on core clock rise %0d, not %0d", where, strobe_edge, TAKE_EDGE - lead));
+
+    // slot set by the strobe
+    tx.start_slot(pn_offset, modulation, 1'b0);
+    tx.add_chips(FIRST_WORD_CHIPS);
+    words_taken = 1'b1;
+    stream_on = 1'b1;
+    drain();
+
+    // every chip formed, or none
+    read_register(ADDR_CHIP_COUNT, value);
+    formed = int'(16'(value - count_before));
+    $display("%t strobe %s: %0d chips formed", $realtime, where, formed);
+    if (lead == 0) begin
+      expect_discarded(discarded, 0, $sformatf("strobe %s", where));
+      if (formed != FIRST_WORD_CHIPS)
+        sb.fail($sformatf("%0d chips formed after the strobe %s, expected %0d", formed, where, FIRST_WORD_CHIPS));
+      read_register(ADDR_STATUS, value);
+      if (value[1] !== 1'b1) sb.fail($sformatf("STATUS.locked is clear after the strobe %s", where));
+    end else begin
+      expect_discarded(discarded, 1, $sformatf("strobe %s", where));
+      if (formed != 0) sb.fail($sformatf("%0d chips formed after the strobe %s, expected none", formed, where));
+      expect_unlocked($sformatf("after the strobe %s", where));
+    end
+  endtask
+
+  // sample reset, released two sample clocks before a word may be captured
+  task automatic pulse_sample_reset();
+    stream_on = 1'b0;
+    repeat (2) @(negedge sample_clk);
+    sample_rst_n = 1'b0;
+    words_taken = 1'b0;
+    sb.sample_reset();
+    repeat (3) @(negedge sample_clk);
+    sample_rst_n = 1'b1;
+    repeat (2) @(negedge sample_clk);
+  endtask
+
+  // strobes on the core clock rise that takes the first word, and on the rise before
+  task automatic test_strobe_first_word();
+    standard_channel();
+    power_on(1'b0);
+
+    begin_part("strobe one cycle before the first word taken after initialization");
+    first_word_strobe(1, 9'd70, 2'd1, "one cycle before the first take after initialization");
+    end_part();
+
+    begin_part("strobe in the cycle of the first word taken after a sample reset");
+    pulse_sample_reset();
+    first_word_strobe(0, 9'd71, 2'd2, "in the cycle of the first take after a sample reset");
+    end_part();
+
+    begin_part("strobe one cycle before the first word taken after a sample reset");
+    pulse_sample_reset();
+    first_word_strobe(1, 9'd72, 2'd0, "one cycle before the first take after a sample reset");
+    end_part();
+
+    begin_part("strobe in the cycle of the first word taken after initialization");
+    restart_core(1'b0);
+    first_word_strobe(0, 9'd73, 2'd1, "in the cycle of the first take after initialization");
+    compare_registers("after the strobes on the first words");
+    end_part();
+  endtask
+
   // Register accesses with no word arriving, bounded in reg_clk cycles from reg_req rising to reg_ack seen high:
   // a round trip of six edges as for the acknowledge's fall, two more for the core to capture and answer, and the
   // access itself, which takes at most six core cycles (three reg_clk cycles).
@@ -1774,6 +1910,7 @@ module ingoda_dfe_tb;
       "registers": test_registers();
       "late_path": test_late_path();
       "strobe_discard": test_strobe_discard();
+      "strobe_first_word": test_strobe_first_word();
       "tap_idle": test_tap_idle();
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
