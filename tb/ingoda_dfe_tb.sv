@@ -1717,11 +1717,14 @@ module ingoda_dfe_tb;
     int discarded;
     int strobe_edge;
     int formed;
+    int expected;
+    int model_before;
 
     // state before the word
     read_register(ADDR_CHIP_COUNT, count_before);
     sb.flush();
     discarded = sb.model.discarded_count();
+    model_before = sb.model.formed_count();
     stream_on = 1'b0;
     tx.add_junk_words(1);
     item = tx.items.pop_front();
@@ -1757,20 +1760,20 @@ module ingoda_dfe_tb;
     drain();
 
     // every chip formed, or none
+    expected = lead == 0 ? FIRST_WORD_CHIPS : 0;
+    sb.flush();
     read_register(ADDR_CHIP_COUNT, value);
     formed = int'(16'(value - count_before));
-    $display("%t strobe %s: %0d chips formed", $realtime, where, formed);
-    if (lead == 0) begin
-      expect_discarded(discarded, 0, $sformatf("strobe %s", where));
-      if (formed != FIRST_WORD_CHIPS)
-        sb.fail($sformatf("%0d chips formed after the strobe %s, expected %0d", formed, where, FIRST_WORD_CHIPS));
-      read_register(ADDR_STATUS, value);
-      if (value[1] !== 1'b1) sb.fail($sformatf("STATUS.locked is clear after the strobe %s", where));
-    end else begin
-      expect_discarded(discarded, 1, $sformatf("strobe %s", where));
-      if (formed != 0) sb.fail($sformatf("%0d chips formed after the strobe %s, expected none", formed, where));
-      expect_unlocked($sformatf("after the strobe %s", where));
-    end
+    $display("%t strobe %s: %0d chips formed, %0d expected", $realtime, where, formed, expected);
+    if (formed != expected)
+      sb.fail($sformatf("%0d chips formed after the strobe %s, expected %0d", formed, where, expected));
+    if (formed != sb.model.formed_count() - model_before)
+      sb.fail($sformatf("%0d chips formed after the strobe %s, the model formed %0d", formed, where,
+                        sb.model.formed_count() - model_before));
+    expect_discarded(discarded, lead == 0 ? 0 : 1, $sformatf("strobe %s", where));
+    read_register(ADDR_STATUS, value);
+    if (value[1] !== (lead == 0))
+      sb.fail($sformatf("STATUS.locked is %0d after the strobe %s", value[1], where));
   endtask
 
   // sample reset, released two sample clocks before a word may be captured
