@@ -129,7 +129,9 @@ Plan
        discarded when a sample-domain reset starts and with a word dropped
        by an overrun. This replaces the fix of R9.
      - Bench run ``test=strobe_discard``, and ``test=core_reset`` and
-       ``test=sample_reset``.
+       ``test=sample_reset``. ``test=strobe_first_word`` strobes in the
+       cycle of the first word taken after initialization and after a
+       sample-domain reset, and in the cycle before.
    * - R13
      - A reset that cleared flip-flops of a running domain at once (the
        ready view in the sample and register domains, the core's view of

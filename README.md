@@ -34,7 +34,6 @@ The sign-off command passes the block: `make signoff` from a clean checkout (run
 ## Known limitations
 
 - With the feedback filter enabled, adaptation on a channel whose strongest path comes three chips after the first does not settle (pilot signs agree on 67% of chips, against 100% with the feedback off). The model behaves the same, so the cause lies in the adaptation, and it was not investigated further. The bench run `test=late_path` runs with the feedback off.
-- The rule that a strobe in the cycle of the first word taken counts is not exercised, because the bench keeps strobes five core cycles from the edges that deliver words.
 - Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass).
 
 ## RTL freeze
