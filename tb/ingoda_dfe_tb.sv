@@ -1761,7 +1761,7 @@ module ingoda_dfe_tb;
 
     // every chip formed, or none
     expected = lead == 0 ? FIRST_WORD_CHIPS : 0;
-    sb.flush();
+    sb.check_all_out($sformatf("after the strobe %s", where));
     read_register(ADDR_CHIP_COUNT, value);
     formed = int'(16'(value - count_before));
     $display("%t strobe %s: %0d chips formed, %0d expected", $realtime, where, formed, expected);
