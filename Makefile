@@ -209,18 +209,31 @@ cts: $(BLOCK_BUILD)/cts.odb
 route: $(BLOCK_BUILD)/route.odb
 final: $(BLOCK_BUILD)/final.gds $(BLOCK_BUILD)/final.png
 
-# Hand-off views: LEF, netlist, SPEF and a timing model per corner, each corner in a session of its own
+# Hand-off views of the routed block
 VIEWS := $(BLOCK_BUILD)/views
-$(VIEWS)/$(DESIGN)_slow.lib: $(BLOCK_BUILD)/final.odb flow/lib/views.tcl
-	FLOW_VIEW_CORNER=slow $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
-$(VIEWS)/$(DESIGN)_fast.lib: $(BLOCK_BUILD)/final.odb flow/lib/views.tcl
-	FLOW_VIEW_CORNER=fast $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+VIEW_CORNERS := slow typ fast
+TYP_KIT_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER_FILES) flow/$(DESIGN)/route.tcl \
+  flow/$(DESIGN)/views.tcl $(CONSTRAINT_FILES) $(TYP_KIT_FILES)
+LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
+MODEL_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(BLOCK_BUILD)/final.gds
-	mkdir -p $(VIEWS)/constraints
-	cp constraints/*.sdc $(VIEWS)/constraints/
-	cp $(BLOCK_BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	ls -l $(VIEWS)
+# Abstract, netlists, parasitics of each corner and constraints of each mode
+$(LAYOUT_VIEWS) &: $(VIEW_FILES) flow/lib/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views.log
+
+# Timing model of one corner, alone in its session
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
+	FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+
+# GDS with the kit's cell and SRAM layouts merged in
+$(VIEWS)/$(DESIGN).gds: $(BLOCK_BUILD)/final.gds
+	cp $< $@
+
+views: $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(VIEWS)/$(DESIGN).gds
+	@ls -l $(VIEWS)
 
 # Supply feed points where the chip's straps cross the block's
 signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_points.py

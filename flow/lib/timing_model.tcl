@@ -1,0 +1,33 @@
+# Timing model of one corner
+
+source flow/lib/start.tcl
+source flow/lib/corners.tcl
+source $block_dir/views.tcl
+
+# Load this corner alone
+# With several corners loaded, the fast model takes the slow clock-to-output and hides hold misses at the chip.
+set corner $::env(FLOW_VIEW_CORNER)
+set views $build/views
+foreach lib [dict get $view_libs $corner] {
+  read_liberty $lib
+}
+read_db $build/final.odb
+read_spef $views/${design}_$corner.spef
+
+# Read the functional constraints without port drivers
+# A driving cell is counted into the model's arcs, the clock port's into every
+# check and clock-to-output, and the chip adds its own drivers on top.
+set ::clock_tree_built 1
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $sdc
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
+
+# Take the derates off
+# The model holds this corner's own delays, and the chip derates them as it does its own
+# cells. Left on, the derates reach the model's checks but not its clock-to-output arcs.
+unset_timing_derate
+
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+puts "views: wrote $views/${design}_$corner.lib"
