@@ -218,6 +218,7 @@ VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER
   flow/$(DESIGN)/views.tcl $(CONSTRAINT_FILES) $(TYP_KIT_FILES)
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 MODEL_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+VIEW_CHECKS := $(BUILD)/checks/views
 
 # Abstract, netlists, parasitics of each corner and constraints of each mode
 $(LAYOUT_VIEWS) &: $(VIEW_FILES) flow/lib/views.tcl
@@ -234,6 +235,24 @@ $(VIEWS)/$(DESIGN).gds: $(BLOCK_BUILD)/final.gds
 
 views: $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(VIEWS)/$(DESIGN).gds
 	@ls -l $(VIEWS)
+
+# The abstract keeps the keep-out free of obstructions and pins
+check-views-lef: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LEF=$< openroad -no_init -no_splash -exit checks/views/lef_check.tcl 2>&1 | tee $(VIEW_CHECKS)/lef_check.log
+
+# The abstract check must fail on a blocked keep-out, a pin in it and a lost overlap outline
+LEF_BAD_CASE := tests/cases/lef_keepout_bad
+check-views-lef-bad: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	tclsh $(LEF_BAD_CASE)/damage.tcl $< $(VIEW_CHECKS)/bad.lef
+	VIEW_LEF=$(VIEW_CHECKS)/bad.lef openroad -no_init -no_splash -exit checks/views/lef_check.tcl \
+	  > $(VIEW_CHECKS)/lef_check_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/lef_check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-lef-bad: the check passed a damaged abstract"; exit 1; fi
+	tclsh tests/cases/floorplan_bad/expect.tcl $(LEF_BAD_CASE)/expected.txt $(VIEW_CHECKS)/lef_check_bad.log
+
+.PHONY: check-views-lef check-views-lef-bad
 
 # Supply feed points where the chip's straps cross the block's
 signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_points.py
