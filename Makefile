@@ -214,6 +214,9 @@ VIEWS := $(BLOCK_BUILD)/views
 VIEW_CORNERS := slow typ fast
 TYP_KIT_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+VIEW_LIBS_slow := $(filter %.lib,$(KIT_FILES))
+VIEW_LIBS_typ := $(TYP_KIT_FILES)
+VIEW_LIBS_fast := $(FAST_KIT_FILES)
 VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER_FILES) flow/$(DESIGN)/route.tcl \
   flow/$(DESIGN)/views.tcl $(CONSTRAINT_FILES) $(TYP_KIT_FILES)
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
@@ -252,7 +255,27 @@ check-views-lef-bad: $(VIEWS)/$(DESIGN).lef
 	  if [ $$status -eq 0 ]; then echo "check-views-lef-bad: the check passed a damaged abstract"; exit 1; fi
 	tclsh tests/cases/floorplan_bad/expect.tcl $(LEF_BAD_CASE)/expected.txt $(VIEW_CHECKS)/lef_check_bad.log
 
-.PHONY: check-views-lef check-views-lef-bad
+# Each model's port timing against the block's own, from the netlist and parasitics of its corner
+$(VIEW_CHECKS)/port_timing_%/summary.tsv: $(VIEWS)/$(DESIGN)_%.lib $(LAYOUT_VIEWS) checks/views/port_timing.tcl \
+  checks/views/port_timing.sdc checks/views/compare_model.py checks/views/compare_model.sh
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LIBS="$(VIEW_LIBS_$*)" TOOL_THREADS=$(TOOL_THREADS) \
+	  bash checks/views/compare_model.sh $* $< $(VIEWS) $(dir $@) 2>&1 | tee $(VIEW_CHECKS)/port_timing_$*.log
+
+check-views-timing: $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv)
+	@grep -h "^compare_model: largest difference" $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%.log)
+
+# The comparison must fail when the fast model stands in for the slow one
+check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS)
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LIBS="$(VIEW_LIBS_slow)" TOOL_THREADS=$(TOOL_THREADS) bash checks/views/compare_model.sh slow $< $(VIEWS) \
+	  $(VIEW_CHECKS)/port_timing_bad > $(VIEW_CHECKS)/port_timing_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/port_timing_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-timing-bad: the comparison passed the wrong corner's model"; exit 1; fi
+	grep -q "^FAIL compare_model: the model differs from the block" $(VIEW_CHECKS)/port_timing_bad.log
+	@echo "check-views-timing-bad: PASS, the comparison failed on the fast model against the slow block"
+
+.PHONY: check-views-lef check-views-lef-bad check-views-timing check-views-timing-bad
 
 # Supply feed points where the chip's straps cross the block's
 signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_points.py
