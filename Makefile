@@ -255,6 +255,24 @@ check-views-lef-bad: $(VIEWS)/$(DESIGN).lef
 	  if [ $$status -eq 0 ]; then echo "check-views-lef-bad: the check passed a damaged abstract"; exit 1; fi
 	tclsh tests/cases/floorplan_bad/expect.tcl $(LEF_BAD_CASE)/expected.txt $(VIEW_CHECKS)/lef_check_bad.log
 
+# The GDS holds the SRAM layouts and nothing in the keep-out or on the chip's layers
+GDS_CHECK = klayout -zz -r checks/views/gds_check.py -rd lef=$(VIEWS)/$(DESIGN).lef -rd design=$(DESIGN) \
+  -rd chip_layers="133 134" -rd outline_layer=189/4 \
+  -rd macros="RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
+check-views-gds: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	$(GDS_CHECK) -rd gds=$< 2>&1 | tee $(VIEW_CHECKS)/gds_check.log
+
+# The GDS check must fail on Metal1 in the keep-out, a TopMetal2 strap and an empty SRAM
+GDS_BAD_CASE := tests/cases/gds_keepout_bad
+check-views-gds-bad: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	klayout -zz -r $(GDS_BAD_CASE)/damage.py -rd good=$< -rd bad=$(VIEW_CHECKS)/bad.gds
+	$(GDS_CHECK) -rd gds=$(VIEW_CHECKS)/bad.gds > $(VIEW_CHECKS)/gds_check_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/gds_check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-gds-bad: the check passed a damaged GDS"; exit 1; fi
+	tclsh tests/cases/reset_domains_bad/expect.tcl $(GDS_BAD_CASE)/expected.txt $(VIEW_CHECKS)/gds_check_bad.log
+
 # Each model's port timing against the block's own, from the netlist and parasitics of its corner
 $(VIEW_CHECKS)/port_timing_%/summary.tsv: $(VIEWS)/$(DESIGN)_%.lib $(LAYOUT_VIEWS) checks/views/port_timing.tcl \
   checks/views/port_timing.sdc checks/views/compare_model.py checks/views/compare_model.sh
@@ -275,7 +293,7 @@ check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS)
 	grep -q "^FAIL compare_model: the model differs from the block" $(VIEW_CHECKS)/port_timing_bad.log
 	@echo "check-views-timing-bad: PASS, the comparison failed on the fast model against the slow block"
 
-.PHONY: check-views-lef check-views-lef-bad check-views-timing check-views-timing-bad
+.PHONY: check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-timing check-views-timing-bad
 
 # Supply feed points where the chip's straps cross the block's
 signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_points.py
