@@ -293,7 +293,28 @@ check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS)
 	grep -q "^FAIL compare_model: the model differs from the block" $(VIEW_CHECKS)/port_timing_bad.log
 	@echo "check-views-timing-bad: PASS, the comparison failed on the fast model against the slow block"
 
+# Each mode's constraints read back on the hand-off netlist and parasitics at the slow and fast corners
+check-views-sdc: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc_check.sh
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	  VIEW_LIBS="$$libs" TOOL_THREADS=$(TOOL_THREADS) bash checks/views/sdc_check.sh $(VIEWS)/$(DESIGN)_$$mode.sdc \
+	    $$corner $(VIEWS) $(VIEW_CHECKS)/sdc_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# The read-back must fail on a constraint that names a pin the netlist lacks
+check-views-sdc-bad: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc_check.sh
+	@mkdir -p $(VIEW_CHECKS)
+	bash tests/cases/sdc_readback_bad/damage.sh $(VIEWS)/$(DESIGN)_func.sdc $(VIEW_CHECKS)/bad_func.sdc
+	VIEW_LIBS="$(VIEW_LIBS_slow)" TOOL_THREADS=$(TOOL_THREADS) bash checks/views/sdc_check.sh $(VIEW_CHECKS)/bad_func.sdc \
+	  slow $(VIEWS) $(VIEW_CHECKS)/sdc_bad.log > $(VIEW_CHECKS)/sdc_check_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/sdc_check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-sdc-bad: the read-back passed a bad constraint"; exit 1; fi
+	grep -q "no_such_register" $(VIEW_CHECKS)/sdc_check_bad.log
+	@echo "check-views-sdc-bad: PASS, the read-back failed on the missing pin"
+
 .PHONY: check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-timing check-views-timing-bad
+.PHONY: check-views-sdc check-views-sdc-bad
 
 # Supply feed points where the chip's straps cross the block's
 signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_points.py
