@@ -222,6 +222,7 @@ VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 MODEL_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_TOLERANCE := 0.05
 
 # Abstract, netlists, parasitics of each corner and constraints of each mode
 $(LAYOUT_VIEWS) &: $(VIEW_FILES) flow/lib/views.tcl
@@ -277,7 +278,7 @@ check-views-gds-bad: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 $(VIEW_CHECKS)/port_timing_%/summary.tsv: $(VIEWS)/$(DESIGN)_%.lib $(LAYOUT_VIEWS) checks/views/port_timing.tcl \
   checks/views/port_timing.sdc checks/views/compare_model.py checks/views/compare_model.sh
 	@mkdir -p $(VIEW_CHECKS)
-	VIEW_LIBS="$(VIEW_LIBS_$*)" TOOL_THREADS=$(TOOL_THREADS) \
+	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
 	  bash checks/views/compare_model.sh $* $< $(VIEWS) $(dir $@) 2>&1 | tee $(VIEW_CHECKS)/port_timing_$*.log
 
 check-views-timing: $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv)
@@ -286,7 +287,8 @@ check-views-timing: $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv)
 # The comparison must fail when the fast model stands in for the slow one
 check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS)
 	@mkdir -p $(VIEW_CHECKS)
-	VIEW_LIBS="$(VIEW_LIBS_slow)" TOOL_THREADS=$(TOOL_THREADS) bash checks/views/compare_model.sh slow $< $(VIEWS) \
+	VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
+	  bash checks/views/compare_model.sh slow $< $(VIEWS) \
 	  $(VIEW_CHECKS)/port_timing_bad > $(VIEW_CHECKS)/port_timing_bad.log 2>&1; \
 	  status=$$?; cat $(VIEW_CHECKS)/port_timing_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check-views-timing-bad: the comparison passed the wrong corner's model"; exit 1; fi
@@ -313,8 +315,21 @@ check-views-sdc-bad: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc
 	grep -q "no_such_register" $(VIEW_CHECKS)/sdc_check_bad.log
 	@echo "check-views-sdc-bad: PASS, the read-back failed on the missing pin"
 
+# Tables of the integration notes, from the routed DEF, views and sign-off report of the run named
+INTEGRATION_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
+integration-tables: $(BLOCK_BUILD)/final.def signoff/$(DESIGN).sources.toml $(VIEWS)/$(DESIGN).v \
+  $(MODEL_VIEWS) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) doc/integration_tables.py
+	@if [ -z "$(INTEGRATION_RUN)" ]; then echo "integration-tables: name the run, as INTEGRATION_RUN=NAME"; exit 1; fi
+	tclsh checks/scan_shift/trace_chains.tcl $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/chains.args | tee $(VIEW_CHECKS)/chains.log
+	python3 -B doc/integration_tables.py --run "$(INTEGRATION_RUN)" --def $(BLOCK_BUILD)/final.def \
+	  --sources signoff/$(DESIGN).sources.toml --chains $(VIEW_CHECKS)/chains.log \
+	  --chain-clocks "$$(echo 'source $(FLOW_SETUP); puts $$scan_chains' | tclsh)" \
+	  --timing $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) --tolerance $(VIEW_TOLERANCE) \
+	  --netlist $(VIEWS)/$(DESIGN).v --models $(MODEL_VIEWS) --signoff $(INTEGRATION_SIGNOFF) --out doc/generated
+
 .PHONY: check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-timing check-views-timing-bad
 .PHONY: check-views-sdc check-views-sdc-bad
+.PHONY: integration-tables
 
 # Supply feed points where the chip's straps cross the block's
 signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_points.py
