@@ -315,17 +315,20 @@ check-views-sdc-bad: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc
 	grep -q "no_such_register" $(VIEW_CHECKS)/sdc_check_bad.log
 	@echo "check-views-sdc-bad: PASS, the read-back failed on the missing pin"
 
-# Tables of the integration notes, from the routed DEF, views and sign-off report of the run named
+# Tables of the integration notes, from the routed DEF, views, view checks and sign-off report of the run named
+# The view checks run first, and a failed one is recorded in the tables rather than stopping them.
 INTEGRATION_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
 integration-tables: $(BLOCK_BUILD)/final.def signoff/$(DESIGN).sources.toml $(VIEWS)/$(DESIGN).v \
   $(MODEL_VIEWS) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) doc/integration_tables.py
 	@if [ -z "$(INTEGRATION_RUN)" ]; then echo "integration-tables: name the run, as INTEGRATION_RUN=NAME"; exit 1; fi
+	-$(MAKE) --no-print-directory -k check-views-gds check-views-lef check-views-sdc TOOL_THREADS=$(TOOL_THREADS)
 	tclsh checks/scan_shift/trace_chains.tcl $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/chains.args | tee $(VIEW_CHECKS)/chains.log
 	python3 -B doc/integration_tables.py --run "$(INTEGRATION_RUN)" --def $(BLOCK_BUILD)/final.def \
 	  --sources signoff/$(DESIGN).sources.toml --chains $(VIEW_CHECKS)/chains.log \
 	  --chain-clocks "$$(echo 'source $(FLOW_SETUP); puts $$scan_chains' | tclsh)" \
 	  --timing $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) --tolerance $(VIEW_TOLERANCE) \
-	  --netlist $(VIEWS)/$(DESIGN).v --models $(MODEL_VIEWS) --signoff $(INTEGRATION_SIGNOFF) --out doc/generated
+	  --netlist $(VIEWS)/$(DESIGN).v --models $(MODEL_VIEWS) --signoff $(INTEGRATION_SIGNOFF) \
+	  --views $(VIEWS) --checks $(VIEW_CHECKS) --out doc/generated
 
 .PHONY: check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-timing check-views-timing-bad
 .PHONY: check-views-sdc check-views-sdc-bad

@@ -364,6 +364,112 @@ def latency_page(run, models):
     return lines
 
 
+def last_line(path, prefix):
+    """The last line of a check's log that starts with its verdict prefix."""
+    if not os.path.isfile(path):
+        raise TableError(f"missing check log {path}")
+    found = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(prefix):
+                found = line.strip()
+    if found is None:
+        raise TableError(f"{path} holds no line starting '{prefix}'")
+    return found
+
+
+def verdict(path, tool):
+    """The check's closing verdict, with the items that failed."""
+    if not os.path.isfile(path):
+        raise TableError(f"missing check log {path}")
+    found = None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(rf"^{tool}: (PASS|FAIL)\b", line) or found
+    if not found:
+        raise TableError(f"{path} holds no verdict of {tool}")
+    failed = failed_items(path)
+    return found.group(1) + (f", failed: {', '.join(failed)}" if failed else "")
+
+
+def failed_items(path):
+    with open(path) as handle:
+        return [line.split(":")[0].split()[1] for line in handle if line.startswith("FAIL ")]
+
+
+def spef_capacitance(path):
+    total = 0.0
+    nets = 0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                total += float(line.split()[-1])
+                nets += 1
+    if nets == 0:
+        raise TableError(f"{path} holds no net")
+    return nets, total
+
+
+def views_page(run, views, checks, def_path, corners):
+    rows = []
+
+    # GDS and abstract
+    rows.append(["``ingoda_dfe.gds``", "``check-views-gds``", verdict(os.path.join(checks, "gds_check.log"), "gds_check")])
+    rows.append(["``ingoda_dfe.lef``", "``check-views-lef``", verdict(os.path.join(checks, "lef_check.log"), "lef_check")])
+
+    # Timing models
+    for corner in corners:
+        log = os.path.join(checks, f"port_timing_{corner}.log")
+        largest = last_line(log, "compare_model: largest difference")
+        value = re.search(r"difference (\S+) ns at (\S+) \((\w+)\)", largest)
+        rows.append([f"``ingoda_dfe_{corner}.lib``", "``check-views-timing``",
+                     f"{verdict(log, 'compare_model')}, largest difference {float(value.group(1)) * 1000:+.0f} ps "
+                     f"at ``{value.group(2)}`` ({value.group(3)})"])
+
+    # Netlists against the routed DEF
+    with open(def_path) as handle:
+        components = next((int(line.split()[1]) for line in handle if line.startswith("COMPONENTS ")), None)
+    if components is None:
+        raise TableError(f"{def_path} has no COMPONENTS section")
+    counts = {}
+    for name in ("ingoda_dfe.v", "ingoda_dfe_physical.v"):
+        with open(os.path.join(views, name)) as handle:
+            counts[name] = sum(1 for line in handle if re.match(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s", line))
+    rows.append(["``ingoda_dfe.v``", "timing checks", f"{counts['ingoda_dfe.v']:,} instances, read and linked"])
+    rows.append(["``ingoda_dfe_physical.v``", "none", f"{counts['ingoda_dfe_physical.v']:,} instances, against "
+                 f"{components:,} components in the routed DEF"])
+
+    # Parasitics
+    for corner in corners:
+        nets, total = spef_capacitance(os.path.join(views, f"ingoda_dfe_{corner}.spef"))
+        rows.append([f"``ingoda_dfe_{corner}.spef``", "timing checks", f"{nets:,} nets, {total:.1f} pF in all"])
+
+    # Constraints read back
+    readback = []
+    verdicts = {}
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            log = os.path.join(checks, f"sdc_{mode}_{corner}.log")
+            verdicts.setdefault(mode, []).append(verdict(log, "sdc_check").split(",")[0])
+            with open(log) as handle:
+                text = handle.read()
+            setup = re.search(r"^worst slack max (\S+)", text, re.M)
+            hold = re.search(r"^worst slack min (\S+)", text, re.M)
+            if not setup or not hold:
+                raise TableError(f"{log} holds no worst slack")
+            readback.append([f"``{mode}``", corner, f"{float(setup.group(1)):+.3f}", f"{float(hold.group(1)):+.3f}"])
+    for mode in ("func", "shift"):
+        result = "PASS" if set(verdicts[mode]) == {"PASS"} else "FAIL"
+        rows.append([f"``ingoda_dfe_{mode}.sdc``", "``check-views-sdc``", f"{result} at both corners, slack below"])
+
+    lines = [f"Checks of the views of {run}. A check that failed names its failing items.", "",
+             table(["View", "Check", "Result"], rows), "",
+             f"Worst slack in ns of {run} when its mode constraints are read back on the hand-off netlist",
+             "and parasitics by the open timer.", "",
+             table(["Mode", "Corner", "Setup", "Hold"], readback), ""]
+    return lines
+
+
 def write_page(out, name, run, generator_note, body):
     path = os.path.join(out, name)
     with open(path, "w") as handle:
@@ -384,6 +490,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     parser.add_argument("--netlist", required=True, help="hand-off netlist without physical cells")
     parser.add_argument("--models", nargs=3, required=True, help="timing models of the slow, typical and fast corners")
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--checks", required=True, help="folder of the view checks' logs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -412,6 +520,8 @@ def main():
         progress(f"tie-offs of {count} SRAMs")
         body = latency_page(args.run, list(zip(("slow", "typ", "fast"), args.models)))
         write_page(args.out, "clock_latency.rst", args.run, note, body)
+        body = views_page(args.run, args.views, args.checks, args.def_file, ("slow", "typ", "fast"))
+        write_page(args.out, "views.rst", args.run, note, body)
         body = power_page(args.run, args.signoff)
         write_page(args.out, "power.rst", args.run, note, body)
     except (TableError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:

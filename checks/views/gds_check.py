@@ -8,6 +8,7 @@ import pya
 
 started = time.monotonic()
 failures = 0
+checked = 0
 
 
 def progress(message):
@@ -15,7 +16,8 @@ def progress(message):
 
 
 def result(name, passed, detail):
-    global failures
+    global failures, checked
+    checked += 1
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
     if not passed:
         failures += 1
@@ -84,6 +86,6 @@ for name in macros.split():
            f"{placed} placed, drawn on {layers} layers through {children} cells of its own")
 
 if failures:
-    print(f"gds_check: FAIL, {failures} checks failed")
+    print(f"gds_check: FAIL, {failures} of {checked} checks failed")
     sys.exit(1)
-print("gds_check: PASS")
+print(f"gds_check: PASS, {checked} checks")

@@ -15,8 +15,10 @@ if {$master eq "NULL"} {
   exit 1
 }
 set failures 0
+set checked 0
 
 proc result {name passed detail} {
+  incr ::checked
   if {$passed} {
     puts "PASS $name: $detail"
   } else {
@@ -192,7 +194,7 @@ result pins/edges [expr {$signal_pins > 0 && [llength $misplaced] == 0}] \
     : "$signal_pins signal pins on their edges, on [join $target_pin_layers { and }]"}]
 
 if {$failures > 0} {
-  puts "lef_check: FAIL, $failures checks failed"
+  puts "lef_check: FAIL, $failures of $checked checks failed"
   exit 1
 }
-puts "lef_check: PASS"
+puts "lef_check: PASS, $checked checks"

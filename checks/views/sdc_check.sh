@@ -9,7 +9,7 @@ log=${4:?usage: sdc_check.sh SDC CORNER VIEWS_DIR LOG}
 here=$(cd "$(dirname "$0")" && pwd)
 
 fail() {
-  echo "sdc_check: FAIL, $*"
+  echo "sdc_check: FAIL, $*" | tee -a "$log"
   exit 1
 }
 
@@ -39,4 +39,4 @@ if [ -n "$unexpected" ]; then
   echo "$unexpected" | head -20
   fail "$(echo "$unexpected" | wc -l) messages while reading $sdc"
 fi
-echo "sdc_check: PASS, $sdc read without a message"
+echo "sdc_check: PASS, $sdc read without a message" | tee -a "$log"
