@@ -470,6 +470,37 @@ def views_page(run, views, checks, def_path, corners):
     return lines
 
 
+def outline_page(run, lef_path, gds_log):
+    """Outline and keep-out of the abstract, and what the GDS check found in the keep-out."""
+    with open(lef_path) as handle:
+        text = handle.read()
+    size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text)
+    overlap = re.search(r"LAYER OVERLAP ;\s*POLYGON\s+([^;]*);", text)
+    if not size or not overlap:
+        raise TableError(f"{lef_path} has no SIZE or no overlap outline")
+    width, height = float(size.group(1)), float(size.group(2))
+    corners = [float(value) for value in overlap.group(1).split()]
+    xs, ys = corners[0::2], corners[1::2]
+    inner = [(x, y) for x, y in zip(xs, ys) if 0 < x < width and 0 < y < height]
+    if len(inner) != 1:
+        raise TableError(f"the overlap outline of {lef_path} is not an L with one inner corner")
+    keepout_x, keepout_y = inner[0]
+    found = []
+    with open(gds_log) as handle:
+        for line in handle:
+            if line.startswith(("PASS keepout/shapes", "FAIL keepout/shapes")):
+                found.append(line.split(":", 1)[1].strip())
+    if len(found) != 1:
+        raise TableError(f"{gds_log} holds no keep-out result")
+    rows = [["Die", f"{width:.2f} x {height:.2f} um, {width / height:.3f} to 1"],
+            ["Keep-out", f"{width - keepout_x:.3f} x {height - keepout_y:.3f} um from x = {keepout_x:.3f} um "
+                         f"and y = {keepout_y:.3f} um to the northeast corner"],
+            ["Drawn in the keep-out", found[0]]]
+    lines = [f"Outline and keep-out of {run}, from its abstract, and what its GDS holds in the keep-out.", "",
+             table(["Item", "Value"], rows), ""]
+    return lines
+
+
 def write_page(out, name, run, generator_note, body):
     path = os.path.join(out, name)
     with open(path, "w") as handle:
@@ -503,6 +534,8 @@ def main():
         os.makedirs(args.out, exist_ok=True)
         progress(f"reading {args.def_file}")
         die, pins, stripes = read_def(args.def_file)
+        body = outline_page(args.run, os.path.join(args.views, "ingoda_dfe.lef"), os.path.join(args.checks, "gds_check.log"))
+        write_page(args.out, "outline.rst", args.run, note, body)
         body, counts = pins_page(args.run, die, pins)
         write_page(args.out, "pins.rst", args.run, note, body)
         progress(f"{len(pins)} signal pins: " + ", ".join(f"{count} {edge}" for edge, count in counts.items()))
