@@ -125,3 +125,12 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1,578,510 um2, 56%
      - Review fixes and the full pass
+   * - Views build
+     - rebuild of ``acbb6f1`` with ``make final`` and ``make views``, sign-off's power and IR only
+     - +1.418 (flow, estimated wires)
+     - 0
+     - +0.164 slow, +0.030 fast (flow)
+     - 2
+     - 0
+     - 1,578,510 um2, 56%
+     - Views build
