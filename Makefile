@@ -211,18 +211,130 @@ cts: $(BLOCK_BUILD)/cts.odb
 route: $(BLOCK_BUILD)/route.odb
 final: $(BLOCK_BUILD)/final.gds $(BLOCK_BUILD)/final.png
 
-# Hand-off views: LEF, netlist, SPEF and a timing model per corner, each corner in a session of its own
+# Hand-off views of the routed block
 VIEWS := $(BLOCK_BUILD)/views
-$(VIEWS)/$(DESIGN)_slow.lib: $(BLOCK_BUILD)/final.odb flow/lib/views.tcl
-	FLOW_VIEW_CORNER=slow $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
-$(VIEWS)/$(DESIGN)_fast.lib: $(BLOCK_BUILD)/final.odb flow/lib/views.tcl
-	FLOW_VIEW_CORNER=fast $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+VIEW_CORNERS := slow typ fast
+TYP_KIT_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+VIEW_LIBS_slow := $(filter %.lib,$(KIT_FILES))
+VIEW_LIBS_typ := $(TYP_KIT_FILES)
+VIEW_LIBS_fast := $(FAST_KIT_FILES)
+VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER_FILES) flow/$(DESIGN)/route.tcl \
+  flow/$(DESIGN)/views.tcl $(CONSTRAINT_FILES) $(TYP_KIT_FILES)
+LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
+MODEL_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_TOLERANCE := 0.05
 
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(BLOCK_BUILD)/final.gds
-	mkdir -p $(VIEWS)/constraints
-	cp constraints/*.sdc $(VIEWS)/constraints/
-	cp $(BLOCK_BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	ls -l $(VIEWS)
+# Abstract, netlists, parasitics of each corner and constraints of each mode
+$(LAYOUT_VIEWS) &: $(VIEW_FILES) flow/lib/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views.log
+
+# Timing model of one corner, alone in its session
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
+	FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+
+# GDS with the kit's cell and SRAM layouts merged in
+$(VIEWS)/$(DESIGN).gds: $(BLOCK_BUILD)/final.gds
+	cp $< $@
+
+views: $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(VIEWS)/$(DESIGN).gds
+	@ls -l $(VIEWS)
+
+# The abstract keeps the keep-out free of obstructions and pins
+check-views-lef: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LEF=$< openroad -no_init -no_splash -exit checks/views/lef_check.tcl 2>&1 | tee $(VIEW_CHECKS)/lef_check.log
+
+# The abstract check must fail on a blocked keep-out, a pin in it and a lost overlap outline
+LEF_BAD_CASE := tests/cases/lef_keepout_bad
+check-views-lef-bad: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	tclsh $(LEF_BAD_CASE)/damage.tcl $< $(VIEW_CHECKS)/bad.lef
+	VIEW_LEF=$(VIEW_CHECKS)/bad.lef openroad -no_init -no_splash -exit checks/views/lef_check.tcl \
+	  > $(VIEW_CHECKS)/lef_check_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/lef_check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-lef-bad: the check passed a damaged abstract"; exit 1; fi
+	tclsh tests/cases/floorplan_bad/expect.tcl $(LEF_BAD_CASE)/expected.txt $(VIEW_CHECKS)/lef_check_bad.log
+
+# The GDS holds the SRAM layouts and nothing in the keep-out or on the chip's layers
+GDS_CHECK = klayout -zz -r checks/views/gds_check.py -rd lef=$(VIEWS)/$(DESIGN).lef -rd design=$(DESIGN) \
+  -rd chip_layers="133 134" -rd outline_layer=189/4 \
+  -rd macros="RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
+check-views-gds: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	$(GDS_CHECK) -rd gds=$< 2>&1 | tee $(VIEW_CHECKS)/gds_check.log
+
+# The GDS check must fail on Metal1 in the keep-out, a TopMetal2 strap and an empty SRAM
+GDS_BAD_CASE := tests/cases/gds_keepout_bad
+check-views-gds-bad: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECKS)
+	klayout -zz -r $(GDS_BAD_CASE)/damage.py -rd good=$< -rd bad=$(VIEW_CHECKS)/bad.gds
+	$(GDS_CHECK) -rd gds=$(VIEW_CHECKS)/bad.gds > $(VIEW_CHECKS)/gds_check_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/gds_check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-gds-bad: the check passed a damaged GDS"; exit 1; fi
+	tclsh tests/cases/reset_domains_bad/expect.tcl $(GDS_BAD_CASE)/expected.txt $(VIEW_CHECKS)/gds_check_bad.log
+
+# Each model's port timing against the block's own, from the netlist and parasitics of its corner
+$(VIEW_CHECKS)/port_timing_%/summary.tsv: $(VIEWS)/$(DESIGN)_%.lib $(LAYOUT_VIEWS) checks/views/port_timing.tcl \
+  checks/views/port_timing.sdc checks/views/compare_model.py checks/views/compare_model.sh
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
+	  bash checks/views/compare_model.sh $* $< $(VIEWS) $(dir $@) 2>&1 | tee $(VIEW_CHECKS)/port_timing_$*.log
+
+check-views-timing: $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv)
+	@grep -h "^compare_model: largest difference" $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%.log)
+
+# The comparison must fail when the fast model stands in for the slow one
+check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS)
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
+	  bash checks/views/compare_model.sh slow $< $(VIEWS) \
+	  $(VIEW_CHECKS)/port_timing_bad > $(VIEW_CHECKS)/port_timing_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/port_timing_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-timing-bad: the comparison passed the wrong corner's model"; exit 1; fi
+	grep -q "^FAIL compare_model: the model differs from the block" $(VIEW_CHECKS)/port_timing_bad.log
+	@echo "check-views-timing-bad: PASS, the comparison failed on the fast model against the slow block"
+
+# Each mode's constraints read back on the hand-off netlist and parasitics at the slow and fast corners
+check-views-sdc: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc_check.sh
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
+	  VIEW_LIBS="$$libs" TOOL_THREADS=$(TOOL_THREADS) bash checks/views/sdc_check.sh $(VIEWS)/$(DESIGN)_$$mode.sdc \
+	    $$corner $(VIEWS) $(VIEW_CHECKS)/sdc_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# The read-back must fail on a constraint that names a pin the netlist lacks
+check-views-sdc-bad: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc_check.sh
+	@mkdir -p $(VIEW_CHECKS)
+	bash tests/cases/sdc_readback_bad/damage.sh $(VIEWS)/$(DESIGN)_func.sdc $(VIEW_CHECKS)/bad_func.sdc
+	VIEW_LIBS="$(VIEW_LIBS_slow)" TOOL_THREADS=$(TOOL_THREADS) bash checks/views/sdc_check.sh $(VIEW_CHECKS)/bad_func.sdc \
+	  slow $(VIEWS) $(VIEW_CHECKS)/sdc_bad.log > $(VIEW_CHECKS)/sdc_check_bad.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/sdc_check_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-sdc-bad: the read-back passed a bad constraint"; exit 1; fi
+	grep -q "no_such_register" $(VIEW_CHECKS)/sdc_check_bad.log
+	@echo "check-views-sdc-bad: PASS, the read-back failed on the missing pin"
+
+# Tables of the integration notes, from the routed DEF, views, view checks and sign-off report of the run named
+# The view checks run first, and a failed one is recorded in the tables rather than stopping them.
+INTEGRATION_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
+integration-tables: $(BLOCK_BUILD)/final.def signoff/$(DESIGN).sources.toml $(VIEWS)/$(DESIGN).v \
+  $(MODEL_VIEWS) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) doc/integration_tables.py
+	@if [ -z "$(INTEGRATION_RUN)" ]; then echo "integration-tables: name the run, as INTEGRATION_RUN=NAME"; exit 1; fi
+	-$(MAKE) --no-print-directory -k check-views-gds check-views-lef check-views-sdc TOOL_THREADS=$(TOOL_THREADS)
+	tclsh checks/scan_shift/trace_chains.tcl $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/chains.args | tee $(VIEW_CHECKS)/chains.log
+	python3 -B doc/integration_tables.py --run "$(INTEGRATION_RUN)" --def $(BLOCK_BUILD)/final.def \
+	  --sources signoff/$(DESIGN).sources.toml --chains $(VIEW_CHECKS)/chains.log \
+	  --chain-clocks "$$(echo 'source $(FLOW_SETUP); puts $$scan_chains' | tclsh)" \
+	  --timing $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) --tolerance $(VIEW_TOLERANCE) \
+	  --netlist $(VIEWS)/$(DESIGN).v --models $(MODEL_VIEWS) --signoff $(INTEGRATION_SIGNOFF) \
+	  --views $(VIEWS) --checks $(VIEW_CHECKS) --out doc/generated
+
+.PHONY: check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-timing check-views-timing-bad
+.PHONY: check-views-sdc check-views-sdc-bad
+.PHONY: integration-tables
 
 # Supply feed points where the chip's straps cross the block's
 signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_points.py
