@@ -106,7 +106,7 @@ foreach row [$block getRows] {
     continue
   }
   set row_site [$row getSite]
-  set sites [expr {($keepout_x - [$box xMin]) / [$row_site getWidth]}]
+  set sites [expr {($keepout_x - [units $keepout_clearance] - [$box xMin]) / [$row_site getWidth]}]
   set name [$row getName]
   lassign [$row getOrigin] x y
   set orient [$row getOrient]

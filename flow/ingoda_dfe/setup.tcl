@@ -46,6 +46,8 @@ set utilization 0.52
 set utilization_tolerance 0.02
 set aspect 1.6
 set keepout_side 0.25
+# The cells' NWell reaches 0.165 um past their outline, so rows stop short of the keep-out
+set keepout_clearance 0.48
 set core_margin 10.0
 
 # Placement buffers as a share of the scanned cell area
