@@ -9,34 +9,34 @@ every output changes just after one.
 Ports
 -----
 
-==================  ===  =====  ============  ===========================================
-Port                Dir  Width  Clock         Function
-==================  ===  =====  ============  ===========================================
-``sample_clk``      in   1                    sample clock, 9.8304 MHz
-``sample_rst_n``    in   1      async         sample domain reset, active low
-``sample_valid``    in   1      sample_clk    ``sample_data`` holds a word
-``sample_data``     in   32     sample_clk    antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q from the low byte up
-``core_clk``        in   1                    core clock, 133 MHz
-``core_rst_n``      in   1      async         core domain reset, active low
-``slot_strobe``     in   1      core_clk      marks the next word taken as received chip 0
-``slot_pn_offset``  in   9      core_clk      PN phase of chip 0 in units of 64 chips
-``slot_modulation`` in   2      core_clk      0 QPSK, 1 8-PSK, 2 16-QAM, 3 no decisions
-``reg_clk``         in   1                    register clock, 61.44 MHz
-``reg_rst_n``       in   1      async         register domain reset, active low
-``reg_req``         in   1      reg_clk       request, four-phase
-``reg_write``       in   1      reg_clk       1 for a write
-``reg_addr``        in   8      reg_clk       register address
-``reg_wdata``       in   32     reg_clk       write data
-``reg_ack``         out  1      reg_clk       acknowledge, four-phase
-``reg_rdata``       out  32     reg_clk       read data, valid while ``reg_ack`` is 1
-``chip_valid``      out  1      core_clk      one-cycle pulse per equalized chip
-``chip_i``          out  10     core_clk      equalized chip, I
-``chip_q``          out  10     core_clk      equalized chip, Q
-``scan_mode``       in   1      static        test mode
-``scan_en``         in   1      core_clk      scan shift enable
-``scan_in``         in   8      per chain     scan chain inputs
-``scan_out``        out  8      per chain     scan chain outputs
-==================  ===  =====  ============  ===========================================
+===================  ===  =====  ============  ===========================================
+Port                 Dir  Width  Clock         Function
+===================  ===  =====  ============  ===========================================
+``sample_clk``       in   1                    sample clock, 9.8304 MHz
+``sample_rst_n``     in   1      async         sample domain reset, active low
+``sample_valid``     in   1      sample_clk    ``sample_data`` holds a word
+``sample_data``      in   32     sample_clk    antenna 0 I, antenna 0 Q, antenna 1 I, antenna 1 Q from the low byte up
+``core_clk``         in   1                    core clock, 133 MHz
+``core_rst_n``       in   1      async         core domain reset, active low
+``slot_strobe``      in   1      core_clk      marks the next word taken as received chip 0
+``slot_pn_offset``   in   9      core_clk      PN phase of chip 0 in units of 64 chips
+``slot_modulation``  in   2      core_clk      0 QPSK, 1 8-PSK, 2 16-QAM, 3 no decisions
+``reg_clk``          in   1                    register clock, 61.44 MHz
+``reg_rst_n``        in   1      async         register domain reset, active low
+``reg_req``          in   1      reg_clk       request, four-phase
+``reg_write``        in   1      reg_clk       1 for a write
+``reg_addr``         in   8      reg_clk       register address
+``reg_wdata``        in   32     reg_clk       write data
+``reg_ack``          out  1      reg_clk       acknowledge, four-phase
+``reg_rdata``        out  32     reg_clk       read data, valid while ``reg_ack`` is 1
+``chip_valid``       out  1      core_clk      one-cycle pulse per equalized chip
+``chip_i``           out  10     core_clk      equalized chip, I
+``chip_q``           out  10     core_clk      equalized chip, Q
+``scan_mode``        in   1      static        test mode
+``scan_en``          in   1      core_clk      scan shift enable
+``scan_in``          in   8      per chain     scan chain inputs
+``scan_out``         out  8      per chain     scan chain outputs
+===================  ===  =====  ============  ===========================================
 
 Samples
 -------
@@ -160,11 +160,11 @@ Bits    Field             Function
 1       ``locked``        a strobe has set the chip phase and chips are being formed
 2       ``sample_reset``  the core sees the sample domain in reset
 13:8    ``queue_level``   errors waiting, 0 to 32
+======  ================  ===========================================================
 
 Other bits read 0. Every access waits for initialization, so no read sees
 it in progress. ``queue_level`` depends on when in the chip the read is
 performed and serves monitoring only.
-======  ================  ===========================================================
 
 Start-up sequence
 -----------------

@@ -459,13 +459,13 @@ add and saturate against the tap read on port A, and write back on port B.
 Clocks and resets
 -----------------
 
-=============  ==============  ===========  ========================
-Clock          Functional      Scan shift   Setup uncertainty
-=============  ==============  ===========  ========================
-``core_clk``   7.518 ns        40 ns        0.226 ns
-``sample_clk`` 101.725 ns      40 ns        3.052 ns
-``reg_clk``    16.276 ns       40 ns        0.489 ns
-=============  ==============  ===========  ========================
+==============  ==============  ===========  ========================
+Clock           Functional      Scan shift   Setup uncertainty
+==============  ==============  ===========  ========================
+``core_clk``    7.518 ns        40 ns        0.226 ns
+``sample_clk``  101.725 ns      40 ns        3.052 ns
+``reg_clk``     16.276 ns       40 ns        0.489 ns
+==============  ==============  ===========  ========================
 
 The three clocks are asynchronous, and hold uncertainty is 50 ps on each.
 Each has its own active-low reset, asserted asynchronously and released
