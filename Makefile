@@ -214,8 +214,8 @@ final: $(BLOCK_BUILD)/final.gds $(BLOCK_BUILD)/final.png
 # Hand-off views of the routed block
 VIEWS := $(BLOCK_BUILD)/views
 VIEW_CORNERS := slow typ fast
-TYP_KIT_FILES := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(wildcard $(KIT)/sg13g2_sram/lib/RM_IHPSG13_[12]P_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+TYP_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
 VIEW_LIBS_slow := $(filter %.lib,$(KIT_FILES))
 VIEW_LIBS_typ := $(TYP_KIT_FILES)
 VIEW_LIBS_fast := $(FAST_KIT_FILES)
