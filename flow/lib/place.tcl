@@ -41,6 +41,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $test_ports]
 buffer_ports
 repair_design
+
+# Hold the port nets once buffered
+# Setup repair otherwise moves loads back onto an input port, and the port
+# then meets logic with no buffer between.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 read_checked_constraints
 
 # Repair setup to the placement margin
