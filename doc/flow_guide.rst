@@ -101,7 +101,7 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
      - ``floorplan.odb``, ``.def``, ``.v``
    * - Placement
      - ``place``
-     - ``layer_rc.tcl``, the reset tree settings of ``setup.tcl``
+     - ``layer_rc.tcl``, the tree settings of ``setup.tcl``
      - ``place.odb``, ``.def``, ``.v``, ``place.png``
    * - Clock trees
      - ``cts``
@@ -139,10 +139,10 @@ sources your ``pdn.tcl``. Ingoda-DFE's ``floorplan.tcl`` takes the die from ``di
 because the outline is frozen once the RTL is. It stops on a constraint that matches nothing and on an endpoint without a
 timing check, and after the grid on a macro that is loose, outside the core, off the grid or overlapping
 another, on an unconnected supply pin and on a broken grid. Placement stitches the chains by location, one
-group of chains per clock as ``scan_chains`` gives them, rebuilds every net that drives more than
-``reset_tree_fanout`` pins named ``reset_pin`` as a buffer tree (``reset_level_fanouts``,
-``reset_level_buffers``, ``reset_root_buffer``, with double spacing from ``reset_spaced_level`` up), keeps
-the tree from later repairs, and repairs setup to ``place_setup_margin``. The
+group of chains per clock as ``scan_chains`` gives them, rebuilds every net that drives more than ``tree_fanout`` pins named ``reset_pin`` or
+``scan_enable_pin`` as a buffer tree by location (``tree_level_fanouts``, ``tree_level_buffers``,
+``tree_root_buffer``, and double spacing on the reset trees from ``reset_spaced_level`` up), keeps the trees
+and the buffered port nets from later repairs, and repairs setup to ``place_setup_margin``. The
 clock tree stage takes the memories' clock pins off the tree and hangs them higher on it once it stands.
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
 the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, extracts the block,

@@ -101,19 +101,20 @@ set scan_out_buffer sg13g2_buf_2
 set scan_out_gate sg13g2_and2_1
 set scan_mode_port scan_mode
 
-# Reset trees
-# Each reset synchronizer's net is rebuilt as a tree of buffers by location
-# after global placement. Leaves take eight pins, the Liberty fanout limit.
-# Upper levels take four and are strong, because their long wires were seen
-# by repair to be at risk of being flipped by switching neighbours.
+# Reset and scan enable trees
+# Each reset synchronizer's net and the scan enable are rebuilt as trees of
+# buffers by location after global placement. Leaves take eight pins, the
+# Liberty fanout limit. Upper levels take four and are strong, because the
+# long upper reset nets were seen by repair to be at risk of being flipped
+# by switching neighbours; those also get double spacing.
 set reset_pin RESET_B
-set reset_tree_fanout 8
-set reset_level_fanouts {8 8 4}
-set reset_level_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
-set reset_root_buffer sg13g2_buf_16
+set tree_fanout 8
+set tree_level_fanouts {8 8 4}
+set tree_level_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_buffer_input A
+set tree_buffer_output X
 set reset_spaced_level 3
-set reset_buffer_input A
-set reset_buffer_output X
 
 # Placement
 set place_density 0.60

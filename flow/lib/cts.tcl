@@ -3,7 +3,7 @@
 source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
-source flow/lib/reset.tcl
+source flow/lib/trees.tcl
 source $block_dir/clock.tcl
 
 open_corners place
@@ -237,6 +237,7 @@ report_to cts_clocks.rpt {report_clock_skew -hold -digits 3}
 report_memory_paths cts
 report_corner_paths cts
 report_corner_slack cts
-report_reset_trees cts
+report_trees cts $reset_pin
+report_trees cts $scan_enable_pin
 report_reset_slack cts
 save_stage cts

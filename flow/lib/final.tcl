@@ -3,7 +3,7 @@
 source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
-source flow/lib/reset.tcl
+source flow/lib/trees.tcl
 source $block_dir/route.tcl
 
 set ::clock_tree_built 1
@@ -37,5 +37,6 @@ read_corner_parasitics $build/final
 report_memory_paths final
 report_corner_paths final
 report_corner_slack final
-report_reset_trees final
+report_trees final $reset_pin
+report_trees final $scan_enable_pin
 report_reset_slack final

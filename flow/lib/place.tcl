@@ -3,16 +3,17 @@
 source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
-source flow/lib/reset.tcl
+source flow/lib/trees.tcl
 
 open_stage floorplan
 set_dont_use [concat [kit_list dont_use.txt] [kit_list hold_cells.txt]]
 
 # Place for wire length and timing
-# The reset nets are held from the placer's repairs, so that their trees are
-# built once, from the placement, below.
-set reset_nets [reset_tree_nets]
-foreach net $reset_nets {
+# The reset and scan enable nets are held from the placer's repairs, so that
+# their trees are built once, from the placement, below.
+set reset_nets [high_fanout_nets $reset_pin]
+set enable_nets [high_fanout_nets $scan_enable_pin]
+foreach net [concat $reset_nets $enable_nets] {
   set_dont_touch [get_nets [$net getName]]
 }
 global_placement -timing_driven -density $place_density
@@ -20,15 +21,17 @@ global_placement -timing_driven -density $place_density
 # Stitch the chains by location
 scan_stitch
 
-# Build the reset trees from the placement
-# Their nets are then kept from later repairs, which would string the tree
-# out into chains of a dozen buffers.
-foreach net $reset_nets {
-  unset_dont_touch [get_nets [$net getName]]
-  build_reset_tree $net
-  set_dont_touch [get_nets [$net getName]]
+# Build the reset and scan enable trees from the placement
+# Their nets are then kept from later repairs, which would string them out
+# into chains of a dozen to thirty buffers.
+foreach {nets pin prefix} [list $reset_nets $reset_pin reset_tree $enable_nets $scan_enable_pin scan_enable_tree] {
+  foreach net $nets {
+    unset_dont_touch [get_nets [$net getName]]
+    build_tree $net $pin $prefix
+    set_dont_touch [get_nets [$net getName]]
+  }
+  set_dont_touch [get_nets [tree_net_names $prefix]]
 }
-set_dont_touch [get_nets [reset_tree_net_names]]
 space_reset_trees
 read_checked_constraints
 check_endpoints
@@ -71,6 +74,7 @@ report_to place_summary.rpt {report_tns -digits 3}
 report_to place_summary.rpt {report_wns -digits 3}
 report_to place_summary.rpt {report_worst_slack -max -digits 3}
 report_to place_area.rpt {report_design_area}
-report_reset_trees place
+report_trees place $reset_pin
+report_trees place $scan_enable_pin
 puts [format "place: worst setup slack %.3f ns, limit %.3f ns" [sta::worst_slack -max] $placed_wns_limit]
 save_stage place

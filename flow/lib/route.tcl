@@ -3,7 +3,7 @@
 source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
-source flow/lib/reset.tcl
+source flow/lib/trees.tcl
 source $block_dir/clock.tcl
 source $block_dir/route.tcl
 
@@ -56,7 +56,8 @@ estimate_parasitics -global_routing
 report_memory_paths route
 report_corner_paths route
 report_corner_slack route
-report_reset_trees route
+report_trees route $reset_pin
+report_trees route $scan_enable_pin
 report_reset_slack route
 write_guides $build/route.guide
 save_stage route

@@ -54,9 +54,12 @@ proc head {port} {
       if {[[$iterm getMTerm] getName] eq $::scan_data_pin} {
         return $iterm
       }
-      # follow the port buffer
-      if {[string match "sg13g2_buf*" [[[$iterm getInst] getMaster] getName]]} {
+      # follow the port buffer and any repair buffers or inverter pairs behind it
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match "sg13g2_buf*" $master]} {
         lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[string match "sg13g2_inv*" $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }
   }

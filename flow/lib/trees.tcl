@@ -1,41 +1,40 @@
-# Reset buffer trees
+# Buffer trees for reset and scan enable nets
 
-# Pins of registers' asynchronous resets on a net
-proc reset_sinks {net} {
+# Input pins of one name on a net
+proc pin_sinks {net pin} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $::reset_pin} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} {
       lappend found $iterm
     }
   }
   return $found
 }
 
-# Nets that a reset synchronizer or its scan bypass drives to many registers
+# Nets that drive more pins of one name than a buffer may
 # Tie cells that stand in for an unused reset are left to repair.
-proc reset_tree_nets {} {
+proc high_fanout_nets {pin} {
+  set ties [lmap entry [kit_list tie_cells.txt] {lindex $entry 0}]
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in [lmap entry [kit_list tie_cells.txt] {lindex $entry 0}]} {
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $ties} {
       continue
     }
-    if {[llength [reset_sinks $net]] > $::reset_tree_fanout} {
+    if {[llength [pin_sinks $net $pin]] > $::tree_fanout} {
       lappend found $net
     }
   }
   return $found
 }
 
-# A node is a reset pin or a buffer of the level below, as {pin ITERM} or {buffer INST}
-proc node_location {node} {
-  lassign $node kind object
-  if {$kind eq "pin"} {
-    set box [$object getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set box [$object getBBox]
+proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A node is a pin or a buffer of the level below, as {pin ITERM} or {buffer INST}
+proc node_location {node} {
+  return [box_center [[lindex $node 1] getBBox]]
 }
 
 proc node_input {node} {
@@ -43,7 +42,7 @@ proc node_input {node} {
   if {$kind eq "pin"} {
     return $object
   }
-  return [$object findITerm $::reset_buffer_input]
+  return [$object findITerm $::tree_buffer_input]
 }
 
 # Split nodes by median cuts across the longer side until each group fits one driver
@@ -59,31 +58,45 @@ proc split_nodes {nodes fanout} {
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
 
-  # Cut at a multiple of the fanout, so that leaves come out full
+  # Cut at a multiple of the fanout, so that groups come out full
   set groups [expr {int(ceil([llength $nodes] / double($fanout)))}]
   set cut [expr {int(ceil($groups / 2.0)) * $fanout}]
   return [concat [split_nodes [lrange $sorted 0 $cut-1] $fanout] [split_nodes [lrange $sorted $cut end] $fanout]]
 }
 
-# Build a tree of buffers from a net to its reset pins, level by level
-proc build_reset_tree {net} {
+# Where a net's driver stands, an instance or a port
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      return [box_center [$bpin getBBox]]
+    }
+  }
+  error "trees: [$net getName] has no driver"
+}
+
+# Build a tree of buffers from a net to its pins of one name, level by level
+proc build_tree {net pin prefix} {
   set block [ord::get_db_block]
   set root [$net getName]
-  set nodes [lmap iterm [reset_sinks $net] {list pin $iterm}]
+  set nodes [lmap iterm [pin_sinks $net $pin] {list pin $iterm}]
   set sink_count [llength $nodes]
   set level 0
   set buffers 0
   while 1 {
-    set fanout [lindex $::reset_level_fanouts [expr {min($level + 1, [llength $::reset_level_fanouts]) - 1}]]
+    set fanout [lindex $::tree_level_fanouts [expr {min($level + 1, [llength $::tree_level_fanouts]) - 1}]]
     if {[llength $nodes] <= $fanout} {
       break
     }
     incr level
-    set master [[ord::get_db] findMaster [lindex $::reset_level_buffers [expr {min($level, [llength $::reset_level_buffers]) - 1}]]]
+    set master [[ord::get_db] findMaster [lindex $::tree_level_buffers [expr {min($level, [llength $::tree_level_buffers]) - 1}]]]
     set next {}
     set index 0
     foreach group [split_nodes $nodes $fanout] {
-      set name reset_tree_${root}_${level}_$index
+      set name ${prefix}_${root}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block ${name}_net]
       set xs {}
@@ -99,7 +112,7 @@ proc build_reset_tree {net} {
       $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm $::reset_buffer_output] connect $output
+      [$buffer findITerm $::tree_buffer_output] connect $output
       lappend next [list buffer $buffer]
       incr index
       incr buffers
@@ -108,29 +121,29 @@ proc build_reset_tree {net} {
   }
 
   # Drive the top level from a strong buffer beside the source
-  # The synchronizer's bypass multiplexer is too weak for wires that cross the core.
-  set master [[ord::get_db] findMaster $::reset_root_buffer]
-  set buffer [odb::dbInst_create $block $master reset_tree_${root}_root]
-  set output [odb::dbNet_create $block reset_tree_${root}_root_net]
+  # A reset synchronizer's bypass multiplexer is too weak for wires that cross the core.
+  set master [[ord::get_db] findMaster $::tree_root_buffer]
+  set buffer [odb::dbInst_create $block $master ${prefix}_${root}_root]
+  set output [odb::dbNet_create $block ${prefix}_${root}_root_net]
   foreach node $nodes {
     set input [node_input $node]
     $input disconnect
     $input connect $output
   }
-  [$buffer findITerm $::reset_buffer_output] connect $output
-  [$buffer findITerm $::reset_buffer_input] connect $net
-  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  [$buffer findITerm $::tree_buffer_output] connect $output
+  [$buffer findITerm $::tree_buffer_input] connect $net
+  $buffer setLocation {*}[driver_location $net]
   $buffer setPlacementStatus PLACED
   incr level
   incr buffers
-  puts [format "reset: %s drives %d reset pins through %d buffers in %d levels" $root $sink_count $buffers $level]
+  puts [format "trees: %s drives %d %s pins through %d buffers in %d levels" $root $sink_count $pin $buffers $level]
 }
 
-# Nets of the reset trees, from their names
-proc reset_tree_net_names {} {
+# Nets of the trees, from their names
+proc tree_net_names {prefix} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match reset_tree_* [$net getName]]} {
+    if {[string match ${prefix}_* [$net getName]]} {
       lappend names [$net getName]
     }
   }
@@ -142,29 +155,35 @@ proc is_repeater {inst} {
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
 
-# Report each reset tree's depth from its root to the reset pins
-# Buffers and inverters count as levels, so repairs on the tree show too.
-proc report_reset_trees {stage} {
+# Report each tree's depth from its root to the pins of one name
+# Buffers and inverters count as levels, so repairs on a tree show too.
+proc report_trees {stage pin} {
   set depths {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set iterm [$inst findITerm $::reset_pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
     set depth 0
-    set driver [[$iterm getNet] getFirstOutput]
-    while {$driver ne "NULL" && [[$driver getInst] findITerm $::reset_buffer_input] ne "NULL" \
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [[$driver getInst] findITerm $::tree_buffer_input] ne "NULL" \
         && [is_repeater [$driver getInst]]} {
       incr depth
-      set driver [[[[$driver getInst] findITerm $::reset_buffer_input] getNet] getFirstOutput]
+      set net [[[$driver getInst] findITerm $::tree_buffer_input] getNet]
+      set driver [$net getFirstOutput]
     }
-    set root [expr {$driver eq "NULL" ? "port" : [[$driver getInst] getName]}]
-    dict incr depths "$root $depth"
+    if {$driver ne "NULL"} {
+      set root [[$driver getInst] getName]
+    } else {
+      set root "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    dict incr depths [list $root $depth]
   }
   foreach key [lsort [dict keys $depths]] {
     lassign $key root depth
-    report_to ${stage}_reset_trees.rpt [list puts [format "%s: reset root %-24s depth %2d, %5d reset pins" \
-      $stage $root $depth [dict get $depths $key]]]
+    report_to ${stage}_trees.rpt [list puts [format "%s: %s root %-24s depth %2d, %5d pins" \
+      $stage $pin $root $depth [dict get $depths $key]]]
   }
 }
 
@@ -172,23 +191,23 @@ proc report_reset_trees {stage} {
 proc report_reset_slack {stage} {
   set pins [get_pins -hierarchical */$::reset_pin]
   foreach name [scenes] {
-    report_to ${stage}_reset_trees.rpt [list report_checks -to $pins -path_delay max -scenes $name -format end -digits 3]
-    report_to ${stage}_reset_trees.rpt [list report_checks -to $pins -path_delay min -scenes $name -format end -digits 3]
+    report_to ${stage}_trees.rpt [list report_checks -to $pins -path_delay max -scenes $name -format end -digits 3]
+    report_to ${stage}_trees.rpt [list report_checks -to $pins -path_delay min -scenes $name -format end -digits 3]
   }
 }
 
-# Space the upper levels' nets from their neighbours
+# Space the reset trees' upper levels from their neighbours
 # Their wires cross the core, and coupling to switching neighbours could
 # otherwise pull a reset pin half way to the other supply.
 proc space_reset_trees {} {
   create_ndr -name reset_spacing -spacing *2
   set spaced 0
-  foreach name [reset_tree_net_names] {
+  foreach name [tree_net_names reset_tree] {
     if {[regexp {_(\d+)_\d+_net$} $name -> level] && $level < $::reset_spaced_level} {
       continue
     }
     assign_ndr -ndr reset_spacing -net $name
     incr spaced
   }
-  puts "reset: $spaced nets of the upper levels get double spacing"
+  puts "trees: $spaced nets of the reset trees' upper levels get double spacing"
 }
