@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${TOOL_THREADS:-8}
+threads=${TOOL_THREADS:-12}
 passed=0
 failed=0
 failures=()
