@@ -1,7 +1,7 @@
 Closure runs
 ============
 
-Runs 14 to 17 took run 13's signed-off layout to the closure targets: a
+Runs 14 to 18 took run 13's signed-off layout to the closure targets: a
 fixed outline, hold margins sized from measurement, the flow's final timing
 level with sign-off's, and a designed reset distribution. Each was built with
 ``make final`` from a clean clone of the commit named, six threads. The
@@ -16,6 +16,7 @@ Run    Commit       Change
 15     ``7d9054c``  flow library made block-neutral, SRAM hold margin 0.16 ns
 16     ``9b8bf8b``  reset trees with strong upper levels and double spacing
 17     ``ac42c8d``  rows stop one site short of the keep-out
+18     ``b03e610``  port nets held from repair, scan enable tree
 =====  ===========  ===========================================================
 
 Fixed outline
@@ -140,8 +141,9 @@ The release run gives the recovery and removal slack at both corners.
 Setup on the new flow
 ---------------------
 
-The flow's final stage reads +0.741, +0.544, +0.547 and +0.782 ns on runs
-14 to 17, against +1.135 ns for the base layout timed as sign-off does.
+The flow's final stage reads +0.741, +0.544, +0.547, +0.782 and +1.022 ns
+on runs 14 to 18, against +1.135 ns for the base layout timed as sign-off
+does.
 Repair now works on sign-off's Liberty, about 0.2 ns faster than the kit's on
 which the base layout was repaired, so the same margins leave less slack. The
 setup margins are still met at every stage (``make check-margins`` on run 14:
@@ -149,8 +151,42 @@ sized 0.36, 0.20 and 0.15 ns against 0.36, 0.52 and 0.41 ns carried). The
 worst paths run through the 25-level clock tree, whose insertion delay of
 3.3 ns costs the derates about 0.3 ns less what reconvergence gives back.
 
+Sign-off preview on run 14
+--------------------------
+
+Sign-off ran in full on run 14. Setup slack was +0.814 ns against the flow's
++0.741 ns, and hold +0.066 ns against the flow's +0.066 ns, both at the
+fast corner in shift mode. Two checks failed:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+   FAIL  record       14 of 17 items passed
+
+Setup repair at placement had moved the first reset synchronizer stage back
+onto the port ``core_rst_n``, behind which buffer_ports had left a single
+buffer. The nets of every input but the clocks, and of every output, are now
+kept from repair once buffered (run 18). The record check compares with
+run 13's figures and is met by recording the release run.
+
+Scan enable tree
+----------------
+
+CI on run 17's commit failed the floorplan check: repair had strung the scan
+enable out as a chain of 32 buffers and inverters, past the depth to which
+the check traces a scan enable pin to its port. The tree builder now serves
+any net that drives more than eight pins of one name, so the scan enable
+reaches its 7,995 pins (scan flip-flops and clock gates) through six levels,
+like the core reset. The floorplan check's bad case also had to follow an
+inverter pair that repair put behind the port buffer of ``scan_in[6]``.
+
+Run 18 gives +1.086 ns of setup slack extracted as sign-off extracts
+(+1.022 ns in the flow), +0.073 ns of hold, 887 hold buffers (660 on scan
+connections), and passes the floorplan, margin and hold margin checks.
+
 Not checked
 -----------
 
-Runs 14 to 17 were not signed off one by one. Sign-off ran on run 14 as a
-preview (see the release record for the signed-off run).
+Runs 15 to 18 were not signed off; the release record gives the signed-off
+run.

@@ -134,3 +134,48 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1,578,510 um2, 56%
      - Views build
+   * - 14
+     - closure flow, sign-off as a preview: electrical failed on an unbuffered reset port
+     - +0.814 (sign-off), +0.741 (flow)
+     - 0
+     - +0.066 (sign-off)
+     - 1
+     - 0
+     - 1,473,153 um2, 52%
+     - Closure runs
+   * - 15
+     - flow library made block-neutral, SRAM hold margin 0.16 ns
+     - +0.544 (flow)
+     - 0
+     - +0.085 fast (flow)
+     - 2
+     - 0
+     - 1,472,991 um2, 52%
+     - Closure runs
+   * - 16
+     - reset trees with strong upper levels
+     - +0.547 (flow)
+     - 0
+     - +0.078 fast (flow)
+     - 2
+     - 0
+     - 1,472,285 um2, 52%
+     - Closure runs
+   * - 17
+     - rows short of the keep-out, hand-off views checked
+     - +0.782 (flow)
+     - 0
+     - +0.087 fast (flow)
+     - 1
+     - 0
+     - 1,474,426 um2, 52%
+     - Closure runs
+   * - 18
+     - port nets held, scan enable tree, own checks
+     - +1.086 (extracted), +1.022 (flow)
+     - 0
+     - +0.073 fast (extracted)
+     - 3
+     - 0
+     - 1,486,363 um2, 52%
+     - Closure runs
