@@ -73,13 +73,13 @@ that margin, rounded up to 10 ps, and SRAM inputs are sized apart. Only the
 fast corner has such endpoints, since slow-corner hold slack is 0.3 ns or
 more everywhere.
 
-===================  ============  ==========  ==========  ===========
-Largest loss (ns)    Base layout   Run 14      Carried     Was
-===================  ============  ==========  ==========  ===========
-After the clock tree 0.130         0.111       0.13        0.25
-At global route      0.097         0.087       0.10        0.25
-SRAM inputs          0.160         0.142       0.16        0.50
-===================  ============  ==========  ==========  ===========
+====================  ============  ==========  ==========  ===========
+Largest loss (ns)     Base layout   Run 14      Carried     Was
+====================  ============  ==========  ==========  ===========
+After the clock tree  0.130         0.111       0.13        0.25
+At global route       0.097         0.087       0.10        0.25
+SRAM inputs           0.160         0.142       0.16        0.50
+====================  ============  ==========  ==========  ===========
 
 The hold buffers of the base layout and of run 14, by the class of the pins
 that each serves:
