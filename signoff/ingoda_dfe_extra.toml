@@ -1,6 +1,9 @@
 # The kit's extra DRC rule sets on the block's layout, run apart from the main sign-off
 include = ["signoff/ingoda_dfe.limits.toml", "signoff/ingoda_dfe.sources.toml"]
 design = "design.json"
+# Sets 0 and 4 run flat on one thread each and took up to 2 h 12 min of the
+# three hours that each tool gets on a die of this size, so the limit is doubled.
+patience = 2
 
 [files]
 synth = "build/synth/ingoda_dfe.v"
