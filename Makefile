@@ -158,9 +158,12 @@ check-floorplan-bad: $(BLOCK_BUILD)/place.odb
 # Scan shift through every chain of the placed netlist
 CHECKS_BUILD := $(BUILD)/checks
 
-check-scan: $(BLOCK_BUILD)/place.odb
+# CI shifts the placed netlist, and make signoff the routed one without physical cells
+SCAN_NETLIST ?= $(BLOCK_BUILD)/place.v
+
+check-scan: $(BLOCK_BUILD)/place.odb $(SCAN_NETLIST)
 	VERILATE="$(VERILATE)" TOOL_THREADS=$(TOOL_THREADS) \
-	  bash checks/scan_shift/run.sh $(BLOCK_BUILD)/place.v $(CHECKS_BUILD)/scan_shift
+	  bash checks/scan_shift/run.sh $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_shift
 
 # The scan check must fail on a cut chain and on a flop that can't shift
 check-scan-bad: $(BLOCK_BUILD)/place.odb
@@ -346,7 +349,7 @@ OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check
 signoff: synth final signoff/$(DESIGN).sources.toml
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --record || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) TOOL_THREADS=$(TOOL_THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) TOOL_THREADS=$(TOOL_THREADS) SCAN_NETLIST=$(VIEWS)/$(DESIGN).v || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: sign-off and own checks passed"; else echo "signoff: something failed, see above"; fi; \
 	exit $$status
 

@@ -198,6 +198,11 @@ proc drive_scan_output {port net tail} {
     $inst setLocation {*}[$tail getLocation]
     $inst setPlacementStatus PLACED
   }
+
+  # Keep the gate as built
+  # Repair after the clock tree remapped it into other gates, which the chain
+  # tracer of the scan shift check can't follow.
+  $gate setDoNotTouch 1
 }
 
 proc remove_dead_ties {net} {
