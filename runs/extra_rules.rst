@@ -22,8 +22,8 @@ each set got 65 to 95% of a core.
 
 On a die over 1 mm2 sign-off stops each tool after three hours. For this
 run ``patience = 2`` was set in ``signoff/ingoda_dfe_extra.toml``, which
-gives six, in case set 4 needed longer. It did not, and the setting was
-not kept. A first start at 09:50 with the default was stopped after 12
+gives six, in case set 4 needed longer. It did not, but it came within 48
+minutes of the default, so the setting is now kept in the configuration. A first start at 09:50 with the default was stopped after 12
 minutes to add it.
 
 .. list-table::
