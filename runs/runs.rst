@@ -179,3 +179,21 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1,486,363 um2, 52%
      - Closure runs
+   * - 19
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS; views' chain trace failed
+     - +1.086 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 3
+     - 0
+     - 1,486,363 um2, 52%
+     - Release run
+   * - 20
+     - release: ``make signoff`` from a clean checkout, SIGNOFF PASS, ``--release`` SIGNOFF PASS
+     - +0.856 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 3
+     - 0
+     - 1,487,151 um2, 52%
+     - Release run

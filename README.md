@@ -4,36 +4,44 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 
 ![Routed layout](runs/images/routed.png)
 
-The sign-off command passes the block: `make signoff` from a clean checkout (run 13) ends in `SIGNOFF PASS`, with every check passed or not applicable, and so does the same layout under the release bars. Two of the project's own targets are open (see `signoff/pending`): the estimated capacitance of long nets lies within 10% of extraction for 67.3% of them, against 90%, and the NWell of the cells beside the keep-out reaches 0.165 um into it (views build, `make check-views-gds`).
+Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit `cae2cdf`, from which the release run (run 20) was made: `make signoff` from a clean checkout with an empty build folder rebuilt synthesis, layout and GDS and ended in `SIGNOFF PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable, lock only because the checkout had no locked limits beside it), and `signoff run --release` passed on the same layout. The commits after `cae2cdf` change only records and documents. The project's own checks passed on that run except one: the estimated capacitance of long nets lies within 10% of extraction for 68.6% of them, against the specification's 90% (`signoff/pending`). The job's completion condition, a clean rebuild that signs off with the correlation and margin targets held, is therefore not met for the capacitance correlation; the WNS correlation and every margin target are held.
+
+For the chip team, the integration notes (`doc/integration.rst`) describe the hand-off views that `make views` builds, the pins, supplies, clocks, resets, scan and timing budgets. For the next block, the flow guide (`doc/flow_guide.rst`) lists the files that a block writes and what each stage of the flow library does with them. The correlation and margin record is `doc/correlation.rst`. The tools that the build needs and the step each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+All figures are from the release run (run 20) unless another run is named.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV and extracted parasitics | 7.518 ns | +1.136 ns worst slack | Run 13 |
-| Hold at slow and fast corners, both modes | no violation | +0.193 ns worst slack | Run 13 |
-| Scan shift mode at 25 MHz | met | met, +26.7 ns setup | Run 13 |
-| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass | Run 13 |
-| Latency, window's last sample to chip | 60 core cycles at most | 14 | Run 13, bench run `test=workload` |
-| Capacity, chip spacing | 72 core cycles at most | 72 | Run 13, bench run `test=capacity` |
-| Outline | 1.6 to 1 with the northeast keep-out | 2159.04 x 1349.46 um, keep-out 337.4 um | Run 13 |
-| Utilization | 52% on the placed design | 52.3% placed; 55.6% after the clock trees and hold repair | Run 13 |
-| Size | about 31,000 instances planned | 50,838 synthesized (47,759 without buffers and ties); plan corrected | Run 13, First synthesis |
-| Power on the workload | no limit | 67.5 mW | Run 13 |
-| Static IR drop | 3% per rail | 0.051% on VDD, 0.055% on VSS, fed at the chip's strap crossings | Run 13 |
-| Current density | the kit's DC limits | worst 0.255 of the limit (Metal1) | Run 13, own check |
-| Capacitance correlation, nets over 100 um | 90% within 10% | 67.3% (open) | Run 13, own check |
-| WNS correlation, global route against extracted | within 0.376 ns | 0.045 ns | Run 13, own check |
-| Margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met (placement, clock tree and global route carry 0.36, 0.52 and 0.41 ns) | Run 13, own check |
-| DRC, LVS, antennas | clean | clean; sign-off takes the kit's SRAMs as black boxes and does not count the 260 NW.b1 markers that its copy of the layout shows inside the history SRAMs (the block's own GDS has none, `make check-wells`); density not checked; the kit's extra DRC rule sets run apart (`make check-extra-rules`): sets 1, 2, 3 and 5 clean, sets 0 and 4 not finished | Run 13 |
-| Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through | Run 13, own checks |
-| Resets | each domain cleared by its own reset only | no register cleared by another domain's reset, apart from synchronizer first stages | Run 13, own check |
-| Equivalence and RTL comparison | equal | pass | Run 13 |
-| Bench, coverage, mutants, gate-level | pass | pass (lines 98.6%, branches 97.2%, mutants 28 of 30 and 17 of 20) | Run 13 |
+| Core clock, setup at slow corner with 5% OCV and extracted parasitics | 7.518 ns | +0.856 ns worst slack | sign-off |
+| Hold at slow and fast corners, both modes, 50 ps uncertainty | no violation | +0.066 ns worst slack (fast corner) | sign-off |
+| Scan shift mode at 25 MHz | met | met, +27.0 ns setup | sign-off |
+| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass | sign-off |
+| Latency, window's last sample to chip | 60 core cycles at most | 14 | bench run `test=workload` |
+| Capacity, chip spacing | 72 core cycles at most | 72 | bench run `test=capacity` |
+| Outline | 1.6 to 1 with the northeast keep-out, at most 2,914,000 um2 | 2159.04 x 1349.46 um (2,913,538 um2), keep-out 337.4 um, nothing of the block in it | sign-off goals, own checks |
+| Utilization | 52% on the placed design | 52.3% placed; 52.4% routed | own check, sign-off |
+| Size | about 31,000 instances planned | 50,838 synthesized (47,759 without buffers and ties); plan corrected | First synthesis |
+| Power on the workload | no limit | 67.8 mW | sign-off |
+| Static IR drop | 3% per rail | 0.056% worst, fed at the chip's strap crossings | sign-off |
+| Current density | the kit's DC limits | within them | own check |
+| Capacitance correlation, nets over 100 um | 90% within 10% | 68.6% (open) | own check |
+| WNS correlation, global route against extracted | within 0.376 ns | 0.050 ns | own check |
+| Setup margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met: placement, clock tree and global route carry 0.36, 0.52 and 0.41 ns against 0.13, 0.48 and 0.18 ns sized | own check |
+| Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | met: 0.13, 0.10 and 0.16 ns (SRAM inputs) carried against 0.10, 0.06 and 0.13 ns sized; 836 hold buffers (run 13: 8,361) | own check |
+| DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra DRC rule sets, run apart: sets 1, 2, 3 and 5 clean on the release layout, sets 0 and 4 unchecked there and clean on run 13's layout; density not checked | sign-off, Extra DRC rule sets |
+| Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through on the routed netlist | own checks |
+| Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; core reset to 5,241 pins through a six-level tree, recovery +3.77 ns and removal +0.35 ns worst | own checks, Closure runs |
+| Equivalence and RTL comparison | equal | pass | sign-off |
+| Bench, coverage, mutants, gate-level | pass | pass (lines 98.6%, branches 97.2%, mutants 28 of 30 and 17 of 20) | sign-off |
 
 ## Known limitations
 
-- The feedback filter settles late if it adapts while the feedforward taps are still training, because it then learns from wrong decisions. On a channel whose strongest path comes three chips after the first, with both filters adapting from the same chip, the model's pilot signs agree on 60 to 88% of the chips of the first slot's second pilot burst, against 99 to 100% under the start-up sequence of the interface specification (Feedback adaptation on the late-path channel). The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on that channel with the RTL and the model in agreement on every chip, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95%. The bench run `test=late_path` runs with the feedback off.
+- The capacitance correlation target is missed (68.6% against 90%). Per-layer values can't follow the coupling to neighbouring wires, which sets each long net's capacitance; the causes and every attempt are in the correlation and margin record.
+- The kit's extra DRC rule sets run apart from sign-off (`make check-extra-rules`), flat on one thread each, and sets 0 and 4 take 1 h 36 min and 2 h 12 min on this die. On run 13's layout all six found no marker (Extra DRC rule sets). On the release run's GDS they were started at 14:15 UTC, after sign-off: sets 1, 2, 3 and 5 found no marker, and sets 0 and 4 had not finished when the release landed at about 15:10, so they are unchecked on the release layout.
+- The layout tool's placement estimate warns that switching neighbours could pull the long upper nets of the core reset tree up to 0.73 of the supply. Those nets get double spacing, which the estimate does not count, and no check of the flow or of sign-off judges coupling noise.
+- The feedback filter settles only under the start-up sequence of the interface specification: if it adapts while the feedforward taps are still training, it learns from wrong decisions. The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on a channel whose strongest path comes three chips late, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95% (Feedback adaptation on the late-path channel).
 - Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass).
 
 ## RTL freeze
@@ -49,13 +57,13 @@ These changes were made after the freeze, each for the reason given:
 | `9a1aa47` | the synchronizer's last stage has no reset where none is wanted, in place of a clear tied high | the constant asynchronous clear in the RTL |
 | `824eb48` | a strobe's offset and modulation are captured on every strobe | sign-off's RTL comparison left 3,352 registers unpaired (Review fixes and the full pass) |
 
-Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four.
+Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four, and the release run signed off the same RTL, unchanged since.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes (`integration.rst`, with tables in `doc/generated/` written by `doc/integration_tables.py`), the flow guide for a new block (`flow_guide.rst`) |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes (`integration.rst`, with tables in `doc/generated/` written by `doc/integration_tables.py`), the flow guide for a new block (`flow_guide.rst`), the correlation and margin record (`correlation.rst`) |
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench |
@@ -77,8 +85,8 @@ The test command is:
 make ci
 ```
 
-It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift and the four-state reset check, the reset domain check, each with its failure on a bad case, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, the reset domain check, each with its failure on a bad case, the hold margin check's failure on a bad case, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-correlation`, `check-margins`, `check-current-density`, each with a `-bad` twin that must see its check fail. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, each with a `-bad` twin that must see its check fail. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
 
-Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records; current density against the kit's DC limits. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
+Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
