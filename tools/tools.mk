@@ -14,6 +14,10 @@ PNR = laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS)
 SIM = poppy sim
 VERILATE = poppy verilate
 
+# Hook that the stages source after their wire values
+# The layout tool then estimates wires from the extraction rules in FLOW_ESTIMATE_RULES.
+export FLOW_ESTIMATE_HOOK := tools/estimate_rules.tcl
+
 # Four-state run without cell timing, followed by the top module and the file options
 SIM_NO_TIMING = $(SIM) -nospecify --seed 1 --top
 
