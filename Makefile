@@ -53,6 +53,18 @@ $(FLOW_TECH_DIR)/layers.tcl: $(BLOCK_BUILD)/technology.stamp
 	@mkdir -p $(LOGS)
 	$(PNR) flow/lib/technology.tcl 2>&1 | tee $(LOGS)/technology.log
 
+# Extraction rules for the estimates
+# The kit's rules with capacitance at the setup corner and the block's fitted layer factors
+KIT_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+ESTIMATE_RULES := $(FLOW_TECH_DIR)/estimate.rules
+ESTIMATE_FACTORS := flow/$(DESIGN)/estimate_factors.txt
+export FLOW_ESTIMATE_RULES := $(ESTIMATE_RULES)
+
+$(ESTIMATE_RULES): flow/lib/estimate_rules.py $(ESTIMATE_FACTORS) flow/$(DESIGN)/corners.tcl $(KIT_RULES)
+	@mkdir -p $(dir $@)
+	python3 -B flow/lib/estimate_rules.py --rules $(KIT_RULES) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --corners flow/$(DESIGN)/corners.tcl --factors $(ESTIMATE_FACTORS) --output $@
+
 # Floorplan, scan swap and power grid
 $(BLOCK_BUILD)/floorplan.stamp: $(FLOW_TECH_DIR)/layers.tcl $(KIT_LISTS)/dont_use.txt $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) flow/lib/floorplan.tcl $(FLOORPLAN_FILES) \
@@ -64,9 +76,9 @@ $(BLOCK_BUILD)/floorplan.odb: $(BLOCK_BUILD)/floorplan.stamp
 	$(PNR) flow/lib/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
 # Global placement, scan stitching, repair and detailed placement
-$(BLOCK_BUILD)/place.stamp: $(BLOCK_BUILD)/floorplan.odb FORCE
+$(BLOCK_BUILD)/place.stamp: $(BLOCK_BUILD)/floorplan.odb $(ESTIMATE_RULES) FORCE
 	$(call stamp,$(BLOCK_BUILD)/floorplan.odb $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) flow/lib/place.tcl \
-	  flow/$(DESIGN)/layer_rc.tcl \
+	  flow/$(DESIGN)/layer_rc.tcl $(ESTIMATE_RULES) $(FLOW_ESTIMATE_HOOK) \
 	  $(FLOW_SETUP) \
 	  $(FLOW_TECH_DIR)/*.tcl $(KIT_LISTS)/*.txt)
 
@@ -79,10 +91,11 @@ FAST_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32
   $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
 CORNER_FILES := flow/lib/corners.tcl flow/$(DESIGN)/corners.tcl $(FAST_KIT_FILES)
 STAGE_FILES := $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) $(CORNER_FILES) $(FLOW_SETUP) flow/$(DESIGN)/layer_rc.tcl \
+  $(ESTIMATE_RULES) $(FLOW_ESTIMATE_HOOK) \
   $(FLOW_TECH_DIR)/*.tcl $(KIT_LISTS)/*.txt
 
 # Clock trees, memory clock branches, setup and hold repair
-$(BLOCK_BUILD)/cts.stamp: $(BLOCK_BUILD)/place.odb FORCE
+$(BLOCK_BUILD)/cts.stamp: $(BLOCK_BUILD)/place.odb $(ESTIMATE_RULES) FORCE
 	$(call stamp,$(BLOCK_BUILD)/place.odb $(STAGE_FILES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl)
 
 $(BLOCK_BUILD)/cts.odb: $(BLOCK_BUILD)/cts.stamp
@@ -90,7 +103,7 @@ $(BLOCK_BUILD)/cts.odb: $(BLOCK_BUILD)/cts.stamp
 	$(PNR) flow/lib/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # Global route, repair and antenna diodes
-$(BLOCK_BUILD)/route.stamp: $(BLOCK_BUILD)/cts.odb FORCE
+$(BLOCK_BUILD)/route.stamp: $(BLOCK_BUILD)/cts.odb $(ESTIMATE_RULES) FORCE
 	$(call stamp,$(BLOCK_BUILD)/cts.odb $(STAGE_FILES) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl \
 	  flow/$(DESIGN)/route.tcl)
 
@@ -99,7 +112,7 @@ $(BLOCK_BUILD)/route.odb: $(BLOCK_BUILD)/route.stamp
 	$(PNR) flow/lib/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Fill, detailed route and the final database, DEF and netlist
-$(BLOCK_BUILD)/final.stamp: $(BLOCK_BUILD)/route.odb FORCE
+$(BLOCK_BUILD)/final.stamp: $(BLOCK_BUILD)/route.odb $(ESTIMATE_RULES) FORCE
 	$(call stamp,$(BLOCK_BUILD)/route.odb $(STAGE_FILES) flow/lib/final.tcl flow/$(DESIGN)/route.tcl)
 
 $(BLOCK_BUILD)/final.odb: $(BLOCK_BUILD)/final.stamp

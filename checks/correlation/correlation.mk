@@ -37,8 +37,23 @@ correlation-fit: $(CORRELATION_WORK)/nets.csv
 	  --output flow/$(DESIGN)/layer_rc.tcl --command "make correlation-fit" \
 	  --source "final.def, extracted with the kit's rules at the slow corner"
 
+# Estimate the global routes from the rules at the setup corner without layer factors
+$(CORRELATION_WORK)/unit/route_loads.tsv: $(CORRELATION_FROM)/route.odb $(KIT_RULES) flow/lib/estimate_rules.py checks/correlation/stage.tcl
+	@mkdir -p $(CORRELATION_WORK)/unit
+	python3 -B flow/lib/estimate_rules.py --rules $(KIT_RULES) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --corners flow/$(DESIGN)/corners.tcl --output $(CORRELATION_WORK)/unit/estimate.rules
+	$(call correlation_env,$(CORRELATION_WORK)/unit) CORRELATION_STAGE=route CORRELATION_LAYER_RC=$(CORRELATION_LAYER_RC) \
+	  FLOW_ESTIMATE_RULES=$(CORRELATION_WORK)/unit/estimate.rules $(PNR) checks/correlation/stage.tcl \
+	  > $(CORRELATION_WORK)/unit/stage_route.log 2>&1 || { tail -20 $(CORRELATION_WORK)/unit/stage_route.log; exit 1; }
+
+# Fit each layer's capacitance factor on the rules and write it for the flow
+correlation-fit-rules: $(CORRELATION_WORK)/nets.csv $(CORRELATION_WORK)/unit/route_loads.tsv
+	python3 -B checks/correlation/fit.py rules --table $< --loads $(CORRELATION_WORK)/unit/route_loads.tsv \
+	  --layer-rc $(CORRELATION_LAYER_RC) --output $(ESTIMATE_FACTORS) --command "make correlation-fit-rules" \
+	  --source "final.def, extracted with the kit's rules at the slow corner"
+
 # Time each stage on its own estimates
-$(CORRELATION_WORK)/%_slack.tsv: $(CORRELATION_FROM)/%.odb $(CORRELATION_LAYER_RC) checks/correlation/stage.tcl $(CORRELATION_TOOLS)
+$(CORRELATION_WORK)/%_slack.tsv: $(CORRELATION_FROM)/%.odb $(CORRELATION_LAYER_RC) checks/correlation/stage.tcl $(CORRELATION_TOOLS) $(ESTIMATE_RULES)
 	@mkdir -p $(CORRELATION_WORK)
 	$(call correlation_env,$(CORRELATION_WORK)) CORRELATION_STAGE=$* CORRELATION_LAYER_RC=$(CORRELATION_LAYER_RC) \
 	  $(PNR) checks/correlation/stage.tcl 2>&1 | tee $(CORRELATION_WORK)/stage_$*.log
@@ -70,10 +85,13 @@ check-correlation-fit-bad:
 	  status=$$?; cat $(CORRELATION_WORK)/bad/fit.log; \
 	  bash $(CORRELATION_BAD)/expect.sh $$status $(CORRELATION_WORK)/bad/fit.log "FAIL fit: resistance"
 
-# The correlation check must fail with wrong layer values
+# The correlation check must fail with wrong layer values and rules, each a quarter of the right ones
 check-correlation-bad: $(CORRELATION_WORK)/nets.csv
 	@mkdir -p $(CORRELATION_WORK)/bad
+	python3 -B flow/lib/estimate_rules.py --rules $(KIT_RULES) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --corners flow/$(DESIGN)/corners.tcl --scale 0.25 --output $(CORRELATION_WORK)/bad/estimate.rules
 	$(call correlation_env,$(CORRELATION_WORK)/bad) CORRELATION_STAGE=route CORRELATION_LAYER_RC=$(CORRELATION_BAD)/layer_rc.tcl \
+	  FLOW_ESTIMATE_RULES=$(CORRELATION_WORK)/bad/estimate.rules \
 	  $(PNR) checks/correlation/stage.tcl > $(CORRELATION_WORK)/bad/stage_route.log 2>&1
 	python3 -B checks/correlation/compare.py correlation --table $(CORRELATION_WORK)/nets.csv \
 	  --extracted-loads $(CORRELATION_WORK)/extracted_loads.tsv --estimated-loads $(CORRELATION_WORK)/bad/route_loads.tsv \
@@ -95,7 +113,7 @@ check-margins-bad:
 	  status=$$?; cat $(CORRELATION_WORK)/bad/margins.log; \
 	  bash $(CORRELATION_BAD)/expect.sh $$status $(CORRELATION_WORK)/bad/margins.log "FAIL margins: "
 
-.PHONY: correlation-fit check-correlation check-margins check-correlation-fit-bad check-correlation-bad check-margins-bad
+.PHONY: correlation-fit-rules correlation-fit check-correlation check-margins check-correlation-fit-bad check-correlation-bad check-margins-bad
 
 # Endpoint slack of each stage, mode and corner, each in a session of its own
 HOLD_STAGES := cts route extracted
@@ -104,7 +122,7 @@ HOLD_TABLES := $(foreach stage,$(HOLD_STAGES),$(foreach scene,$(HOLD_SCENES),$(C
 
 define hold_table
 $(CORRELATION_WORK)/$(1)_$(2)_$(3).tsv: $(CORRELATION_FROM)/$(if $(filter extracted,$(1)),final,$(1)).odb $(CORRELATION_WORK)/extracted.spef \
-  checks/correlation/hold.tcl $(CORRELATION_LAYER_RC)
+  checks/correlation/hold.tcl $(CORRELATION_LAYER_RC) $(ESTIMATE_RULES)
 	$$(call correlation_env,$(CORRELATION_WORK)) CORRELATION_STAGE=$(1) CORRELATION_MODE=$(2) CORRELATION_CORNER=$(3) \
 	  CORRELATION_LAYER_RC=$(CORRELATION_LAYER_RC) $$(PNR) checks/correlation/hold.tcl > $(CORRELATION_WORK)/hold_$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -20 $(CORRELATION_WORK)/hold_$(1)_$(2)_$(3).log; exit 1; }

@@ -19,8 +19,7 @@ if {$stage eq "extracted"} {
 } else {
   read_db $build/$stage.odb
 }
-source $tech_dir/layers.tcl
-source $::env(CORRELATION_LAYER_RC)
+read_wire_values $::env(CORRELATION_LAYER_RC)
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $sdc : $::env(FLOW_SHIFT_SDC)}]
 

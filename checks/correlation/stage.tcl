@@ -9,9 +9,8 @@ file mkdir $work
 # Open the stage with the layer values under test
 read_libraries
 read_db $build/$stage.odb
-source $tech_dir/layers.tcl
 puts "stage: $stage with layer values of $::env(CORRELATION_LAYER_RC)"
-source $::env(CORRELATION_LAYER_RC)
+read_wire_values $::env(CORRELATION_LAYER_RC)
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }

@@ -26,9 +26,7 @@ proc open_corners {name} {
     }
   }
   set_mode func
-  source $::tech_dir/layers.tcl
-  # per-layer values fitted to extraction of this block
-  source $::block_dir/layer_rc.tcl
+  read_wire_values
 }
 
 proc scenes {} {

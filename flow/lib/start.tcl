@@ -39,12 +39,25 @@ proc read_constraints {} {
   set_timing_derate -early [expr {1.0 - $::setup_derate}]
 }
 
+# Read the wire values for estimates
+# The per-layer values are fitted to extraction of this block. Where the
+# tools give a hook, the layout tool then estimates from the extraction
+# rules instead, and the per-layer values stay as the fallback.
+proc read_wire_values {{layer_rc ""}} {
+  source $::tech_dir/layers.tcl
+  if {$layer_rc eq ""} {
+    set layer_rc $::block_dir/layer_rc.tcl
+  }
+  source $layer_rc
+  if {[info exists ::env(FLOW_ESTIMATE_HOOK)] && $::env(FLOW_ESTIMATE_HOOK) ne ""} {
+    source $::env(FLOW_ESTIMATE_HOOK)
+  }
+}
+
 proc open_stage {name} {
   read_libraries
   read_db $::build/$name.odb
-  source $::tech_dir/layers.tcl
-  # per-layer values fitted to extraction of this block
-  source $::block_dir/layer_rc.tcl
+  read_wire_values
   read_constraints
 }
 
