@@ -389,3 +389,6 @@ check-wells-bad:
 
 # Current density against the kit's DC limits
 include checks/power/power.mk
+
+# Clock tree and power baseline of a routed build
+include checks/clock/clock.mk
