@@ -199,6 +199,7 @@ def read_activity(signoff):
 def gating(work, signoff, clocks, shown=12):
     sinks = [row for row in read_tsv(f"{work}/sinks.tsv") if row["kind"] == "register"]
     gates = [row for row in read_tsv(f"{work}/tree.tsv") if row["kind"] == "gate"]
+    gates.sort(key=lambda row: row["instance"])
     activity = read_activity(signoff)
     edges = {}
     for clock in clocks:
@@ -253,8 +254,9 @@ def gating(work, signoff, clocks, shown=12):
                         [bands[label] for _, label in Q_BANDS] + [bands["no data"], mw(sum(r["watts"] for r in rows)),
                                                                   mw(sum(r["watts"] for r in held))])
     table(["Clock", "Clock pin", "Registers", "Q never changes"] + [f"Q changes {label}" for _, label in Q_BANDS[1:]] +
-          ["No data", "Power mW", "Under 1% mW"], body)
+          ["No data", "Power mW", "Held mW"], body)
     print("Rates are Q changes per cycle of the clock at the port.")
+    print("Held registers change on under 1% of cycles or never.")
     print()
 
     heading("Free-running registers whose Q changes on under 1% of cycles")
@@ -300,9 +302,10 @@ def levels(work, signoff, clock, corner, distance):
                      roles["distance"], roles["balance"], f"{statistics.mean(int(row['loads']) for row in cells):.2f}",
                      f"{statistics.mean(float(row['wire_um']) for row in cells):.0f}",
                      f"{1000 * statistics.mean(row['delay'] for row in cells):.0f}",
+                     f"{statistics.mean(times[plain(row['instance']) + '/' + row['output']] for row in cells):.3f}",
                      f"{1e6 * sum(watts[plain(row['instance'])] for row in cells):.0f}"])
     table(["Level", "Buffers", "Behind a gate", "Fan-out", "Distance", "Balance", "Mean loads", "Mean wire um",
-           f"Mean delay ps ({corner})", "Power uW"], body)
+           f"Mean delay ps ({corner})", "Mean arrival ns", "Power uW"], body)
 
     roles = collections.defaultdict(list)
     for row in tree.values():
