@@ -196,4 +196,4 @@ Placement figures use ideal clocks and estimated wires.
      - 3
      - 0
      - 1,487,151 um2, 52%
-     - Release run
+     - Release run, Clock tree and power baseline
