@@ -50,6 +50,9 @@ step reset_domains_bad make check-reset-domains-bad TOOL_THREADS="$threads"
 # The hold margin check must fail on an endpoint that met its margin and misses hold after extraction
 step hold_margins_bad make check-hold-margins-bad
 
+# The clock baseline's power split must fail on a table it can't account for
+step clock_baseline_bad make clock-baseline-bad
+
 # Placed netlist against the RTL
 step equivalence make equivalence-place TOOL_THREADS="$threads"
 
