@@ -11,12 +11,20 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set tie_masters [lmap entry [kit_list tie_cells.txt] {lindex $entry 0}]
 
 # Sort a master by its Liberty view and LEF class
+# A register has a clock pin that clocks its state. A clock gate has a clock
+# pin too, but its latch is not timed as a register.
 proc master_kind {master} {
   set name [$master getName]
   if {[info exists ::kinds($name)]} {
     return $::kinds($name)
   }
   set cell [lindex [get_lib_cells -quiet */$name] 0]
+  set clocks 0
+  set register_clocks 0
+  foreach port [get_lib_pins -quiet */$name/*] {
+    incr clocks [get_property $port is_clock]
+    incr register_clocks [get_property $port is_register_clock]
+  }
   if {[$master isBlock]} {
     set kind sram
   } elseif {[$master getType] ne "CORE"} {
@@ -25,10 +33,10 @@ proc master_kind {master} {
     set kind tie
   } elseif {$cell eq ""} {
     error "network: $name has no Liberty view"
-  } elseif {[get_property $cell is_clock_gate]} {
-    set kind gate
-  } elseif {[get_property $cell is_sequential]} {
+  } elseif {$register_clocks > 0} {
     set kind register
+  } elseif {$clocks > 0} {
+    set kind gate
   } elseif {[get_property $cell is_buffer]} {
     set kind buffer
   } elseif {[get_property $cell is_inverter]} {
