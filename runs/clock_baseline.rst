@@ -18,9 +18,9 @@ build)::
     make clock-baseline TOOL_THREADS=2 CLOCK_SIGNOFF=SIGNOFF_DIR
 
 It took about half a minute. How the scripts group instances and define each
-figure is given in Clock tree and power measurement (Instance groups, Figures). Figures that the tree builder itself
-reported come from the clock tree stage's log of the release build and are
-named as such.
+figure is given in Clock tree and power measurement (Instance groups,
+Figures). Figures that the tree builder itself reported come from the clock
+tree stage's log of the release build and are named as such.
 
 Power on the workload
 ---------------------
