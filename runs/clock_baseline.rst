@@ -112,8 +112,8 @@ the clock pin of the gate ``g_lane[0].u_lane.u_gate_access.u_cell``, which the
 gating check times as a register. The tree builder clocks every gate early,
 so that the tree below it ends level with the free-running registers. It
 reported that the core clock reaches a gate 1.25 ns before its last register
-and that reports count this as skew. The sample and register clocks' pairs are registers of
-``u_sample_input`` and ``u_register_port``.
+and that reports count this as skew. The sample and register clocks' pairs
+are registers of ``u_sample_input`` and ``u_register_port``.
 
 At the launch register of sign-off's worst setup path the flow's extraction
 gives a late arrival of 4.036 ns at the slow corner, against 4.017 ns in
