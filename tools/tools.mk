@@ -53,3 +53,6 @@ equivalence-place: $(PLACED_NETLIST)
 	  $(EQCHECK_BLOCK) --work $(BUILD)/eqcheck/place --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS)
 
 .PHONY: equivalence-place
+
+# Extraction that keeps every coupling, for the noise check
+COUPLING_EXTRACTION := tools/extract_couplings.tcl
