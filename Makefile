@@ -373,6 +373,9 @@ ci:
 # Parasitic correlation and stage margins
 include checks/correlation/correlation.mk
 
+# Coupling noise on the quiet trees
+include checks/coupling/coupling.mk
+
 # Well rules of the kit's deck on the block's GDS with the kit's own SRAM layouts
 check-wells: $(BLOCK_BUILD)/final.gds
 	bash checks/wells/run.sh $< $(DESIGN) $(BUILD)/checks/wells $(TOOL_THREADS)
