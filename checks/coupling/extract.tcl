@@ -170,8 +170,11 @@ proc layer_lengths {net} {
       set dx [$box getDX]
       set dy [$box getDY]
       set length [expr {(max($dx, $dy) - min($dx, $dy)) / double($::units)}]
-      dict set lengths [[$shape cget -layer] getName] \
-        [expr {[dict exists $lengths [[$shape cget -layer] getName]] ? [dict get $lengths [[$shape cget -layer] getName]] + $length : $length}]
+      set layer [[$shape cget -layer] getName]
+      if {![dict exists $lengths $layer]} {
+        dict set lengths $layer 0.0
+      }
+      dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
     }
   }
   return $lengths

@@ -186,7 +186,9 @@ def write_deck(path, subckts, cell, pin, bias, method, watch, load, settings, ou
             probes.append(f"v(p_{spice_name(node)})" if node in ports else f"v(xcell.{spice_name(node)})")
         if not probes:
             fail(f"{cell}/{pin} drives no stage")
-    lines += [".control", sweep, f"wrdata {output} v(p_{spice_name(pin)}) " + " ".join(probes), "quit", ".endc", ".end"]
+    # Hold the simulator to one thread, since it takes two unless told
+    lines += [".control", "set num_threads=1", sweep, f"wrdata {output} v(p_{spice_name(pin)}) " + " ".join(probes),
+              "quit", ".endc", ".end"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return probes
@@ -247,7 +249,7 @@ def main():
 
     os.makedirs(settings.work, exist_ok=True)
     shutil.copy(settings.spiceinit, os.path.join(settings.work, ".spiceinit"))
-    environment = dict(os.environ, PDK="ihp-sg13g2", OMP_NUM_THREADS="1")
+    environment = dict(os.environ, PDK="ihp-sg13g2")
     stdcells = read_subckts(settings.stdcells)
     netlists = {}
 

@@ -78,10 +78,11 @@ def write_deck(folder, net, parasitics, row, cell, level, ramps, library, names,
             lines.append(f"V{sources[name]} {sources[name]} 0 pwl(0 {start} 100p {start} {100e-12 + ramp:.4e} {end})")
         lines.append(f"Cc{index} {node(mine)} {sources[name]} {value:.6g}")
 
-    longest = max((ramp for entry in ramps.values() if entry for ramp in [entry[1]]), default=0.0)
+    longest = max((entry[1] for entry in ramps.values() if entry), default=0.0)
     probes = " ".join(f"v({node(name)})" for name in receivers)
-    lines += [".control", f"tran 1p {100e-12 + longest + 1.5e-9:.4e}", f"wrdata {level}.txt {probes}", "quit",
-              ".endc", ".end"]
+    # Hold the simulator to one thread, since it takes two unless told and the pool runs one job a thread
+    lines += [".control", "set num_threads=1", f"tran 1p {100e-12 + longest + 1.5e-9:.4e}",
+              f"wrdata {level}.txt {probes}", "quit", ".endc", ".end"]
     os.makedirs(folder, exist_ok=True)
     shutil.copy(settings.spiceinit, os.path.join(folder, ".spiceinit"))
     with open(os.path.join(folder, f"{level}.cir"), "w") as handle:
@@ -93,7 +94,7 @@ def run_deck(job):
     """Largest excursion from the quiet level at each receiver, in V"""
     level = job["level"]
     run = subprocess.run(["ngspice", "-b", f"{level}.cir"], cwd=job["folder"], capture_output=True, text=True,
-                         env=dict(os.environ, PDK="ihp-sg13g2", OMP_NUM_THREADS="1"))
+                         env=dict(os.environ, PDK="ihp-sg13g2"))
     with open(os.path.join(job["folder"], f"{level}.log"), "w") as handle:
         handle.write(run.stdout + run.stderr)
     result = os.path.join(job["folder"], f"{level}.txt")
