@@ -217,6 +217,7 @@ final: $(BLOCK_BUILD)/final.gds $(BLOCK_BUILD)/final.png
 # Hand-off views of the routed block
 VIEWS := $(BLOCK_BUILD)/views
 VIEW_CORNERS := slow typ fast
+SHIFT_VIEW_CORNERS := slow fast
 TYP_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
 VIEW_LIBS_slow := $(filter %.lib,$(KIT_FILES))
@@ -226,6 +227,7 @@ VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER
   flow/$(DESIGN)/views.tcl $(CONSTRAINT_FILES) $(TYP_KIT_FILES)
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 MODEL_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+SHIFT_MODEL_VIEWS := $(SHIFT_VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_shift_%.lib)
 VIEW_CHECKS := $(BUILD)/checks/views
 VIEW_TOLERANCE := 0.05
 
@@ -234,15 +236,18 @@ $(LAYOUT_VIEWS) &: $(VIEW_FILES) flow/lib/views.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	$(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views.log
 
-# Timing model of one corner, alone in its session
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
-	FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+# Timing model of one mode and corner, alone in its session
+$(MODEL_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
+	FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+
+$(SHIFT_MODEL_VIEWS): $(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
+	FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_shift_$*.log
 
 # GDS with the kit's cell and SRAM layouts merged in
 $(VIEWS)/$(DESIGN).gds: $(BLOCK_BUILD)/final.gds
 	cp $< $@
 
-views: $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(VIEWS)/$(DESIGN).gds
+views: $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(SHIFT_MODEL_VIEWS) $(VIEWS)/$(DESIGN).gds
 	@ls -l $(VIEWS)
 
 # The abstract keeps the keep-out free of obstructions and pins

@@ -1,4 +1,4 @@
-# Timing model of one corner
+# Timing model of one mode and corner
 
 source flow/lib/start.tcl
 source flow/lib/corners.tcl
@@ -14,13 +14,26 @@ foreach lib [dict get $view_libs $corner] {
 read_db $build/final.odb
 read_spef $views/${design}_$corner.spef
 
-# Read the functional constraints without port drivers
+# Pick the mode's constraints and model name
+# The functional models keep their plain corner names, and every other mode puts its own name before the corner.
+set mode $::env(FLOW_VIEW_MODE)
+if {$mode eq "func"} {
+  set mode_sdc $sdc
+  set model ${design}_$corner
+} elseif {$mode eq "shift"} {
+  set mode_sdc $::env(FLOW_SHIFT_SDC)
+  set model ${design}_${mode}_$corner
+} else {
+  error "views: FLOW_VIEW_MODE must be func or shift, not '$mode'"
+}
+
+# Read the constraints without port drivers
 # A driving cell is counted into the model's arcs, the clock port's into every
 # check and clock-to-output, and the chip adds its own drivers on top.
 set ::clock_tree_built 1
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $sdc
+read_sdc $mode_sdc
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 
@@ -29,5 +42,5 @@ rename kept_set_driving_cell set_driving_cell
 # cells. Left on, the derates reach the model's checks but not its clock-to-output arcs.
 unset_timing_derate
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "views: wrote $views/${design}_$corner.lib"
+write_timing_model -library_name $model $views/$model.lib
+puts "views: wrote $views/$model.lib in the $mode mode at the $corner corner"
