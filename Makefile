@@ -285,25 +285,65 @@ check-views-gds-bad: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef
 	tclsh tests/cases/reset_domains_bad/expect.tcl $(GDS_BAD_CASE)/expected.txt $(VIEW_CHECKS)/gds_check_bad.log
 
 # Each model's port timing against the block's own, from the netlist and parasitics of its corner
-$(VIEW_CHECKS)/port_timing_%/summary.tsv: $(VIEWS)/$(DESIGN)_%.lib $(LAYOUT_VIEWS) checks/views/port_timing.tcl \
-  checks/views/port_timing.sdc checks/views/compare_model.py checks/views/compare_model.sh
+PORT_TIMING_FILES := $(LAYOUT_VIEWS) checks/views/port_timing.tcl checks/views/compare_model.py checks/views/compare_model.sh
+FUNC_TIMING := $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv)
+SHIFT_TIMING := $(SHIFT_VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_shift_%/summary.tsv)
+
+$(FUNC_TIMING): $(VIEW_CHECKS)/port_timing_%/summary.tsv: $(VIEWS)/$(DESIGN)_%.lib $(PORT_TIMING_FILES) \
+  checks/views/port_timing_func.sdc
 	@mkdir -p $(VIEW_CHECKS)
 	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
-	  bash checks/views/compare_model.sh $* $< $(VIEWS) $(dir $@) 2>&1 | tee $(VIEW_CHECKS)/port_timing_$*.log
+	  bash checks/views/compare_model.sh func $* $< $(VIEWS) $(dir $@) 2>&1 | tee $(VIEW_CHECKS)/port_timing_$*.log
 
-check-views-timing: $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv)
-	@grep -h "^compare_model: largest difference" $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%.log)
+$(SHIFT_TIMING): $(VIEW_CHECKS)/port_timing_shift_%/summary.tsv: $(VIEWS)/$(DESIGN)_shift_%.lib $(PORT_TIMING_FILES) \
+  checks/views/port_timing_shift.sdc
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
+	  bash checks/views/compare_model.sh shift $* $< $(VIEWS) $(dir $@) 2>&1 | tee $(VIEW_CHECKS)/port_timing_shift_$*.log
+
+check-views-timing: $(FUNC_TIMING) check-views-timing-shift
+	@grep "^compare_model: largest difference" $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%.log)
+
+check-views-timing-shift: $(SHIFT_TIMING)
+	@grep "^compare_model: largest difference" $(SHIFT_VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_shift_%.log)
 
 # The comparison must fail when the fast model stands in for the slow one
-check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS)
+check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS) check-views-timing-shift-bad
 	@mkdir -p $(VIEW_CHECKS)
 	VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
-	  bash checks/views/compare_model.sh slow $< $(VIEWS) \
+	  bash checks/views/compare_model.sh func slow $< $(VIEWS) \
 	  $(VIEW_CHECKS)/port_timing_bad > $(VIEW_CHECKS)/port_timing_bad.log 2>&1; \
 	  status=$$?; cat $(VIEW_CHECKS)/port_timing_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check-views-timing-bad: the comparison passed the wrong corner's model"; exit 1; fi
 	grep -q "^FAIL compare_model: the model differs from the block" $(VIEW_CHECKS)/port_timing_bad.log
 	@echo "check-views-timing-bad: PASS, the comparison failed on the fast model against the slow block"
+
+# The shift comparison must fail on the functional model, which has no scan arcs, on the fast shift model,
+# and on a scan port that neither side times
+UNTIMED_BAD_CASE := tests/cases/port_timing_untimed_bad
+check-views-timing-shift-bad: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_shift_fast.lib $(LAYOUT_VIEWS) \
+  $(VIEW_CHECKS)/port_timing_shift_slow/summary.tsv
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
+	  bash checks/views/compare_model.sh shift slow $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS) \
+	  $(VIEW_CHECKS)/port_timing_shift_bad_mode > $(VIEW_CHECKS)/port_timing_shift_bad_mode.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/port_timing_shift_bad_mode.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-timing-shift-bad: the comparison passed the functional model"; exit 1; fi
+	grep -q "^FAIL compare_model: scan_in\[0\] setup: no path on the model side" $(VIEW_CHECKS)/port_timing_shift_bad_mode.log
+	VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
+	  bash checks/views/compare_model.sh shift slow $(VIEWS)/$(DESIGN)_shift_fast.lib $(VIEWS) \
+	  $(VIEW_CHECKS)/port_timing_shift_bad_corner > $(VIEW_CHECKS)/port_timing_shift_bad_corner.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/port_timing_shift_bad_corner.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-timing-shift-bad: the comparison passed the wrong corner's model"; exit 1; fi
+	grep -q "^FAIL compare_model: the model differs from the block" $(VIEW_CHECKS)/port_timing_shift_bad_corner.log
+	bash $(UNTIMED_BAD_CASE)/damage.sh $(VIEW_CHECKS)/port_timing_shift_slow $(VIEW_CHECKS)/port_timing_shift_bad_untimed
+	python3 -B checks/views/compare_model.py --mode shift --corner slow --work $(VIEW_CHECKS)/port_timing_shift_bad_untimed \
+	  --physical $(VIEWS)/$(DESIGN)_physical.v --tolerance $(VIEW_TOLERANCE) > $(VIEW_CHECKS)/port_timing_shift_bad_untimed.log 2>&1; \
+	  status=$$?; cat $(VIEW_CHECKS)/port_timing_shift_bad_untimed.log; \
+	  if [ $$status -eq 0 ]; then echo "check-views-timing-shift-bad: the comparison passed an untimed scan port"; exit 1; fi
+	grep -q "^FAIL compare_model: scan_in\[0\] setup: no path on either side" $(VIEW_CHECKS)/port_timing_shift_bad_untimed.log
+	@echo "check-views-timing-shift-bad: PASS, the shift comparison failed on the functional model, on the fast shift model" \
+	  "and on an untimed scan port"
 
 # Each mode's constraints read back on the hand-off netlist and parasitics at the slow and fast corners
 check-views-sdc: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc_check.sh
@@ -329,18 +369,20 @@ check-views-sdc-bad: $(LAYOUT_VIEWS) checks/views/sdc_check.tcl checks/views/sdc
 # The view checks run first, and a failed one is recorded in the tables rather than stopping them.
 INTEGRATION_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
 integration-tables: $(BLOCK_BUILD)/final.def signoff/$(DESIGN).sources.toml $(VIEWS)/$(DESIGN).v \
-  $(MODEL_VIEWS) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) doc/integration_tables.py
+  $(MODEL_VIEWS) $(SHIFT_MODEL_VIEWS) $(FUNC_TIMING) $(SHIFT_TIMING) doc/integration_tables.py
 	@if [ -z "$(INTEGRATION_RUN)" ]; then echo "integration-tables: name the run, as INTEGRATION_RUN=NAME"; exit 1; fi
 	-$(MAKE) --no-print-directory -k check-views-gds check-views-lef check-views-sdc TOOL_THREADS=$(TOOL_THREADS)
 	tclsh checks/scan_shift/trace_chains.tcl $(VIEWS)/$(DESIGN).v $(VIEW_CHECKS)/chains.args | tee $(VIEW_CHECKS)/chains.log
 	python3 -B doc/integration_tables.py --run "$(INTEGRATION_RUN)" --def $(BLOCK_BUILD)/final.def \
 	  --sources signoff/$(DESIGN).sources.toml --chains $(VIEW_CHECKS)/chains.log \
 	  --chain-clocks "$$(echo 'source $(FLOW_SETUP); puts $$scan_chains' | tclsh)" \
-	  --timing $(VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_%/summary.tsv) --tolerance $(VIEW_TOLERANCE) \
-	  --netlist $(VIEWS)/$(DESIGN).v --models $(MODEL_VIEWS) --signoff $(INTEGRATION_SIGNOFF) \
+	  --timing $(FUNC_TIMING) --shift-timing $(SHIFT_TIMING) --tolerance $(VIEW_TOLERANCE) \
+	  --netlist $(VIEWS)/$(DESIGN).v --models $(MODEL_VIEWS) --shift-models $(SHIFT_MODEL_VIEWS) \
+	  --signoff $(INTEGRATION_SIGNOFF) \
 	  --views $(VIEWS) --checks $(VIEW_CHECKS) --out doc/generated
 
 .PHONY: check-views-lef check-views-lef-bad check-views-gds check-views-gds-bad check-views-timing check-views-timing-bad
+.PHONY: check-views-timing-shift check-views-timing-shift-bad
 .PHONY: check-views-sdc check-views-sdc-bad
 .PHONY: integration-tables
 

@@ -32,6 +32,20 @@ TIMING_ROWS = [
     ("chips", "hold", "Equalized chips out, least clock-to-output"),
     ("resets", "setup", "Resets, recovery requirement"),
 ]
+SHIFT_TIMING_ROWS = [
+    ("scan_in", "setup", "Scan in, setup requirement"),
+    ("scan_in", "hold", "Scan in, hold requirement"),
+    ("scan_out", "setup", "Scan out, clock-to-output"),
+    ("scan_out", "hold", "Scan out, least clock-to-output"),
+    ("samples", "setup", "Samples in, setup requirement"),
+    ("slot", "setup", "Slot timing in, setup requirement"),
+    ("register_in", "setup", "Register port in, setup requirement"),
+    ("register_out", "setup", "Register port out, clock-to-output"),
+    ("register_out", "hold", "Register port out, least clock-to-output"),
+    ("chips", "setup", "Equalized chips out, clock-to-output"),
+    ("chips", "hold", "Equalized chips out, least clock-to-output"),
+    ("resets", "setup", "Resets, recovery requirement"),
+]
 POWER_FIGURES = [
     ("power_mw", "Total", "mW"),
     ("internal_power_mw", "Internal", "mW"),
@@ -234,38 +248,57 @@ def chain_page(run, trace_log, chain_clocks):
     return lines, total, max(length for _, length, _ in chains)
 
 
-def timing_page(run, summaries, tolerance):
+def read_summaries(summaries):
+    """Port timing figures by mode, corner, group and check."""
     figures = {}
     for path in summaries:
         with open(path) as handle:
             header = handle.readline().rstrip("\n").split("\t")
-            if header[:3] != ["corner", "group", "check"]:
+            if header[:4] != ["mode", "corner", "group", "check"]:
                 raise TableError(f"{path}: unexpected header")
             for line in handle:
-                corner, group, check, ports, block, model, difference = line.rstrip("\n").split("\t")
-                figures[(corner, group, check)] = (float(block), float(difference))
-    corners = [corner for corner in ("slow", "typ", "fast") if any(key[0] == corner for key in figures)]
-    if corners != ["slow", "typ", "fast"]:
-        raise TableError(f"port timing summaries for {', '.join(corners) or 'no corner'}, not slow, typ and fast")
+                mode, corner, group, check, ports, block, model, difference = line.rstrip("\n").split("\t")
+                figures[(mode, corner, group, check)] = (float(block), float(difference))
+    return figures
+
+
+def timing_table(figures, mode, corners, rows_wanted):
+    """Rows of block figure and difference at each corner, and the largest difference."""
+    found = [corner for corner in ("slow", "typ", "fast") if any(key[:2] == (mode, corner) for key in figures)]
+    if found != corners:
+        raise TableError(f"{mode} port timing summaries for {', '.join(found) or 'no corner'}, not {', '.join(corners)}")
     rows = []
     largest = 0.0
-    for group, check, label in TIMING_ROWS:
+    for group, check, label in rows_wanted:
         row = [label]
         for corner in corners:
-            if (corner, group, check) not in figures:
-                raise TableError(f"no {group} {check} figure at the {corner} corner")
-            block, difference = figures[(corner, group, check)]
+            if (mode, corner, group, check) not in figures:
+                raise TableError(f"no {group} {check} figure in the {mode} mode at the {corner} corner")
+            block, difference = figures[(mode, corner, group, check)]
             row += [f"{block:.3f}", f"{difference:+.3f}"]
             largest = max(largest, abs(difference))
         rows.append(row)
+    return rows, largest
+
+
+def timing_page(run, summaries, shift_summaries, tolerance):
+    figures = read_summaries(summaries + shift_summaries)
+    rows, largest = timing_table(figures, "func", ["slow", "typ", "fast"], TIMING_ROWS)
+    shift_rows, shift_largest = timing_table(figures, "shift", ["slow", "fast"], SHIFT_TIMING_ROWS)
     lines = [f"Port timing of {run} at each corner, in ns, with every budget at zero, no derate and no",
              "uncertainty. The block column is the worst port of the group, timed from the hand-off netlist",
              "and parasitics. The difference is the model's figure less the block's, at the port where it is",
              "largest. A positive difference asks more of the chip than the block does, or gives an output",
              "later.", "",
              table(["Port group", "Slow", "Difference", "Typical", "Difference", "Fast", "Difference"], rows), "",
-             f"The largest difference is {largest * 1000:.0f} ps, against a tolerance of {tolerance * 1000:.0f} ps.", ""]
-    return lines, largest
+             f"The largest difference is {largest * 1000:.0f} ps, against a tolerance of {tolerance * 1000:.0f} ps.", "",
+             f"Port timing of {run} in the scan shift mode, from the shift models against the block with",
+             "every clock at 40 ns and ``scan_mode`` and ``scan_en`` held at 1. Each scan port is timed against",
+             "the clock of its chain. The functional inputs carry no hold figure, because nothing they",
+             "carry is captured during shift.", "",
+             table(["Port group", "Slow", "Difference", "Fast", "Difference"], shift_rows), "",
+             f"The largest difference is {shift_largest * 1000:.0f} ps, against the same tolerance.", ""]
+    return lines, max(largest, shift_largest)
 
 
 def power_page(run, report_path):
@@ -410,19 +443,29 @@ def spef_capacitance(path):
     return nets, total
 
 
-def views_page(run, views, checks, def_path, corners):
+def views_page(run, views, checks, def_path, corners, shift_corners):
     rows = []
 
     # GDS and abstract
     rows.append(["``ingoda_dfe.gds``", "``check-views-gds``", verdict(os.path.join(checks, "gds_check.log"), "gds_check")])
     rows.append(["``ingoda_dfe.lef``", "``check-views-lef``", verdict(os.path.join(checks, "lef_check.log"), "lef_check")])
 
-    # Timing models
-    for corner in corners:
-        log = os.path.join(checks, f"port_timing_{corner}.log")
+    # Timing models of both modes, each under a library name of its own
+    libraries = {}
+    models = [(f"ingoda_dfe_{corner}.lib", f"port_timing_{corner}.log") for corner in corners]
+    models += [(f"ingoda_dfe_shift_{corner}.lib", f"port_timing_shift_{corner}.log") for corner in shift_corners]
+    for name, log_name in models:
+        with open(os.path.join(views, name)) as handle:
+            library = re.search(r"^library \((\w+)\)", handle.read(), re.M)
+        if not library:
+            raise TableError(f"{name} has no library name")
+        if library.group(1) in libraries:
+            raise TableError(f"{name} and {libraries[library.group(1)]} share the library name {library.group(1)}")
+        libraries[library.group(1)] = name
+        log = os.path.join(checks, log_name)
         largest = last_line(log, "compare_model: largest difference")
         value = re.search(r"difference (\S+) ns at (\S+) \((\w+)\)", largest)
-        rows.append([f"``ingoda_dfe_{corner}.lib``", "``check-views-timing``",
+        rows.append([f"``{name}``", "``check-views-timing``",
                      f"{verdict(log, 'compare_model')}, largest difference {float(value.group(1)) * 1000:+.0f} ps "
                      f"at ``{value.group(2)}`` ({value.group(3)})"])
 
@@ -517,10 +560,12 @@ def main():
     parser.add_argument("--chains", required=True, help="log of the scan chain trace")
     parser.add_argument("--chain-clocks", required=True, help="clock and chain count pairs")
     parser.add_argument("--timing", nargs=3, required=True, help="port timing summaries of the three corners")
+    parser.add_argument("--shift-timing", nargs=2, required=True, help="shift port timing summaries, slow and fast")
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     parser.add_argument("--netlist", required=True, help="hand-off netlist without physical cells")
     parser.add_argument("--models", nargs=3, required=True, help="timing models of the slow, typical and fast corners")
+    parser.add_argument("--shift-models", nargs=2, required=True, help="shift timing models, slow and fast")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--checks", required=True, help="folder of the view checks' logs")
     parser.add_argument("--out", required=True)
@@ -528,7 +573,8 @@ def main():
 
     note = "doc/integration_tables.py (make integration-tables)"
     try:
-        for path in [args.def_file, args.sources, args.chains, args.signoff, args.netlist, *args.timing, *args.models]:
+        for path in [args.def_file, args.sources, args.chains, args.signoff, args.netlist, *args.timing, *args.models,
+                     *args.shift_timing, *args.shift_models]:
             if not os.path.isfile(path):
                 raise TableError(f"missing input {path}")
         os.makedirs(args.out, exist_ok=True)
@@ -545,7 +591,7 @@ def main():
         body, total, longest = chain_page(args.run, args.chains, args.chain_clocks.split())
         write_page(args.out, "scan_chains.rst", args.run, note, body)
         progress(f"{total} scan flip-flops, longest chain {longest}")
-        body, largest = timing_page(args.run, args.timing, args.tolerance)
+        body, largest = timing_page(args.run, args.timing, args.shift_timing, args.tolerance)
         write_page(args.out, "port_timing.rst", args.run, note, body)
         progress(f"largest model difference {largest:.4f} ns")
         body, count = sram_page(args.run, args.netlist)
@@ -553,7 +599,7 @@ def main():
         progress(f"tie-offs of {count} SRAMs")
         body = latency_page(args.run, list(zip(("slow", "typ", "fast"), args.models)))
         write_page(args.out, "clock_latency.rst", args.run, note, body)
-        body = views_page(args.run, args.views, args.checks, args.def_file, ("slow", "typ", "fast"))
+        body = views_page(args.run, args.views, args.checks, args.def_file, ("slow", "typ", "fast"), ("slow", "fast"))
         write_page(args.out, "views.rst", args.run, note, body)
         body = power_page(args.run, args.signoff)
         write_page(args.out, "power.rst", args.run, note, body)

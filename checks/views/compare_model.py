@@ -20,8 +20,19 @@ LABELS = {
     ("chips", "hold"): "Equalized chips out, least clock-to-output",
     ("resets", "setup"): "Resets, recovery requirement",
     ("resets", "hold"): "Resets, removal requirement",
+    ("scan_in", "setup"): "Scan in, setup requirement",
+    ("scan_in", "hold"): "Scan in, hold requirement",
+    ("scan_out", "setup"): "Scan out, clock-to-output",
+    ("scan_out", "hold"): "Scan out, least clock-to-output",
 }
-OUTPUT_GROUPS = {"register_out", "chips"}
+OUTPUT_GROUPS = {"register_out", "chips", "scan_out"}
+
+# Checks that neither side times: the block's constraints check no removal from the resets,
+# and in shift no hold from the functional inputs, whose values are never captured there
+UNTIMED = {
+    "func": {("resets", "hold")},
+    "shift": {("resets", "hold"), ("samples", "hold"), ("slot", "hold"), ("register_in", "hold")},
+}
 
 
 class CompareError(Exception):
@@ -80,6 +91,7 @@ def physical_instances(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare a timing model's port timing with the block's")
+    parser.add_argument("--mode", required=True, choices=["func", "shift"])
     parser.add_argument("--corner", required=True)
     parser.add_argument("--work", required=True, help="folder with block.tsv, model.tsv and their logs")
     parser.add_argument("--physical", required=True, help="netlist with physical cells")
@@ -103,13 +115,15 @@ def main():
         # Compare each port check
         groups = {}
         largest = (0.0, None)
-        untimed = 0
+        untimed = {}
         for key in sorted(block):
             group, port, check = key
             block_clock, block_value = block[key]
             model_clock, model_value = model[key]
             if block_value is None and model_value is None:
-                untimed += 1
+                if (group, check) not in UNTIMED[args.mode]:
+                    failures.append(f"{port} {check}: no path on either side")
+                untimed[(group, check)] = untimed.get((group, check), 0) + 1
                 continue
             if block_value is None or model_value is None:
                 side = "model" if model_value is None else "block"
@@ -131,12 +145,14 @@ def main():
                 entry["difference"] = difference
 
         # Report by port group
-        print(f"\ncompare_model: {args.corner} corner, worst figure of each group in ns, difference model less block")
+        print(f"\ncompare_model: {args.mode} mode, {args.corner} corner, worst figure of each group in ns, "
+              "difference model less block")
         print(f"{'group':<44} {'ports':>5} {'block':>8} {'model':>8} {'largest difference':>19}")
         for key, entry in sorted(groups.items(), key=lambda item: list(LABELS).index(item[0])):
             print(f"{LABELS[key]:<44} {entry['ports']:>5} {entry['block']:>8.3f} {entry['model']:>8.3f} "
                   f"{entry['difference']:>+19.3f}")
-        print(f"{untimed} port checks have no path on either side (the resets' removal)")
+        for (group, check), count in sorted(untimed.items(), key=lambda item: list(LABELS).index(item[0])):
+            print(f"{count} port checks have no path on either side: {LABELS[(group, check)]}")
         if largest[1] is None:
             raise CompareError("no port check was compared")
         group, port, check = largest[1]
@@ -147,9 +163,9 @@ def main():
 
         # Keep the group table for the integration notes
         with open(os.path.join(args.work, "summary.tsv"), "w") as handle:
-            handle.write("corner\tgroup\tcheck\tports\tblock_ns\tmodel_ns\tdifference_ns\n")
+            handle.write("mode\tcorner\tgroup\tcheck\tports\tblock_ns\tmodel_ns\tdifference_ns\n")
             for (group_name, check_name), entry in groups.items():
-                handle.write(f"{args.corner}\t{group_name}\t{check_name}\t{entry['ports']}\t{entry['block']:.4f}\t"
+                handle.write(f"{args.mode}\t{args.corner}\t{group_name}\t{check_name}\t{entry['ports']}\t{entry['block']:.4f}\t"
                              f"{entry['model']:.4f}\t{entry['difference']:.4f}\n")
     except CompareError as error:
         failures.append(str(error))

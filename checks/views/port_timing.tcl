@@ -1,11 +1,12 @@
 # Port timing of the block or of its timing model
 
 set side $::env(VIEW_SIDE)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set output $::env(VIEW_OUTPUT)
 set design ingoda_dfe
-puts "port_timing: $side at the $corner corner"
+puts "port_timing: $side in the $mode mode at the $corner corner"
 
 # Read the cells and the design
 foreach lib $::env(VIEW_LIBS) {
@@ -47,8 +48,7 @@ if {$side eq "block"} {
   error "port_timing: VIEW_SIDE must be block or model, not $side"
 }
 
-# Read the comparison constraints
-read_sdc checks/views/port_timing.sdc
+# Read the comparison constraints of the mode
 set groups {
   samples       input  {sample_valid sample_data*}
   slot          input  {slot_strobe slot_pn_offset* slot_modulation*}
@@ -57,6 +57,12 @@ set groups {
   chips         output {chip_valid chip_i* chip_q*}
   resets        input  {core_rst_n sample_rst_n reg_rst_n}
 }
+if {$mode eq "shift"} {
+  lappend groups scan_in input {scan_in*} scan_out output {scan_out*}
+} elseif {$mode ne "func"} {
+  error "port_timing: VIEW_MODE must be func or shift, not $mode"
+}
+read_sdc checks/views/port_timing_$mode.sdc
 
 # Record each port's setup and hold figures from its worst path
 # With zero budgets an input's setup requirement is the period less the slack, and its

@@ -1,4 +1,4 @@
-# Port timing comparison
+# Port timing comparison, functional mode
 
 # Functional clocks, propagated, without uncertainty
 create_clock -name core_clk -period 7.518 [get_ports core_clk]
