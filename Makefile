@@ -307,7 +307,7 @@ check-views-timing: $(FUNC_TIMING) check-views-timing-shift
 check-views-timing-shift: $(SHIFT_TIMING)
 	@grep "^compare_model: largest difference" $(SHIFT_VIEW_CORNERS:%=$(VIEW_CHECKS)/port_timing_shift_%.log)
 
-# The comparison must fail when the fast model stands in for the slow one
+# The comparison must fail when the fast model stands in for the slow one, and so must the shift cases below
 check-views-timing-bad: $(VIEWS)/$(DESIGN)_fast.lib $(LAYOUT_VIEWS) check-views-timing-shift-bad
 	@mkdir -p $(VIEW_CHECKS)
 	VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_TOLERANCE=$(VIEW_TOLERANCE) TOOL_THREADS=$(TOOL_THREADS) \
