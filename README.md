@@ -4,7 +4,7 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 
 ![Routed layout](runs/images/routed.png)
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit `cae2cdf`, from which the release run (run 20) was made: `make signoff` from a clean checkout with an empty build folder rebuilt synthesis, layout and GDS and ended in `SIGNOFF PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable, lock only because the checkout had no locked limits beside it), and `signoff run --release` passed on the same layout. The commits after `cae2cdf` change only records and documents. The project's own checks passed on that run except one: the estimated capacitance of long nets lies within 10% of extraction for 68.6% of them, against the specification's 90% (`signoff/pending`). The job's completion condition, a clean rebuild that signs off with the correlation and margin targets held, is therefore not met for the capacitance correlation; the WNS correlation and every margin target are held.
+Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit `cae2cdf`, from which the release run (run 20) was made: `make signoff` from a clean checkout with an empty build folder rebuilt synthesis, layout and GDS and ended in `SIGNOFF PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable, lock only because the checkout had no locked limits beside it), and `signoff run --release` passed on the same layout. The commits after `cae2cdf` change only records and documents, apart from the scan shift timing models that `make views` adds to the hand-off views, which leave the layout as it is. The project's own checks passed on that run except one: the estimated capacitance of long nets lies within 10% of extraction for 68.6% of them, against the specification's 90% (`signoff/pending`). The job's completion condition, a clean rebuild that signs off with the correlation and margin targets held, is therefore not met for the capacitance correlation; the WNS correlation and every margin target are held.
 
 For the chip team, the integration notes (`doc/integration.rst`) describe the hand-off views that `make views` builds, the pins, supplies, clocks, resets, scan and timing budgets. For the next block, the flow guide (`doc/flow_guide.rst`) lists the files that a block writes and what each stage of the flow library does with them. The correlation and margin record is `doc/correlation.rst`. The tools that the build needs and the step each runs are in `tools/README.rst`.
 
