@@ -4,7 +4,7 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 
 ![Routed layout](runs/images/routed.png)
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit `cae2cdf`, from which the release run (run 20) was made: `make signoff` from a clean checkout with an empty build folder rebuilt synthesis, layout and GDS and ended in `SIGNOFF PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable, lock only because the checkout had no locked limits beside it), and `signoff run --release` passed on the same layout. The commits after `cae2cdf` change only records and documents. The project's own checks passed on that run except one: the estimated capacitance of long nets lies within 10% of extraction for 68.6% of them, against the specification's 90% (`signoff/pending`). The job's completion condition, a clean rebuild that signs off with the correlation and margin targets held, is therefore not met for the capacitance correlation; the WNS correlation and every margin target are held.
+Release 1.0 is the commit tagged `v1.0`. Its layout is that of commit `cae2cdf`, from which the release run (run 20) was made: `make signoff` from a clean checkout with an empty build folder rebuilt synthesis, layout and GDS and ended in `SIGNOFF PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable, lock only because the checkout had no locked limits beside it), and `signoff run --release` passed on the same layout. The commits after `cae2cdf` change only records and documents, apart from the scan shift timing models that `make views` adds to the hand-off views, which leave the layout as it is. The project's own checks passed on that run except one: the estimated capacitance of long nets lies within 10% of extraction for 68.6% of them, against the specification's 90% (`signoff/pending`). The job's completion condition, a clean rebuild that signs off with the correlation and margin targets held, is therefore not met for the capacitance correlation; the WNS correlation and every margin target are held.
 
 For the chip team, the integration notes (`doc/integration.rst`) describe the hand-off views that `make views` builds, the pins, supplies, clocks, resets, scan and timing budgets. For the next block, the flow guide (`doc/flow_guide.rst`) lists the files that a block writes and what each stage of the flow library does with them. The correlation and margin record is `doc/correlation.rst`. The tools that the build needs and the step each runs are in `tools/README.rst`.
 
@@ -87,6 +87,6 @@ make ci
 
 It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, the reset domain check, each with its failure on a bad case, the hold margin check's failure on a bad case, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, each with a `-bad` twin that must see its check fail. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, each with a `-bad` twin that must see its check fail. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
 
 Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
