@@ -104,14 +104,17 @@ set scan_mode_port scan_mode
 # Reset and scan enable trees
 # Each reset synchronizer's net and the scan enable are rebuilt as trees of
 # buffers by location after global placement. Leaves take eight pins, the
-# Liberty fanout limit. Upper levels take four and are strong, because the
-# long upper reset nets were seen by repair to be at risk of being flipped
-# by switching neighbours; those also get double spacing.
+# Liberty fanout limit. Upper levels are strong and split in two, and a
+# branch longer than the limit gets repeaters, because coupling on the long
+# upper wires came within the noise allowance of the pins' threshold (see
+# the coupling check). The reset trees' upper nets also get double spacing.
 set reset_pin RESET_B
 set tree_fanout 8
-set tree_level_fanouts {8 8 4}
+set tree_level_fanouts {8 8 4 2}
 set tree_level_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
+set tree_repeater_buffer sg13g2_buf_16
+set tree_branch_limit 300.0
 set tree_buffer_input A
 set tree_buffer_output X
 set reset_spaced_level 3

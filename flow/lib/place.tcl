@@ -22,15 +22,18 @@ global_placement -timing_driven -density $place_density
 scan_stitch
 
 # Build the reset and scan enable trees from the placement
-# Their nets are then kept from later repairs, which would string them out
-# into chains of a dozen to thirty buffers.
+# Their nets and buffers are then kept from later repairs, which would string
+# them out into chains of a dozen to thirty buffers, or size the buffers down
+# until coupling could flip their long wires.
 foreach {nets pin prefix} [list $reset_nets $reset_pin reset_tree $enable_nets $scan_enable_pin scan_enable_tree] {
   foreach net $nets {
     unset_dont_touch [get_nets [$net getName]]
     build_tree $net $pin $prefix
     set_dont_touch [get_nets [$net getName]]
   }
+  repeat_long_branches $prefix $tree_branch_limit $tree_repeater_buffer
   set_dont_touch [get_nets [tree_net_names $prefix]]
+  set_dont_touch [get_cells [tree_inst_names $prefix]]
 }
 space_reset_trees
 read_checked_constraints

@@ -139,12 +139,79 @@ proc build_tree {net pin prefix} {
   puts [format "trees: %s drives %d %s pins through %d buffers in %d levels" $root $sink_count $pin $buffers $level]
 }
 
+# Break a tree's long branches with repeaters
+# A wire that crosses much of the core couples to hundreds of nets, and their
+# switching could pull it to a pin's threshold against its driver. Each load
+# farther than the limit from its driver gets a chain of repeaters along the
+# way, one every limit, so that no net of the tree reaches far.
+proc repeat_long_branches {prefix limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {round($limit * $units)}]
+  set repeaters 0
+  foreach name [tree_net_names $prefix] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [box_center [[$driver getInst] getBBox]] x0 y0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [box_center [[$load getInst] getBBox]] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $step} {
+        continue
+      }
+
+      # Walk the L from the driver, along x first
+      set upstream $net
+      for {set walked $step} {$walked < $distance} {incr walked $step} {
+        if {$walked <= abs($x1 - $x0)} {
+          set x [expr {$x0 + ($x1 >= $x0 ? $walked : -$walked)}]
+          set y $y0
+        } else {
+          set x $x1
+          set rest [expr {$walked - abs($x1 - $x0)}]
+          set y [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]
+        }
+        set name ${prefix}_repeat_$repeaters
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm $::tree_buffer_input] connect $upstream
+        [$buffer findITerm $::tree_buffer_output] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set upstream $output
+        incr repeaters
+      }
+      $load disconnect
+      $load connect $upstream
+    }
+  }
+  puts [format "trees: %d repeaters on %s branches over %.0f um" $repeaters $prefix $limit]
+}
+
 # Nets of the trees, from their names
 proc tree_net_names {prefix} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {
     if {[string match ${prefix}_* [$net getName]]} {
       lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Buffers of the trees, from their names
+proc tree_inst_names {prefix} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      lappend names [$inst getName]
     }
   }
   return $names
