@@ -404,7 +404,8 @@ signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_point
 	python3 checks/power/feed_points.py $< $@
 
 # Sign-off of the rebuilt block, then the project's own checks
-OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check-correlation check-margins check-hold-margins check-current-density
+OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check-correlation check-margins check-hold-margins \
+  check-current-density check-coupling
 
 signoff: synth final signoff/$(DESIGN).sources.toml
 	@status=0; \
