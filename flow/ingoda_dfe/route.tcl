@@ -7,6 +7,10 @@ set route_hold_margin 0.10
 set route_cap_margin 25
 set route_slew_margin 20
 
+# Signal nets whose pins span more than this keep the next track free
+# The estimates can then foretell their capacitance (see the correlation record).
+set long_net_span 60.0
+
 # Antenna ratios kept below the kit's limits, in percent
 set antenna_margin 10
 
