@@ -58,13 +58,20 @@ You write the files below, with your block's name in place of ``DESIGN``.
      - Tree cells, clustering and skew bound, the memories' clock pins (``memory_clock_pins``) and how far
        ahead of their feeding registers they are clocked, and the repair margins behind the tree.
    * - ``flow/DESIGN/route.tcl``
-     - Repair margins on the global routes, the antenna margin, and the extraction rules
-       (``extraction_rules``).
+     - Repair margins on the global routes, the antenna margin, the span over which a signal net keeps the
+       next track free (``long_net_span``, optional), and the extraction rules (``extraction_rules``).
    * - ``flow/DESIGN/corners.tcl``
-     - ``corner_libs``, the Liberty files of the corners ``slow`` and ``fast``.
+     - ``corner_libs``, the Liberty files of the corners ``slow`` and ``fast``, and ``corner_capacitance``,
+       each corner's wire capacitance over the nominal extraction.
    * - ``flow/DESIGN/layer_rc.tcl``
      - Layer resistance and capacitance for the estimates. ``make correlation-fit`` rewrites it from a
        routed run. It may start empty, and the first-order values of the technology stage then stand.
+       Where the tools give an estimate hook (``FLOW_ESTIMATE_HOOK`` in ``tools/tools.mk``), these values
+       are only the fallback.
+   * - ``flow/DESIGN/estimate_factors.txt``
+     - A capacitance factor for each routing layer on the kit's extraction rules, which the estimates
+       read through the hook. ``make correlation-fit-rules`` rewrites it from a routed run. Layers left
+       out take 1.
    * - ``signoff/DESIGN_extra.toml``
      - Sign-off configuration of the kit's extra DRC rule sets.
 
@@ -101,7 +108,7 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
      - ``floorplan.odb``, ``.def``, ``.v``
    * - Placement
      - ``place``
-     - ``layer_rc.tcl``, the tree settings of ``setup.tcl``
+     - ``layer_rc.tcl``, ``estimate_factors.txt``, the tree settings of ``setup.tcl``
      - ``place.odb``, ``.def``, ``.v``, ``place.png``
    * - Clock trees
      - ``cts``
@@ -125,10 +132,11 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
        ``scan_outputs`` of ``setup.tcl``
      - a work folder of the check under ``build/``
    * - Correlation
-     - ``correlation-fit``, ``check-correlation``, ``check-margins``, ``check-hold-margins``
+     - ``correlation-fit``, ``correlation-fit-rules``, ``check-correlation``, ``check-margins``,
+       ``check-hold-margins``
      - main clock of the description, ``route.tcl``, ``corners.tcl``, the setup margins of ``setup.tcl``,
        ``clock.tcl`` and ``route.tcl``, and the hold margins of ``clock.tcl`` and ``route.tcl``
-     - ``flow/DESIGN/layer_rc.tcl``, ``build/correlation/``
+     - ``flow/DESIGN/layer_rc.tcl``, ``flow/DESIGN/estimate_factors.txt``, ``build/correlation/``
    * - Sign-off
      - ``signoff``
      - ``signoff/DESIGN.toml`` and the files it includes
@@ -141,8 +149,13 @@ timing check, and after the grid on a macro that is loose, outside the core, off
 another, on an unconnected supply pin and on a broken grid. Placement stitches the chains by location, one
 group of chains per clock as ``scan_chains`` gives them, rebuilds every net that drives more than ``tree_fanout`` pins named ``reset_pin`` or
 ``scan_enable_pin`` as a buffer tree by location (``tree_level_fanouts``, ``tree_level_buffers``,
-``tree_root_buffer``, and double spacing on the reset trees from ``reset_spaced_level`` up), keeps the trees
-and the buffered port nets from later repairs, and repairs setup to ``place_setup_margin``. The
+``tree_root_buffer``, and double spacing on the reset trees from ``reset_spaced_level`` up), puts repeaters
+(``tree_repeater_buffer``) on every branch longer than ``tree_branch_limit``, keeps the trees' nets and buffers
+and the buffered port nets from later repairs, and repairs setup to ``place_setup_margin``. Every stage from
+placement on estimates wires from the kit's extraction rules, scaled to the slow corner by
+``corner_capacitance`` and by ``estimate_factors.txt``, where the tools give the hook. The global route
+stage first gives every signal net whose pins span more than ``long_net_span`` a rule that keeps the next
+track free beside it. The
 clock tree stage takes the memories' clock pins off the tree and hangs them higher on it once it stands.
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
 the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, extracts the block,
