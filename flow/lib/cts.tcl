@@ -213,6 +213,17 @@ foreach {inst entry} $memory_taps {
   set buffer [lindex $entry 0]
   set_dont_touch [list [$buffer getName] [[[$buffer findITerm X] getNet] getName]]
 }
+
+# Space the tapped tree nets from their neighbours
+# A tap can lie hundreds of microns from its memory, and coupling on that
+# long wire came within the noise allowance of the tap buffer's threshold.
+create_ndr -name memory_tap_spacing -spacing *2
+foreach {inst entry} $memory_taps {
+  set tap [[[lindex $entry 0] findITerm A] getNet]
+  if {[$tap getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr memory_tap_spacing -net [$tap getName]
+  }
+}
 report_corner_slack cts_built
 
 # Repair setup, then hold, in both modes at both corners
