@@ -10,6 +10,8 @@ set route_slew_margin 20
 # Signal nets whose pins span more than this keep the next track free
 # The estimates can then foretell their capacitance (see the correlation record).
 set long_net_span 60.0
+# Such nets routed over this many times their span are routed again without the rule
+set detour_ratio 2.5
 
 # Antenna ratios kept below the kit's limits, in percent
 set antenna_margin 10

@@ -4,6 +4,7 @@ source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/trees.tcl
+source flow/lib/spacing.tcl
 source $block_dir/route.tcl
 
 set ::clock_tree_built 1
@@ -20,6 +21,24 @@ check_supplies
 lassign $routing_layers bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/final_drc.rpt -verbose 1
+
+# Route again without their rule the nets that detailed routing led far round
+# A net kept apart from its neighbours can be sent round a crowded area, and
+# one such detour broke an SRAM input's slew limit. Without the rule the net
+# needs one track, not three, and comes back near its span.
+if {[info exists long_net_span]} {
+  set detoured [detoured_nets long_net_spacing $detour_ratio]
+  if {[llength $detoured] > 0} {
+    global_route -start_incremental
+    foreach net $detoured {
+      $net setNonDefaultRule NULL
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $build/reports/final_drc.rpt -verbose 1
+  }
+}
 global_connect
 check_placement -verbose
 check_supplies

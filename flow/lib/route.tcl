@@ -4,6 +4,7 @@ source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/trees.tcl
+source flow/lib/spacing.tcl
 source $block_dir/clock.tcl
 source $block_dir/route.tcl
 
@@ -12,59 +13,6 @@ open_corners cts
 set_dont_use [kit_list dont_use.txt]
 
 # Keep the next track free beside long nets
-# A long net's extracted capacitance follows how many of the tracks beside it
-# are taken, which no estimate before detailed routing can know. The spacing
-# is just over the gap to the next track, so that track stays free.
-proc space_long_nets {span} {
-  set tech [ord::get_db_tech]
-  set units [$tech getDbUnitsPerMicron]
-  set spacings {}
-  set routing {}
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      lappend routing $layer
-    }
-  }
-  set names [lmap layer $routing {$layer getName}]
-  set bottom [lsearch $names [lindex $::routing_layers 0]]
-  set top [lsearch $names [lindex $::routing_layers 1]]
-  foreach layer [lrange $routing $bottom $top] {
-    set gap [expr {double([$layer getPitch] - [$layer getWidth]) / $units + 0.01}]
-    lappend spacings [$layer getName] [format %.2f $gap]
-  }
-  create_ndr -name long_net_spacing -spacing $spacings
-  set spaced 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {$ok} {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [$box xCenter]
-      lappend ys [$box yCenter]
-    }
-    if {[llength $xs] < 2} {
-      continue
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set extent [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
-    if {$extent > $span} {
-      assign_ndr -ndr long_net_spacing -net [$net getName]
-      incr spaced
-    }
-  }
-  puts "route: $spaced signal nets spanning over $span um get spacing $spacings"
-}
 if {[info exists long_net_span]} {
   space_long_nets $long_net_span
 }
