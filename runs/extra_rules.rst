@@ -172,6 +172,52 @@ loaded machine. If a later layout or a busier machine needs longer,
 ``patience = 2`` in ``signoff/ingoda_dfe_extra.toml`` gives six hours at no
 other cost.
 
+Release 1.0's layout
+--------------------
+
+On the release run's GDS (run 20, the layout of commit ``cae2cdf``) sets 1,
+2, 3 and 5 found no marker before release 1.0 landed, and sets 0 and 4 had
+not finished. All six ran again on that GDS, unchanged, with
+``signoff run signoff/ingoda_dfe_extra.toml --only drc -j 6`` in a checkout
+of ``cae2cdf`` with the release build folder, from 16:17 UTC on 20 December
+2026, beside other runs on the machine (load average 4 to 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Wall time
+     - Markers
+   * - 0
+     - 1 h 24 min
+     - 0
+   * - 1
+     - 15 min
+     - 0
+   * - 2
+     - 16 min
+     - 0
+   * - 3
+     - 15 min
+     - 0
+   * - 4
+     - 2 h 4 min
+     - 0
+   * - 5
+     - 9 min
+     - 0
+
+Sign-off printed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7718 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Release 1.0's layout is therefore clean in all six extra sets, as run 13's
+was.
+
 Not checked
 -----------
 
