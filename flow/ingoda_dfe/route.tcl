@@ -7,11 +7,10 @@ set route_hold_margin 0.10
 set route_cap_margin 25
 set route_slew_margin 20
 
-# Signal nets whose pins span more than this keep the next track free
-# The estimates can then foretell their capacitance (see the correlation record).
-set long_net_span 60.0
-# Such nets routed over this many times their span are routed again without the rule
-set detour_ratio 2.5
+# The long-net spacing rule (long_net_span, detour_ratio) is left unset.
+# It brought the estimates within the correlation target on trial layouts,
+# but its detours broke the placement margin and the coupling allowance
+# (see the correlation attempts).
 
 # Antenna ratios kept below the kit's limits, in percent
 set antenna_margin 10
