@@ -19,6 +19,7 @@ set memory_clock_pins {A_CLK B_CLK}
 set memory_clock_advance 0.8
 set memory_clock_tolerance 0.05
 set memory_clock_buffer sg13g2_buf_4
+set memory_tap_driver sg13g2_buf_16
 
 # Margins for repair behind the tree
 # Each is at or above the margin sized from the slack that near-critical

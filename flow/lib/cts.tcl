@@ -190,6 +190,23 @@ foreach round {1 2 3} {
   }
 }
 
+# Drive the tapped tree nets with a strong buffer
+# A tap can lie hundreds of microns from its memory, and on a weak driver
+# that long wire came within the noise allowance of the tap buffer's threshold.
+set strengthened {}
+foreach {inst entry} $memory_taps {
+  set driver [[[[lindex $entry 0] findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set name [[$driver getInst] getName]
+  if {$name ni $strengthened} {
+    replace_cell [get_cells $name] $memory_tap_driver
+    set_dont_touch $name
+    lappend strengthened $name
+  }
+}
+
 # Legalize the new buffers
 detailed_placement
 estimate_parasitics -placement
