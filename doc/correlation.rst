@@ -2,21 +2,50 @@ Correlation and margin record
 =============================
 
 Placement, the clock tree stage and global routing estimate wire
-parasitics from per-layer resistance and capacitance, and repair to a setup
-and a hold margin at each stage. This record gives the layer values and how
-they were fitted, how well the estimates at global route follow extraction,
-and the margin that each stage carries with its derivation, all measured on
-the release run (run 20, commit ``cae2cdf``). The scripts are in ``checks/correlation``;
-its README gives the method in full.
+parasitics, and repair to a setup and a hold margin at each stage. From
+release 1.1 on, the layout tool estimates from the kit's OpenRCX rules
+through the tools' estimate hook, with capacitance scaled to the slow corner
+and by a factor for each layer, and the per-layer values remain the
+fallback for a tool without the hook. This record gives both sets of values
+and how they were fitted, how well the estimates at global route follow
+extraction, and the margin that each stage carries with its derivation, all
+measured on the release 1.1 run (run 31, commit ``4d76aaa``) unless another
+run is named. The scripts are in ``checks/correlation``; its README gives
+the method in full.
+
+Rule-based estimates
+--------------------
+
+The kit's rules hold the nominal model only. ``flow/lib/estimate_rules.py``
+writes the copy that the estimates read, every capacitance of the rules'
+tables times 1.12, sign-off's factor for the slow corner, and times the
+layer's factor of ``flow/ingoda_dfe/estimate_factors.txt``. The factors
+are written by ``make correlation-fit-rules`` from release 1.0's layout: it
+estimates the global routes from the rules without factors, splits each
+long net's wire by layer in proportion to its priced global route, and
+fits one factor a layer for the most loads within 10%.
+
+=========  ======
+Layer      Factor
+=========  ======
+Metal2     1.033
+Metal3     1.052
+Metal4     1.026
+Metal5     0.933
+=========  ======
+
+Without the corner factor the rules put the median long net 12.3% below
+the slow-corner extraction, and with it the layer factors add under one
+point (73.1% to 73.8% on release 1.0's routes, and 72.8 to 73.3% and 73.3
+to 73.7% on each half of the nets when fitted on the other half).
 
 Layer values
 ------------
 
-``flow/ingoda_dfe/layer_rc.tcl`` holds the values, written by
+``flow/ingoda_dfe/layer_rc.tcl`` holds the fallback values, written by
 ``make correlation-fit`` from an OpenRCX extraction of run 10's routed
 layout with the kit's rules, capacitance scaled by 1.12 to the slow corner
-as sign-off scales it. They were not fitted again for the release, whose
-figures below use them as they stand. Resistance per um and per cut is fitted by least squares on relative
+as sign-off scales it. With the hook in place no stage estimates from them. Resistance per um and per cut is fitted by least squares on relative
 error over the routed nets of 20 um or more. Capacitance per um is fitted on
 the global routes of the nets over 100 um, to their load of wire plus pin
 capacitance, and then searched layer by layer for the values that bring the
@@ -47,34 +76,36 @@ over 100 um with its extraction, as load (wire plus the pins' Liberty
 capacitance at the slow corner), and the worst setup slack at global route
 with the extracted one.
 
-=============================================  ==============  =============
-Release run                                    Target          Measured
-=============================================  ==============  =============
-Nets over 100 um with load within 10%          90%             68.6% (open)
-Wire capacitance alone within 10%              \-              48.7%
-Total load of those nets, estimate over        \-              0.989
+=============================================  ==============  =============  =============
+                                               Target          Release 1.0    Release 1.1
+=============================================  ==============  =============  =============
+Nets over 100 um with load within 10%          90%             68.6%          73.7% (open)
+Wire capacitance alone within 10%              \-              48.7%          53.0%
+Total load of those nets, estimate over        \-              0.989          1.008
 extraction
-WNS at global route against extracted          within 0.376    -0.050 ns
-                                               ns              (0.806 and
-                                                               0.856 ns)
-=============================================  ==============  =============
+WNS at global route against extracted          within 0.376    -0.050 ns      -0.111 ns
+                                               ns                             (0.824 and
+                                                                              0.935 ns)
+=============================================  ==============  =============  =============
 
 .. code-block:: text
 
-   correlation: estimated over extracted load minus 1: p1=-0.264 p5=-0.168 p10=-0.129 p25=-0.069 p50=-0.008 p75=+0.061 p90=+0.131 p95=+0.177 p99=+0.297
-   correlation: 68.6% of long nets' loads within 10% (at least 90%)
-   correlation: WNS 0.806 ns at global route, 0.856 ns extracted, difference -0.050 ns (at most 0.376 ns, 5% of core_clk)
+   correlation: estimated over extracted load minus 1: p1=-0.237 p5=-0.149 p10=-0.106 p25=-0.043 p50=+0.014 p75=+0.068 p90=+0.128 p95=+0.171 p99=+0.289
+   correlation: 73.7% of long nets' loads within 10% (at least 90%)
+   correlation: WNS 0.824 ns at global route, 0.935 ns extracted, difference -0.111 ns (at most 0.376 ns, 5% of core_clk)
 
-The estimate is right on the whole (the total load is within 1.1%), but
-each net's miss spreads from -13% to +13% between the 10th and 90th
-percentiles. Extracted capacitance per um of the long nets runs from 0.13
-to 0.21 fF/um and follows the share that couples to neighbouring wires,
-which depends on how crowded each net's tracks are. Per-layer values can't
-see neighbours. Three fits of them on run 10 reached 46.2%, 66.2% and 67.8%
-(First sign-off), and rules that keep the tracks beside long nets free, tried
-against the cause on run 13's flow, reached 85.5 to 88.0% at a cost in
-setup slack, area and congestion (Capacitance correlation attempts). The
-target stays in ``signoff/pending`` with the release run's figure.
+The rule-based estimate narrows each net's miss to -11% and +13% between
+the 10th and 90th percentiles, from -13% and +13%, and holds the total
+load within 0.8%. The spread that remains is the coupling that detailed
+routing makes: extracted capacitance per um of a long net follows the
+share of it beside another wire on the next track, which the global
+routes the rules see can't show. Per-layer values reached at most 67.8%
+(First sign-off), the rule-based estimate 72.6 to 74.5% on its own
+layouts, and keeping the next track free beside long nets brought it to
+92.8 and 93.1% on two release candidates, which failed the margin check,
+the coupling check and, on one, sign-off's slew limit and RTL comparison
+(Capacitance correlation attempts). The target stays in
+``signoff/pending`` with the release run's figure.
 
 Setup margins
 -------------
@@ -95,16 +126,22 @@ Stage                  Near-        Largest      Sized (over    Carried
                        critical     loss         all
                        endpoints                 endpoints)
 =====================  ===========  ===========  =============  =========
-Placement              1,066        0.133 ns     0.13 (1.25)    0.36 ns
-After the clock tree   1,134        0.576 ns     0.48 (0.44)    0.52 ns
-At global route        716          0.199 ns     0.18 (0.29)    0.41 ns
+Placement              1,262        0.332 ns     0.33 (0.98)    0.36 ns
+After the clock tree   957          0.249 ns     0.25 (0.28)    0.52 ns
+At global route        1,212        0.249 ns     0.25 (0.15)    0.41 ns
 =====================  ===========  ===========  =============  =========
 
 No endpoint that met the clock tree stage's margin fails after extraction,
-where the worst setup slack is +0.856 ns (``make check-margins``: PASS). The
-placement margin was once sized over all endpoints, 1.86 ns on run 10; the
-placement stage repaired to it and the routed result came out 0.25 ns worse
-(Review fixes and the full pass), so the near-critical figure stands.
+where the worst setup slack is +0.935 ns (``make check-margins``: PASS).
+The new estimate moves each stage's drift: on release 1.0 the sized
+margins were 0.13, 0.48 and 0.18 ns. The carried margins stay at 0.36, 0.52
+and 0.41 ns. Carrying less was tried on run 22 (0.25, 0.33 and 0.22 ns):
+repair then stopped nearer each limit, the endpoints it left there lost
+more after extraction, and the sized margins rose to 0.34, 0.34 and
+0.33 ns, above those carried. The placement margin was once sized over
+all endpoints, 1.86 ns on run 10; the placement stage repaired to it and
+the routed result came out 0.25 ns worse (Review fixes and the full pass),
+so the near-critical figure stands.
 
 Hold margins
 ------------
@@ -123,20 +160,21 @@ extraction.
 =====================  ============================  =========  =========
 Stage                  Largest loss, endpoint        Sized      Carried
 =====================  ============================  =========  =========
-After the clock tree   0.092 ns, a scan connection   0.10 ns    0.13 ns
-At global route        0.055 ns, a scan connection   0.06 ns    0.10 ns
-SRAM inputs            0.128 ns, a tap SRAM's data   0.13 ns    0.16 ns
+After the clock tree   0.073 ns, a scan connection   0.08 ns    0.13 ns
+At global route        0.072 ns, a scan connection   0.08 ns    0.10 ns
+SRAM inputs            0.127 ns, a tap SRAM's data   0.13 ns    0.16 ns
 =====================  ============================  =========  =========
 
-The carried values were set from the largest of the base layout's and run
-14's measurements (0.13, 0.10 and 0.16 ns), and the release run measures
-less at every stage. Its worst extracted hold slack is +0.055 ns at the fast
-corner (sign-off: +0.066 ns), and no endpoint that met the global route
-margin misses hold after extraction (``make check-hold-margins``: PASS).
-The release run has 836 hold buffers: 630 on scan connections alone, 102 on
-SRAM inputs, 71 between functional registers, 28 on scan connections that
-also feed logic or SRAMs, one on a crossing and four other. Run 13 had 8,361
-with margins of 0.25 and 0.5 ns (Closure runs).
+The carried values are those of release 1.0. Run 23 carried 0.08, 0.08
+and 0.15 ns, passed the check with 196 hold buffers, and took another
+global route that came out 0.18 ns lower in setup, so the release keeps
+the values that every run of this record passed with. The release run's
+worst extracted hold slack is +0.065 ns at the fast corner, and no endpoint
+that met the global route margin misses hold after extraction (``make
+check-hold-margins``: PASS). It has 415 hold buffers, against 836 in
+release 1.0: 198 on scan connections alone, 157 on SRAM inputs, 32 between
+functional registers, 26 on scan connections that also feed registers or
+SRAMs and two other.
 
 Flow timing against sign-off
 ----------------------------
@@ -146,22 +184,23 @@ layout tool's own extraction scaled as sign-off scales it and with the
 Liberty that sign-off reads.
 
 =================================  =============  =============
-Release run                        Setup, slow    Hold, fast
+Release 1.1 run                    Setup, slow    Hold, fast
 =================================  =============  =============
-Flow's final stage                 +0.772 ns      +0.069 ns
-Sign-off                           +0.856 ns      +0.066 ns
-Difference, flow less sign-off     -0.084 ns      +0.003 ns
+Flow's final stage                 +0.856 ns      +0.079 ns
+Sign-off                           +0.935 ns      +0.075 ns
+Difference, flow less sign-off     -0.079 ns      +0.004 ns
 =================================  =============  =============
 
 The difference is the layout tool's extraction against OpenRCX, which
 sign-off runs; the rules, via resistances, corner factors and Liberty are
 the same (Closure runs). The flow errs on the safe side for setup by
-0.08 ns. For hold it reads 3 ps optimistic, which the hold margins, sized
-against OpenRCX extraction, cover.
+0.08 ns, as in release 1.0 (-0.084 ns). For hold it reads 4 ps optimistic,
+which the hold margins, sized against OpenRCX extraction, cover.
 
 Open items
 ----------
 
-The capacitance correlation target is missed: 68.6% of the nets over
-100 um within 10% against 90%. Its cause and the attempts are given above.
-Every other target of this record is met on the release run.
+The capacitance correlation target is missed: 73.7% of the nets over
+100 um within 10% against 90%. Its cause and the four attempts are given
+above and in the correlation attempts record. Every other target of this
+record is met on the release run.

@@ -197,3 +197,102 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1,487,151 um2, 52%
      - Release run, Clock tree and power baseline
+   * - 21
+     - rule-based estimates at every stage (from placement on run 20's netlist)
+     - +0.890 (extracted)
+     - 0
+     - +0.068 fast (extracted)
+     - 1
+     - 0
+     - 1,471,269 um2, 52%
+     - Capacitance correlation attempts
+   * - 22
+     - 21 with lower setup and hold margins; margin check fails
+     - +0.760 (extracted)
+     - 0
+     - +0.071 fast (extracted)
+     - 2
+     - 0
+     - 1,471,063 um2, 52%
+     - Capacitance correlation attempts
+   * - 23
+     - 21 with lower hold margins
+     - +0.708 (extracted)
+     - 0
+     - +0.074 fast (extracted)
+     - 1
+     - 0
+     - 1,469,188 um2, 52%
+     - Capacitance correlation attempts
+   * - 24
+     - trees' buffers held, long branches repeated
+     - +0.955 (extracted)
+     - 0
+     - +0.064 fast (extracted)
+     - 2
+     - 0
+     - 1,475,435 um2, 52%
+     - Capacitance correlation attempts, Coupling on the quiet trees
+   * - S1, S2
+     - trials of the long-net spacing rule on run 21's clock tree
+     - +0.843, +0.755 (extracted)
+     - 0
+     - not measured
+     - 270 before rerouting (S2)
+     - 0
+     - 52%
+     - Capacitance correlation attempts
+   * - 25
+     - first release candidate, with the spacing rule; sign-off fails on an SRAM input's slew
+     - +0.668 (extracted)
+     - 0
+     - +0.067 fast (extracted)
+     - not recorded
+     - 0
+     - 1,483,370 um2, 52%
+     - Capacitance correlation attempts, Coupling on the quiet trees
+   * - 26
+     - 25 with shorter tree branches and spaced memory taps; flow only
+     - +0.753 (flow)
+     - 0
+     - +0.095 fast (flow)
+     - not recorded
+     - 0
+     - 1,484,344 um2, 52%
+     - Coupling on the quiet trees
+   * - 28
+     - 26 with detours routed again; margin, coupling and RTL comparison fail
+     - +0.527 (extracted)
+     - 0
+     - +0.080 fast (flow)
+     - not recorded
+     - 0
+     - 1,479,576 um2, 52%
+     - Capacitance correlation attempts
+   * - 29
+     - candidate without the spacing rule; coupling fails on a memory tap net
+     - +1.074 (extracted)
+     - 0
+     - +0.086 fast (flow)
+     - 3
+     - 0
+     - 1,495,025 um2, 53%
+     - Coupling on the quiet trees
+   * - 30
+     - 29 with the memory taps' drivers strengthened; RTL comparison fails
+     - +1.159 (extracted)
+     - 0
+     - +0.062 fast (extracted)
+     - not recorded
+     - 0
+     - 1,493,202 um2, 53%
+     - Coupling on the quiet trees, Release 1.1 run
+   * - 31
+     - release 1.1: ``make signoff`` from a clean checkout; sign-off fails only on the RTL comparison (``tool:`` row)
+     - +0.935 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 2
+     - 0
+     - 1,477,130 um2, 52%
+     - Release 1.1 run
