@@ -218,6 +218,41 @@ Sign-off printed:
 Release 1.0's layout is therefore clean in all six extra sets, as run 13's
 was.
 
+Release 1.1's layout
+--------------------
+
+All six sets ran on the release 1.1 run's GDS (run 31, commit ``4d76aaa``)
+with ``signoff run signoff/ingoda_dfe_extra.toml --only drc -j 6`` in the
+release checkout, started at 20:38 UTC on 20 December 2026, as soon as the
+GDS was written, beside the release run's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Wall time
+     - Markers
+   * - 0
+     - 1 h 28 min
+     - 0
+   * - 1
+     - 15 min
+     - 0
+   * - 2
+     - 17 min
+     - 0
+   * - 3
+     - 15 min
+     - 0
+   * - 4
+     - not finished at landing
+     - not known
+   * - 5
+     - 8 min
+     - 0
+
+Set 4 took 2 h 4 min on release 1.0's GDS and had not finished when this record was written; it is unchecked on release 1.1's layout.
+
 Not checked
 -----------
 
