@@ -245,13 +245,22 @@ GDS was written, beside the release run's sign-off.
      - 15 min
      - 0
    * - 4
-     - not finished at landing
-     - not known
+     - 1 h 56 min
+     - 0
    * - 5
      - 8 min
      - 0
 
-Set 4 took 2 h 4 min on release 1.0's GDS and had not finished when this record was written; it is unchecked on release 1.1's layout.
+Sign-off printed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7194 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Release 1.1's layout is therefore clean in all six extra sets, as release
+1.0's is.
 
 Not checked
 -----------

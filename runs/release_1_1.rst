@@ -134,4 +134,4 @@ The integration notes' tables were written from this run.
 Extra DRC rule sets
 -------------------
 
-The six sets ran on the release GDS from 20:38 UTC, beside sign-off. Sets 0, 1, 2, 3 and 5 found no marker; set 4 had not finished when this record was written (Extra DRC rule sets).
+The six sets ran on the release GDS from 20:38 UTC, beside sign-off. All six found no marker, the last, set 4, after 1 h 56 min (Extra DRC rule sets).

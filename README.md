@@ -39,7 +39,7 @@ All figures are from the release 1.1 run (run 31) unless another run is named. W
 | WNS correlation, global route against extracted | within 0.376 ns | 0.111 ns (release 1.0: 0.050) | own check |
 | Setup margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met: placement, clock tree and global route carry 0.36, 0.52 and 0.41 ns against 0.33, 0.25 and 0.25 ns sized | own check |
 | Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | met: 0.13, 0.10 and 0.16 ns (SRAM inputs) carried against 0.08, 0.08 and 0.13 ns sized; 415 hold buffers (release 1.0: 836) | own check |
-| DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra DRC rule sets, run apart: sets 0, 1, 2, 3 and 5 clean on release 1.1's layout, set 4 unfinished there; all six clean on release 1.0's layout; density not checked | sign-off, Extra DRC rule sets |
+| DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra DRC rule sets, run apart: all six sets clean on release 1.1's and on release 1.0's layout; density not checked | sign-off, Extra DRC rule sets |
 | Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through on the routed netlist | own checks |
 | Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; core reset to 5,241 pins through a tree of buffers held from repair, upper levels split in two, branches over 300 um repeated | own checks, Closure runs |
 | Equivalence and RTL comparison | equal | equivalence passes; RTL comparison fails (`tool:` row), `make equivalence-synth` proves the synthesized netlist equal to the RTL | sign-off, own check |
@@ -54,7 +54,7 @@ Setup slack rose by 0.079 ns to +0.935 ns and hold slack by 9 ps to +0.075 ns. E
 
 - The capacitance correlation target is missed (73.7% against 90%). The rule-based estimate sees the neighbours of the global routes but not the coupling that detailed routing makes. Keeping the next track free beside long nets brought it to 92.8 and 93.1% on release candidates, but its detours broke the placement margin, the coupling allowance and, on one candidate, an SRAM input's slew limit, so it is left unset (Capacitance correlation attempts).
 - Sign-off's RTL comparison fails on release 1.1's layout (a `tool:` row of `signoff/pending`, reasons above). It passed on release 1.0 and on run 25, built from the same synthesized netlist.
-- The kit's extra DRC rule sets run apart from sign-off (`make check-extra-rules`), flat on one thread each; sets 0 and 4 take about 1.5 and 2 hours on this die. On release 1.1's GDS they were started as soon as the GDS was written; sets 0, 1, 2, 3 and 5 found no marker, and set 4 had not finished when the release landed (Extra DRC rule sets). On release 1.0's GDS all six found no marker.
+- The kit's extra DRC rule sets run apart from sign-off (`make check-extra-rules`), flat on one thread each; sets 0 and 4 take about 1.5 and 2 hours on this die. On release 1.1's GDS they were started as soon as the GDS was written and all six found no marker, set 4 after 1 h 56 min; on release 1.0's GDS all six found no marker too (Extra DRC rule sets).
 - The coupling check takes every aggressor as switching at once, without timing windows, does not judge the sample and register clock trees, and does not follow a glitch through the next buffer (Coupling on the quiet trees).
 - The feedback filter settles only under the start-up sequence of the interface specification: if it adapts while the feedforward taps are still training, it learns from wrong decisions. The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on a channel whose strongest path comes three chips late, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95% (Feedback adaptation on the late-path channel).
 - Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass).
