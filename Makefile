@@ -96,7 +96,7 @@ STAGE_FILES := $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) $(CORNER_FILES) $(FLOW
 
 # Clock trees, memory clock branches, setup and hold repair
 $(BLOCK_BUILD)/cts.stamp: $(BLOCK_BUILD)/place.odb $(ESTIMATE_RULES) FORCE
-	$(call stamp,$(BLOCK_BUILD)/place.odb $(STAGE_FILES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl)
+	$(call stamp,$(BLOCK_BUILD)/place.odb $(STAGE_FILES) flow/lib/cts.tcl flow/lib/trunk.tcl flow/$(DESIGN)/clock.tcl)
 
 $(BLOCK_BUILD)/cts.odb: $(BLOCK_BUILD)/cts.stamp
 	@mkdir -p $(LOGS)

@@ -4,6 +4,7 @@ source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/trees.tcl
+source flow/lib/trunk.tcl
 source $block_dir/clock.tcl
 
 open_corners place
@@ -76,7 +77,8 @@ proc pick_tap {nets x y target buffer_delay} {
     foreach net $nets {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength [$net getITerms]] > $::clock_fanout \
-          || [string match memory_clock_* [$net getName]]} {
+          || [string match memory_clock_* [$net getName]] \
+          || ([info exists ::memory_tap_candidates] && $net ni $::memory_tap_candidates)} {
         continue
       }
       lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -129,15 +131,43 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength [concat {*}[dict values $memory_clocks]]] clock pins of [dict size $memory_clocks] memories off the tree"
 
-# Build the trees
+# Build the trunk, then the trees below its taps and the other clocks' trees
+# The tree builder works only on the nets that it is given, so the gates'
+# output nets are listed too.
+set tree_nets {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {[get_full_name $port] in [dict keys $clock_trunks]} {
+      set taps [build_trunk $net [dict get $clock_trunks [get_full_name $port]]]
+      lappend trunk_taps {*}$taps
+      lappend tree_nets {*}$taps
+      foreach level [dict keys $trunk_level_nets] {
+        foreach entry [dict get $trunk_level_nets $level] {
+          lappend tree_nets {*}[gated_nets [list [lindex $entry 0]]]
+        }
+      }
+      set memory_tap_candidates $trunk_nets
+    } else {
+      lappend tree_nets $net
+    }
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew \
+  -clk_nets [lmap net $tree_nets {$net getName}]
 
 # Count port budgets from the tree
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# Even out the branches below the trunk
+if {[info exists trunk_taps]} {
+  balance_branches $trunk_taps $trunk_tolerance $trunk_delay_cell 6
+  estimate_parasitics -placement
+}
 
 # Hang each memory on the tree ahead of its feeding registers
 # A buffer beside the memory's clock pins drives them from the tree net
@@ -200,7 +230,7 @@ foreach {inst entry} $memory_taps {
     continue
   }
   set name [[$driver getInst] getName]
-  if {$name ni $strengthened} {
+  if {$name ni $strengthened && [[[$driver getInst] getMaster] getName] ne $memory_tap_driver} {
     replace_cell [get_cells $name] $memory_tap_driver
     set_dont_touch $name
     lappend strengthened $name
