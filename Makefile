@@ -31,7 +31,7 @@ KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(MACROS:%=$(KIT)/sg13g2_sram/lef/%.lef) \
   $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
-LIBRARY := flow/lib/start.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/trees.tcl flow/lib/spacing.tcl
+LIBRARY := flow/lib/start.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/trees.tcl flow/lib/ties.tcl flow/lib/spacing.tcl
 FLOORPLAN_FILES := $(FLOW_SETUP) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
 CONSTRAINT_FILES := $(wildcard constraints/$(DESIGN)_*.sdc)
 LOGS := $(BLOCK_BUILD)/logs

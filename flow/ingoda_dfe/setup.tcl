@@ -119,6 +119,13 @@ set tree_buffer_input A
 set tree_buffer_output X
 set reset_spaced_level 3
 
+# Tie cells
+# Every group of tie loads gets its own tie cell by location after global
+# placement, with no more than tree_fanout pins within this half perimeter.
+# A tie net on reset pins then stays about as short as a reset tree's leaf,
+# which keeps the coupling on it as small as on the leaves.
+set tie_span_limit 100.0
+
 # Placement
 set place_density 0.60
 set setup_derate 0.05

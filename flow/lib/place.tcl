@@ -4,6 +4,7 @@ source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/trees.tcl
+source flow/lib/ties.tcl
 
 open_stage floorplan
 set_dont_use [concat [kit_list dont_use.txt] [kit_list hold_cells.txt]]
@@ -36,6 +37,9 @@ foreach {nets pin prefix} [list $reset_nets $reset_pin reset_tree $enable_nets $
   set_dont_touch [get_cells [tree_inst_names $prefix]]
 }
 space_reset_trees
+
+# Give each group of nearby tie loads its own tie cell
+spread_ties $tree_fanout $tie_span_limit
 read_checked_constraints
 check_endpoints
 
@@ -79,5 +83,6 @@ report_to place_summary.rpt {report_worst_slack -max -digits 3}
 report_to place_area.rpt {report_design_area}
 report_trees place $reset_pin
 report_trees place $scan_enable_pin
+check_ties place $tree_fanout
 puts [format "place: worst setup slack %.3f ns, limit %.3f ns" [sta::worst_slack -max] $placed_wns_limit]
 save_stage place

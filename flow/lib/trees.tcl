@@ -12,7 +12,8 @@ proc pin_sinks {net pin} {
 }
 
 # Nets that drive more pins of one name than a buffer may
-# Tie cells that stand in for an unused reset are left to repair.
+# Tie nets are skipped, because placement gives each group of their loads
+# a tie cell of its own.
 proc high_fanout_nets {pin} {
   set ties [lmap entry [kit_list tie_cells.txt] {lindex $entry 0}]
   set found {}
