@@ -217,6 +217,21 @@ check-reset-domains-bad: $(BLOCK_BUILD)/place.odb
 	  if [ $$status -eq 0 ]; then echo "check-reset-domains-bad: the check passed a damaged layout"; exit 1; fi
 	tclsh $(RESET_BAD_CASE)/expect.tcl $(RESET_BAD_CASE)/expected.txt $(LOGS)/reset_domains_bad.log
 
+# No buffer or inverter on a tie net, and no tie cell over the fanout limit
+check-ties: $(BLOCK_BUILD)/place.odb
+	FLOW_ODB=$< FLOW_CHECK_NAME=check $(PNR) checks/ties.tcl 2>&1 | tee $(LOGS)/ties_check.log
+
+# The tie check must fail on a buffered tie net, an overloaded tie cell and a net open to repair
+TIES_BAD_CASE := tests/cases/ties_bad
+check-ties-bad: $(BLOCK_BUILD)/place.odb
+	mkdir -p $(BLOCK_BUILD)/bad
+	FLOW_ODB=$< FLOW_BAD_ODB=$(BLOCK_BUILD)/bad/ties.odb $(PNR) $(TIES_BAD_CASE)/damage.tcl \
+	  2>&1 | tee $(LOGS)/ties_damage.log
+	FLOW_ODB=$(BLOCK_BUILD)/bad/ties.odb FLOW_CHECK_NAME=bad $(PNR) checks/ties.tcl > $(LOGS)/ties_bad.log 2>&1; \
+	  status=$$?; cat $(LOGS)/ties_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-ties-bad: the check passed a damaged layout"; exit 1; fi
+	tclsh tests/cases/reset_domains_bad/expect.tcl $(TIES_BAD_CASE)/expected.txt $(LOGS)/ties_bad.log
+
 # The kit's extra DRC rule sets, which the main sign-off run leaves out as a release does
 check-extra-rules: $(BLOCK_BUILD)/final.gds signoff/$(DESIGN).sources.toml
 	signoff run signoff/$(DESIGN)_extra.toml --only drc -j $(TOOL_THREADS) --out $(BUILD)/signoff/extra_rules
@@ -429,7 +444,7 @@ ci:
 
 .PHONY: all ci floorplan place ci-flow clean check-floorplan check-floorplan-bad FORCE
 .PHONY: views check-scan check-scan-bad check-reset-x check-reset-x-rtl check-reset-x-bad
-.PHONY: cts route final signoff
+.PHONY: cts route final signoff check-ties check-ties-bad
 
 # Parasitic correlation and stage margins
 include checks/correlation/correlation.mk
