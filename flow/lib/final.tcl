@@ -4,6 +4,7 @@ source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/trees.tcl
+source flow/lib/ties.tcl
 source flow/lib/spacing.tcl
 source $block_dir/route.tcl
 
@@ -43,6 +44,7 @@ global_connect
 check_placement -verbose
 check_supplies
 report_to final_antennas.rpt {check_antennas -verbose}
+check_ties final $tree_fanout
 
 # Save before extraction, which drops the router's patches
 save_stage final

@@ -4,6 +4,7 @@ source flow/lib/start.tcl
 source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/trees.tcl
+source flow/lib/ties.tcl
 source flow/lib/spacing.tcl
 source $block_dir/clock.tcl
 source $block_dir/route.tcl
@@ -11,6 +12,9 @@ source $block_dir/route.tcl
 set ::clock_tree_built 1
 open_corners cts
 set_dont_use [kit_list dont_use.txt]
+
+# Check the tie nets as the clock tree stage left them
+check_ties cts $tree_fanout
 
 # Keep the next track free beside long nets
 if {[info exists long_net_span]} {
@@ -65,5 +69,6 @@ report_corner_slack route
 report_trees route $reset_pin
 report_trees route $scan_enable_pin
 report_reset_slack route
+check_ties route $tree_fanout
 write_guides $build/route.guide
 save_stage route
