@@ -151,7 +151,14 @@ group of chains per clock as ``scan_chains`` gives them, rebuilds every net that
 ``scan_enable_pin`` as a buffer tree by location (``tree_level_fanouts``, ``tree_level_buffers``,
 ``tree_root_buffer``, and double spacing on the reset trees from ``reset_spaced_level`` up), puts repeaters
 (``tree_repeater_buffer``) on every branch longer than ``tree_branch_limit``, keeps the trees' nets and buffers
-and the buffered port nets from later repairs, and repairs setup to ``place_setup_margin``. Every stage from
+and the buffered port nets from later repairs, and repairs setup to ``place_setup_margin``. Before the repairs
+it takes every buffer and inverter off the tie nets, splits each tie net's loads by location into groups of
+no more than ``tree_fanout`` pins within ``tie_span_limit`` (half perimeter), and drives each group from a tie
+cell of its own at the group's centre. These cells and nets are kept from every later repair. Placement,
+global route and detailed route stop when a buffer or inverter sits on a tie net, when a tie cell drives more
+than ``tree_fanout`` pins, or when a tie cell or net is open to repair, and write their counts to
+``STAGE_ties.rpt``. The global route stage checks the clock tree stage's result in the same way as it opens
+it. Every stage from
 placement on estimates wires from the kit's extraction rules, scaled to the slow corner by
 ``corner_capacitance`` and by ``estimate_factors.txt``, where the tools give the hook. The global route
 stage first gives every signal net whose pins span more than ``long_net_span`` a rule that keeps the next

@@ -296,3 +296,12 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1,477,130 um2, 52%
      - Release 1.1 run
+   * - 32
+     - 31 with tie cells by location and kept from repair; flow only
+     - +0.903 (extracted)
+     - 0
+     - +0.070 fast (extracted)
+     - 3
+     - 0
+     - 1,481,630 um2, 52%
+     - Tie cells by location
