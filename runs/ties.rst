@@ -124,8 +124,8 @@ in twice as many buffers. Builds of this flow on earlier commits gave up to
 2,830 clock buffers, which suggests that the tree builder reacts this
 strongly to small moves. The cause was not examined further. Setup and hold
 are met at every corner, and the routed cell area rose by 4,500 um2 (0.3%).
-The stage times were taken from the logs on a shared machine and are only a
-guide.
+The stage times were taken from the logs of runs that other jobs slowed at
+times, and are only a guide.
 
 ``make equivalence-place`` found the placed netlist equivalent to the RTL in
 46 s, so the constants reached every former load of the removed buffers and
