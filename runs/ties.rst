@@ -4,9 +4,9 @@ Tie cells by location
 Every flop of the kit has a reset pin, so a register without a reset has
 its ``RESET_B`` tied high. Synthesis ties all constants to two tie cells, one
 high and one low, which drive 3,922 pins between them: 2,669 reset pins,
-1,248 unused and test inputs of the SRAMs, and five data inputs. Synthesis put eight
-buffers on these nets, and timing-driven global placement grew them to 856
-buffers and inverters. Repair then split the tie nets into 1,248 new tie
+1,248 unused and test inputs of the SRAMs, and five data inputs. Synthesis
+put eight buffers on these nets, and timing-driven global placement grew
+them to 856 buffers and inverters. Repair then split the tie nets into 1,248 new tie
 cells and left 486 buffers and inverters behind them. Release 1.1 (run 31)
 was routed with 1,250 tie cells and 487 buffers and inverters on their nets,
 which hold area and placement sites and do nothing else.
@@ -38,11 +38,11 @@ and a tie net open to repair.
 Run
 ---
 
-Run 32 built the flow from synthesis through the detailed route and GDS with
-``make place TOOL_THREADS=4`` and then ``make final TOOL_THREADS=4`` in an
-empty build folder. The same two commands on the parent commit gave the
-baseline, whose tie and cell counts equal release 1.1's databases. The
-placement log reads::
+The baseline was built on the parent commit in an empty build folder with
+``make place TOOL_THREADS=4`` and then ``make final TOOL_THREADS=4``. Its tie
+counts, placed area and clock tree equal those of release 1.1's databases.
+Run 32 ran the same two commands with the tie step, from the floorplan on
+and from the same synthesized netlist. The placement log reads::
 
   ties: 856 buffers and inverters taken off the tie nets
   ties: 2 tie cells replaced by 570, each driving at most 8 pins within 100 um
