@@ -40,6 +40,7 @@ space_reset_trees
 
 # Give each group of nearby tie loads its own tie cell
 spread_ties $tree_fanout $tie_span_limit
+
 read_checked_constraints
 check_endpoints
 

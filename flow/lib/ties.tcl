@@ -131,9 +131,10 @@ proc split_by_span {nodes limit} {
 # Give every group of nearby loads its own tie cell
 # The loads of each tie net are split by location into groups within the
 # fanout limit and the span limit (half perimeter, um), and each group gets a
-# tie cell of the same kind at its centre, on a net of its own. Ports stay on the original cell, which is removed once it
-# drives nothing. Nets and cells are then kept from repair, which would
-# otherwise grow trees of buffers from the constant.
+# tie cell of the same kind at its centre, on a net of its own. Ports stay on
+# the original cell, which is removed once it drives nothing. Nets and cells
+# are then kept from repair, which would otherwise grow trees of buffers from
+# the constant.
 proc spread_ties {fanout span_limit} {
   set block [ord::get_db_block]
   set limit [expr {round($span_limit * [[ord::get_db_tech] getDbUnitsPerMicron])}]
