@@ -77,8 +77,7 @@ proc pick_tap {nets x y target buffer_delay} {
     foreach net $nets {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [llength [$net getITerms]] > $::clock_fanout \
-          || [string match memory_clock_* [$net getName]] \
-          || ([info exists ::memory_tap_candidates] && $net ni $::memory_tap_candidates)} {
+          || [string match memory_clock_* [$net getName]]} {
         continue
       }
       lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -147,7 +146,6 @@ foreach clock [all_clocks] {
           lappend tree_nets {*}[gated_nets [list [lindex $entry 0]]]
         }
       }
-      set memory_tap_candidates $trunk_nets
     } else {
       lappend tree_nets $net
     }

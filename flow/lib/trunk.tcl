@@ -307,7 +307,7 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
   }
   set levels {}
   dict for {level entries} $::trunk_level_nets {
-    if {$level > 0} {
+    if {$level > 0 && $level <= $::trunk_levels} {
       set arrivals [lmap entry $entries {net_arrival [lindex $entry 0]}]
       dict set levels $level [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     }
