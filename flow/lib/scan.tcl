@@ -90,7 +90,38 @@ proc scan_swap {} {
     incr swapped
   }
   puts "scan: swapped $swapped flops, kept [llength $skipped] synchronizer first stages"
+  scan_gates $enable
   return $skipped
+}
+
+# Put the test enable of every clock gate on the scan enable
+# Synthesis ties this pin low on the gates that it infers, which would hold their registers'
+# clock off during shift. A gate is a cell with the scan enable pin and no scan data pin.
+proc scan_gates {enable} {
+  set tie_low [lindex [lindex [kit_list tie_cells.txt] 1] 0]
+  set moved 0
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm $::scan_enable_pin] eq "NULL" || [$master findMTerm $::scan_data_pin] ne "NULL"} {
+      continue
+    }
+    incr gates
+    set iterm [$inst findITerm $::scan_enable_pin]
+    set net [$iterm getNet]
+    if {$net eq $enable} {
+      continue
+    }
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_low} {
+      error "scan: the test enable of gate [$inst getName] is neither tied low nor on $::scan_enable"
+    }
+    $iterm disconnect
+    $iterm connect $enable
+    remove_dead_ties $net
+    incr moved
+  }
+  puts "scan: $gates clock gates, of which $moved had their test enable moved from a tie to $::scan_enable"
 }
 
 # Follow a clock pin back through buffers and gates to its port
