@@ -29,21 +29,20 @@ proc net_sinks {net} {
 }
 
 # Place each clock gate among the registers that it gates
-# Legalization later moves it to the nearest free site.
-proc place_clock_gates {net} {
-  set moved 0
-  foreach iterm [net_sinks $net] {
-    set gate [$iterm getInst]
-    if {![is_clock_gate $gate]} {
-      continue
+# Gates with fewer loads go first, so that a gate behind another counts
+# where it now stands. Legalization later moves each to a free site.
+proc place_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst] && [[$inst findITerm $::clock_gate_output] getNet] ne "NULL"} {
+      lappend gates [list $inst [llength [net_sinks [[$inst findITerm $::clock_gate_output] getNet]]]]
     }
-    set output [$gate findITerm $::clock_gate_output]
-    if {[$output getNet] eq "NULL"} {
-      continue
-    }
+  }
+  foreach entry [lsort -integer -index 1 $gates] {
+    set gate [lindex $entry 0]
     set xs {}
     set ys {}
-    foreach load [net_sinks [$output getNet]] {
+    foreach load [net_sinks [[$gate findITerm $::clock_gate_output] getNet]] {
       lassign [iterm_center $load] x y
       lappend xs $x
       lappend ys $y
@@ -56,9 +55,14 @@ proc place_clock_gates {net} {
     $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - $width / 2}] \
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - $height / 2}]
     $gate setPlacementStatus PLACED
-    incr moved
   }
-  puts "trunk: placed $moved clock gates at the centre of their registers"
+  puts "trunk: placed [llength $gates] clock gates at the centre of their loads"
+}
+
+# A gate that drives more than a leaf may takes a branch of the trunk
+proc is_large_gate {inst} {
+  return [expr {[is_clock_gate $inst] && \
+    [llength [net_sinks [[$inst findITerm $::clock_gate_output] getNet]]] > $::clock_fanout}]
 }
 
 proc trunk_buffer {name master x y input} {
@@ -158,7 +162,7 @@ proc build_trunk {net prefix} {
   set ::trunk_buffers {}
   set ::trunk_nets {}
   set ::trunk_level_nets [dict create]
-  place_clock_gates $net
+  place_clock_gates
   set sinks [net_sinks $net]
 
   # Box of the sinks
@@ -195,10 +199,11 @@ proc build_trunk {net prefix} {
   set root [trunk_buffer ${prefix}_root $master $middle_x $middle_y $feed]
   set taps [trunk_htree ${prefix}_h $master $root $box $::trunk_levels]
 
-  # Hang each clock gate on the trunk beside it, a level above the taps
+  # Hang each large clock gate on the trunk beside it, a level above the taps
+  # A small gate drives its registers itself and hangs on a tap like them.
   set gates {}
   foreach iterm $sinks {
-    if {[is_clock_gate [$iterm getInst]]} {
+    if {[is_large_gate [$iterm getInst]]} {
       $iterm connect [nearest_trunk_net 1 {*}[iterm_center $iterm]]
       lappend gates $iterm
     }
@@ -275,6 +280,11 @@ proc branch_pins {net} {
         if {$output ne "NULL"} {
           lappend queue $output
         }
+      } elseif {[is_clock_gate $inst]} {
+        set output [[$inst findITerm $::clock_gate_output] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       } else {
         lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
       }
@@ -317,7 +327,7 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
     foreach entry $entries {
       set trunk_net [lindex $entry 0]
       foreach iterm [net_sinks $trunk_net] {
-        if {[is_clock_gate [$iterm getInst]]} {
+        if {[is_large_gate [$iterm getInst]]} {
           set gated [[[$iterm getInst] findITerm $::clock_gate_output] getNet]
           set latency [expr {[latest_arrival [branch_pins $gated]] - [net_arrival $trunk_net]}]
           lappend gates [list $iterm $gated $latency]
@@ -436,7 +446,7 @@ proc gated_nets {nets} {
   foreach net $nets {
     foreach iterm [net_sinks $net] {
       set inst [$iterm getInst]
-      if {[is_clock_gate $inst]} {
+      if {[is_large_gate $inst]} {
         set output [[$inst findITerm $::clock_gate_output] getNet]
         if {$output ne "NULL"} {
           lappend found $output
