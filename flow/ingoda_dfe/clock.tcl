@@ -16,16 +16,18 @@ set clock_buffer_distance 300
 # taps. The tree builder works below the taps only.
 set clock_trunks {core_clk core_trunk}
 set trunk_buffer sg13g2_buf_16
-set trunk_levels 3
-set trunk_repeat_distance 400
+set trunk_levels 2
+set trunk_repeat_distance 650
 set trunk_layers Metal4-Metal5
 set trunk_width *2
 set trunk_spacing *2
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_output GCLK
-set trunk_tolerance 0.06
+set gate_span_limit 80
+set gate_buffer sg13g2_buf_4
+set trunk_tolerance 0.08
 set trunk_delay_cell sg13g2_buf_2
-set trunk_long_delay 0.35
+set trunk_long_delay 0.4
 set trunk_long_delay_cell sg13g2_dlygate4sd1_1
 
 # Bound the skew, or the tree builder spends it on data paths and moves the port registers apart

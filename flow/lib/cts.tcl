@@ -141,16 +141,17 @@ foreach clock [all_clocks] {
       set taps [build_trunk $net [dict get $clock_trunks [get_full_name $port]]]
       lappend trunk_taps {*}$taps
       lappend tree_nets {*}$taps
-      foreach level [dict keys $trunk_level_nets] {
-        foreach entry [dict get $trunk_level_nets $level] {
-          lappend tree_nets {*}[gated_nets [list [lindex $entry 0]]]
-        }
-      }
     } else {
       lappend tree_nets $net
     }
   }
 }
+foreach inst [$block getInsts] {
+  if {[is_large_gate $inst]} {
+    lappend tree_nets [[$inst findITerm $clock_gate_output] getNet]
+  }
+}
+buffer_spread_gates $gate_span_limit
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew \

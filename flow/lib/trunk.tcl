@@ -140,6 +140,9 @@ proc trunk_htree {prefix master net box levels} {
 proc nearest_trunk_net {level x y} {
   set best ""
   set best_distance 1e18
+  if {![dict exists $::trunk_level_nets $level]} {
+    error "trunk: no trunk net of level $level or below has a load to spare"
+  }
   foreach entry [dict get $::trunk_level_nets $level] {
     lassign $entry net node_x node_y
     if {[llength [net_sinks $net]] >= $::clock_fanout} {
@@ -189,8 +192,7 @@ proc build_trunk {net prefix} {
   foreach iterm $sinks {
     $iterm disconnect
   }
-  set feed [trunk_buffer ${prefix}_port $master $start_x $start_y $net]
-  set feed [trunk_run ${prefix}_feed $master $feed $start_x $start_y $middle_x $middle_y [trunk_units $::trunk_repeat_distance]]
+  set feed [trunk_run ${prefix}_feed $master $net $start_x $start_y $middle_x $middle_y [trunk_units $::trunk_repeat_distance]]
   set level [expr {$::trunk_levels + [llength $::trunk_nets]}]
   foreach feed_net $::trunk_nets {
     dict lappend ::trunk_level_nets $level [list $feed_net {*}[iterm_center [$feed_net getFirstOutput]]]
@@ -204,7 +206,9 @@ proc build_trunk {net prefix} {
   set gates {}
   foreach iterm $sinks {
     if {[is_large_gate [$iterm getInst]]} {
-      $iterm connect [nearest_trunk_net 1 {*}[iterm_center $iterm]]
+      for {set level 1} {[nearest_trunk_net $level {*}[iterm_center $iterm]] eq ""} {incr level} {
+      }
+      $iterm connect [nearest_trunk_net $level {*}[iterm_center $iterm]]
       lappend gates $iterm
     }
   }
@@ -327,7 +331,7 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
     foreach entry $entries {
       set trunk_net [lindex $entry 0]
       foreach iterm [net_sinks $trunk_net] {
-        if {[is_large_gate [$iterm getInst]]} {
+        if {[is_clock_gate [$iterm getInst]]} {
           set gated [[[$iterm getInst] findITerm $::clock_gate_output] getNet]
           set latency [expr {[latest_arrival [branch_pins $gated]] - [net_arrival $trunk_net]}]
           lappend gates [list $iterm $gated $latency]
@@ -373,6 +377,13 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
     set ends [lmap net $heads {latest_arrival [branch_pins $net]}]
     if {$aim eq ""} {
       set aim [tcl::mathfunc::max {*}$ends]
+      foreach net $heads end $ends {
+        set pins [branch_pins $net]
+        set driver [$net getFirstOutput]
+        report_to cts_branches.rpt [list puts [format "%-40s %-14s head %.3f ends %.3f to %.3f ns, %4d pins" \
+          [$net getName] [[[$driver getInst] getMaster] getName] [net_arrival $net] \
+          [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $end [llength $pins]]]
+      }
     }
     # Take back last round's cells that overshot the aim
     if {$round > 1} {
@@ -455,4 +466,48 @@ proc gated_nets {nets} {
     }
   }
   return $found
+}
+
+# Buffer the small gates whose registers lie far apart
+# Such a gate drives its registers itself, and over a long net its weak
+# output gives them a slow edge. The tree builder then counts the buffer as
+# time behind the gate.
+proc buffer_spread_gates {limit} {
+  set master [[ord::get_db] findMaster $::gate_buffer]
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst] || [is_large_gate $inst]} {
+      continue
+    }
+    set net [[$inst findITerm $::clock_gate_output] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [net_sinks $net] {
+      lassign [iterm_center $load] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [trunk_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= $limit} {
+      continue
+    }
+    set name gate_buffer_[incr buffered]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $output setSigType CLOCK
+    foreach load [net_sinks $net] {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm $::tree_buffer_input] connect $net
+    [$buffer findITerm $::tree_buffer_output] connect $output
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "trunk: buffered $buffered small gates whose loads span over $limit um"
 }
