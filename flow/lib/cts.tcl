@@ -164,7 +164,7 @@ estimate_parasitics -placement
 
 # Even out the branches below the trunk
 if {[info exists trunk_taps]} {
-  balance_branches $trunk_taps $trunk_tolerance $trunk_delay_cell 6
+  balance_branches $trunk_taps $trunk_tolerance $trunk_delay_cell 8
   estimate_parasitics -placement
 }
 

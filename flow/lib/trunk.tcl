@@ -385,16 +385,20 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
           [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $end [llength $pins]]]
       }
     }
-    # Take back last round's cells that overshot the aim
+    # Speed up last round's cells that overshot the aim, or take them back
+    set changed {}
+    set trimmed 0
     if {$round > 1} {
-      set trimmed 0
       foreach net $heads end $ends {
         if {$end <= $aim + $tolerance || ![dict exists $last_round $net]} {
           continue
         }
         set inst [dict get $last_round $net]
-        if {[[$inst getMaster] getName] ne $delay_cell} {
-          $inst swapMaster $master
+        set ladder [concat $::trunk_long_delay_cell $::trunk_balance_cells]
+        set step [lsearch -exact $ladder [[$inst getMaster] getName]]
+        if {$step >= 0 && $step < [llength $ladder] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+          dict set changed $net $inst
         } else {
           set output [[$inst findITerm $::tree_buffer_output] getNet]
           foreach load [net_sinks $output] {
@@ -412,11 +416,10 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
         set ends [lmap net $heads {latest_arrival [branch_pins $net]}]
       }
     }
-    set last_round {}
     set delayed 0
     foreach net $heads end $ends {
       set deficit [expr {$aim - $end}]
-      if {$deficit < $tolerance} {
+      if {$deficit < $tolerance || [dict exists $changed $net]} {
         continue
       }
       set cell [expr {$deficit >= $::trunk_long_delay ? $::trunk_long_delay_cell : $delay_cell}]
@@ -434,13 +437,14 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
       [$inst findITerm $::tree_buffer_output] connect $output
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      dict set last_round $net $inst
+      dict set changed $net $inst
       incr delayed
     }
+    set last_round $changed
     puts [format "trunk: round %d, branches end %.3f to %.3f ns against %.3f, %d delayed" $round \
       [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] $aim $delayed]
     incr inserted $delayed
-    if {$delayed == 0} {
+    if {$delayed == 0 && $trimmed == 0} {
       break
     }
   }
