@@ -44,6 +44,23 @@ def strip_outputs(source, target, top, ports):
         handle.write(text[:header.start()] + "module %s(%s);" % (top, ", ".join(kept)) + body)
 
 
+def needed_keys(hints):
+    """Read the job keys that the hints ask for, from their comment lines."""
+    keys = {}
+    with open(os.path.join(hints, "hints.lec")) as handle:
+        for line in handle:
+            if not line.startswith("#"):
+                break
+            if "the job needs" in line:
+                found = re.findall(r"(\w+): (\S+?)(?:,|$)", line.split("the job needs", 1)[1].strip())
+                if not found:
+                    sys.exit(f"eqcheck_job: can't read the line '{line.strip()}' of the hints")
+                keys.update(found)
+            elif not line.startswith("# generated-by"):
+                print(f"eqcheck_job: hints say {line[1:].strip()}")
+    return keys
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -61,7 +78,7 @@ def reset_levels(entries):
 def main():
     parser = argparse.ArgumentParser(description="Prove a block's netlist equal to its RTL.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True, help="the synthesis stages of that netlist")
+    parser.add_argument("--hints", required=True, help="the synthesis hints of that netlist, with its stages")
     parser.add_argument("--files", required=True, help="the RTL file list")
     parser.add_argument("--top", required=True, help="the top module")
     parser.add_argument("--clocks", required=True, nargs="+", help="the clock ports")
@@ -98,9 +115,12 @@ def main():
     for line in loose:
         print(f"eqcheck_job: finding {line}")
 
-    # Copy the netlist without the scan outputs, and its stages as hints
+    # Copy the netlist without the scan outputs, and its hints
     strip_outputs(args.netlist, os.path.join(inputs, "net.v"), args.top, args.scan_outputs)
-    shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+    shutil.copytree(args.hints, os.path.join(inputs, "hints"))
+    needed = needed_keys(args.hints)
+    for key, value in needed.items():
+        print(f"eqcheck_job: the hints need {key}: {value}")
 
     # Write the job
     # Several clocks need control_rule off, so glitches and crossings are left to the crossing check.
@@ -123,7 +143,9 @@ def main():
         handle.write("reset_cycles: 4\n")
         if len(args.clocks) > 1:
             handle.write("control_rule: off\n")
-        handle.write("hints: ['in/stages']\n")
+        for key, value in needed.items():
+            handle.write(f"{key}: {value}\n")
+        handle.write("hints: ['in/hints']\n")
         handle.write(f"threads: {args.threads}\n")
         handle.write(f"budget_wall_s: {args.wall}\n")
         handle.write("report_json: report.json\n")

@@ -1,11 +1,11 @@
 # Block synthesis
 
-# Arguments: file list, output folder, cell lists folder, SDC, top module, memories, reset ports, threads
-if {[llength $argv] != 8} {
-    puts stderr "usage: gatesyn tools/synth.tcl FILE_LIST OUT_DIR KIT_LISTS SDC TOP MEMORIES RESETS THREADS"
+# Arguments: file list, output folder, cell lists folder, SDC, top module, memories, reset ports, threads, clock gating
+if {[llength $argv] != 9 || [lindex $argv 8] ni {0 1}} {
+    puts stderr "usage: gatesyn tools/synth.tcl FILE_LIST OUT_DIR KIT_LISTS SDC TOP MEMORIES RESETS THREADS CLOCK_GATING(0|1)"
     exit 2
 }
-lassign $argv file_list out_dir kit_lists sdc_file top memories resets threads
+lassign $argv file_list out_dir kit_lists sdc_file top memories resets threads clock_gating
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -62,14 +62,26 @@ puts "synth: [llength $sources] source files from $file_list"
 read_rtl -top $top {*}$sources
 link_design
 
+# Infer clock gates from register enables
+# The kit bars the gate cell from logic, so it is freed here for this use alone. Each inferred
+# gate's SCE pin is tied low, and the floorplan stage moves it to the scan enable.
+set gate_cell sg13g2_slgcp_1
+if {$clock_gating} {
+    unset_dont_use $gate_cell
+    set_clock_gating -cells $gate_cell
+    puts "synth: clock gating with $gate_cell"
+} else {
+    puts "synth: no clock gating"
+}
+
 # Keep every instantiated clock gate, also one whose enable is constant
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set gates [get_cells -hierarchical -filter "ref_name == $gate_cell" *]
 puts "synth: [llength $gates] clock gates kept"
 if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Read the functional constraints
+# Read the synthesis constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build and report
@@ -81,5 +93,6 @@ report_checks -path_count 20 > $out_dir/paths.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_check_types > $out_dir/electrical.rpt
 write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
 write_netlist $out_dir/$top.v
 puts "synth: wrote $out_dir/$top.v"

@@ -6,6 +6,7 @@ RTL_LIST ?= rtl/files.f
 KIT_LISTS ?= $(BUILD)/kit
 SYNTH_DIR ?= $(BUILD)/synth
 FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+SYNTH_SDC ?= constraints/$(DESIGN)_synth.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 RTL_SOURCES = $(shell cat $(RTL_LIST) 2>/dev/null)
 
@@ -28,13 +29,22 @@ $(KIT_LISTS)/dont_use.txt: flow/kit/cell_lists.tcl
 kit-lists: $(KIT_LISTS)/dont_use.txt
 
 # Synthesis
+# Clock gates are inferred from register enables unless CLOCK_GATING is 0. The setting is kept
+# in the synthesis folder, so that changing it synthesizes again.
+CLOCK_GATING ?= 1
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) $(KIT_LISTS)/dont_use.txt $(DESCRIPTION)
+$(SYNTH_SETTINGS): FORCE
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) $(KIT_LISTS) $(FUNC_SDC) $(DESIGN) "$(MACROS)" "$(RESET_PORTS)" \
-	  $(TOOL_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E '^synth:|FLOW-040' $(SYNTH_DIR)/synth.log
+	echo "clock_gating $(CLOCK_GATING)" | cmp -s - $@ || echo "clock_gating $(CLOCK_GATING)" > $@
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) $(KIT_LISTS)/dont_use.txt $(DESCRIPTION) \
+  $(SYNTH_SETTINGS)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) $(KIT_LISTS) $(SYNTH_SDC) $(DESIGN) "$(MACROS)" "$(RESET_PORTS)" \
+	  $(TOOL_THREADS) $(CLOCK_GATING) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^synth:|FLOW-040|SEQ-011' $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
 
@@ -44,16 +54,28 @@ EQCHECK_BLOCK = --top $(DESIGN) --clocks $(CLOCK_PORTS) --resets $(RESET_LEVELS)
   --scan-enable $(SCAN_ENABLE) --scan-outputs $(SCAN_OUTPUTS)
 
 equivalence-synth: $(SYNTH_NETLIST)
-	python3 tools/eqcheck_job.py --netlist $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) \
+	python3 tools/eqcheck_job.py --netlist $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/hints --files $(RTL_LIST) \
 	  $(EQCHECK_BLOCK) --work $(BUILD)/eqcheck/synth --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS)
 
-.PHONY: kit-lists synth equivalence-synth
+# The check must find a netlist in which one inferred gate's enable is inverted
+EQUIVALENCE_BAD_CASE := tests/cases/equivalence_bad
+
+equivalence-synth-bad: $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/eqcheck
+	python3 $(EQUIVALENCE_BAD_CASE)/damage.py $(SYNTH_NETLIST) $(BUILD)/eqcheck/synth_damaged.v
+	python3 tools/eqcheck_job.py --netlist $(BUILD)/eqcheck/synth_damaged.v --hints $(SYNTH_DIR)/hints --files $(RTL_LIST) \
+	  $(EQCHECK_BLOCK) --work $(BUILD)/eqcheck/synth_bad --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS); \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "equivalence-synth-bad: FAIL, exit $$status where 1 (not equivalent) is expected"; exit 1; fi
+	@echo "equivalence-synth-bad: PASS, the check found the inverted enable"
+
+.PHONY: kit-lists synth equivalence-synth equivalence-synth-bad
 
 # Equivalence of the placed, stitched netlist with the RTL
 PLACED_NETLIST ?= $(BUILD)/$(DESIGN)/place.v
 
 equivalence-place: $(PLACED_NETLIST)
-	python3 tools/eqcheck_job.py --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR)/stages --files $(RTL_LIST) \
+	python3 tools/eqcheck_job.py --netlist $(PLACED_NETLIST) --hints $(SYNTH_DIR)/hints --files $(RTL_LIST) \
 	  $(EQCHECK_BLOCK) --work $(BUILD)/eqcheck/place --wall $(EQCHECK_WALL) --threads $(TOOL_THREADS)
 
 .PHONY: equivalence-place
