@@ -134,6 +134,7 @@ Check                                              Result
 =================================================  ===============================================
 ``make equivalence-synth``                         equivalent (exit 0) in 17 s
 ``make equivalence-synth-bad``                     not equivalent (exit 1) in 139 s, as it must be
+``make equivalence-place``                         equivalent (exit 0) in 19 s
 Sign-off equivalence                               pass, 6 of 6
 Sign-off RTL comparison                            pass, 7 of 7
 Sign-off power, slack, electrical                  pass
@@ -158,7 +159,7 @@ Not run or not checked
   tree's buffers. No larger set per gate was tried.
 - The 1,024 registers behind two gates in series were not looked at
   separately in the clock tree report.
-- The equivalence check of the placed netlist (``make equivalence-place``) was
-  not run.
+- ``make ci`` as a whole was not run, only its equivalence and scan shift
+  targets.
 - Twice the layout run was ended by a termination signal from outside during
   the clock tree stage. Both times the stage was run again and finished.
