@@ -32,7 +32,7 @@ set trunk_long_delay 0.4
 set trunk_long_delay_cell sg13g2_dlygate4sd1_1
 
 # Bound the skew, or the tree builder spends it on data paths and moves the port registers apart
-set clock_max_skew 0.08
+set clock_max_skew 0.25
 
 # Clock the memories ahead of the registers that feed them, so that the
 # memories' input hold is met at the slow corner.
