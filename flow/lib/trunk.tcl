@@ -474,68 +474,44 @@ proc gated_nets {nets} {
 
 # Buffer the small gates whose registers lie far apart
 # Such a gate drives its registers itself, and over a long net its weak
-# output gives them a slow edge. Its loads are split by place until each
-# group spans no more than the limit, and each group gets a buffer. The tree
-# builder then counts the buffers as time behind the gate.
-proc load_span {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [iterm_center $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [trunk_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc split_by_span {iterms limit} {
-  if {[llength $iterms] <= 1 || [load_span $iterms] <= $limit} {
-    return [list $iterms]
-  }
-  set points [lmap iterm $iterms {list $iterm {*}[iterm_center $iterm]}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 $half-1] $limit] [split_by_span [lrange $sorted $half end] $limit]]
-}
-
+# output gives them a slow edge. The tree builder then counts the buffer as
+# time behind the gate.
 proc buffer_spread_gates {limit} {
   set master [[ord::get_db] findMaster $::gate_buffer]
-  set gates 0
-  set buffers 0
+  set buffered 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_clock_gate $inst] || [is_large_gate $inst]} {
       continue
     }
     set net [[$inst findITerm $::clock_gate_output] getNet]
-    if {$net eq "NULL" || [load_span [net_sinks $net]] <= $limit} {
+    if {$net eq "NULL"} {
       continue
     }
-    incr gates
-    foreach group [split_by_span [net_sinks $net] $limit] {
-      set name gate_buffer_[incr buffers]
-      set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-      set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
-      $output setSigType CLOCK
-      set xs {}
-      set ys {}
-      foreach load $group {
-        lassign [iterm_center $load] x y
-        lappend xs $x
-        lappend ys $y
-        $load disconnect
-        $load connect $output
-      }
-      [$buffer findITerm $::tree_buffer_input] connect $net
-      [$buffer findITerm $::tree_buffer_output] connect $output
-      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      $buffer setPlacementStatus PLACED
+    set xs {}
+    set ys {}
+    foreach load [net_sinks $net] {
+      lassign [iterm_center $load] x y
+      lappend xs $x
+      lappend ys $y
     }
+    set span [trunk_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= $limit} {
+      continue
+    }
+    set name gate_buffer_[incr buffered]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $output setSigType CLOCK
+    foreach load [net_sinks $net] {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm $::tree_buffer_input] connect $net
+    [$buffer findITerm $::tree_buffer_output] connect $output
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
   }
-  puts "trunk: $buffers buffers behind $gates small gates whose loads span over $limit um"
+  puts "trunk: buffered $buffered small gates whose loads span over $limit um"
 }
