@@ -28,8 +28,6 @@ set gate_buffer sg13g2_buf_8
 set trunk_tolerance 0.05
 set trunk_delay_cell sg13g2_buf_2
 set trunk_balance_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set trunk_long_delay 0.4
-set trunk_long_delay_cell sg13g2_dlygate4sd1_1
 
 # Bound the skew, or the tree builder spends it on data paths and moves the port registers apart
 set clock_max_skew 0.25

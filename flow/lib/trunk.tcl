@@ -278,8 +278,7 @@ proc branch_pins {net} {
     foreach iterm [net_sinks $net] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {($master in $::clock_buffers || $master eq $::trunk_long_delay_cell) \
-          && [$inst findITerm $::tree_buffer_output] ne "NULL"} {
+      if {$master in $::clock_buffers && [$inst findITerm $::tree_buffer_output] ne "NULL"} {
         set output [[$inst findITerm $::tree_buffer_output] getNet]
         if {$output ne "NULL"} {
           lappend queue $output
@@ -295,6 +294,13 @@ proc branch_pins {net} {
     }
   }
   return $pins
+}
+
+# Latest arrival of a branch at the slow and at the fast corner
+proc branch_ends {net} {
+  set pins [branch_pins $net]
+  return [list [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] \
+    [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_min_rise}]]]
 }
 
 proc latest_arrival {pins} {
@@ -368,65 +374,64 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
   }
 
   # Delay the early branches
-  # The latest branch after the gates have moved sets the aim. A branch
-  # far behind gets a delay cell, one nearer a small buffer.
+  # The latest branch after the gates have moved sets the aim at each
+  # corner. A branch gets a buffer at its head while it ends early at both,
+  # and a buffer that overshot either is made faster or taken back. Only
+  # buffers are used, so that the branches stay even at the fast corner too.
   set inserted 0
-  set aim ""
+  set aim {}
+  set last_round {}
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set ends [lmap net $heads {latest_arrival [branch_pins $net]}]
+    set ends [lmap net $heads {branch_ends $net}]
     if {$aim eq ""} {
-      set aim [tcl::mathfunc::max {*}$ends]
+      set aim [list [tcl::mathfunc::max {*}[lmap end $ends {lindex $end 0}]] \
+        [tcl::mathfunc::max {*}[lmap end $ends {lindex $end 1}]]]
+      set scale [expr {[lindex $aim 0] / [lindex $aim 1]}]
       foreach net $heads end $ends {
-        set pins [branch_pins $net]
         set driver [$net getFirstOutput]
-        report_to cts_branches.rpt [list puts [format "%-40s %-14s head %.3f ends %.3f to %.3f ns, %4d pins" \
-          [$net getName] [[[$driver getInst] getMaster] getName] [net_arrival $net] \
-          [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] $end [llength $pins]]]
+        report_to cts_branches.rpt [list puts [format "%-40s %-14s head %.3f ends %.3f slow %.3f fast, %4d pins" \
+          [$net getName] [[[$driver getInst] getMaster] getName] [net_arrival $net] {*}$end \
+          [llength [branch_pins $net]]]]
       }
     }
-    # Speed up last round's cells that overshot the aim, or take them back
+
+    # Speed up last round's buffers that overshot, or take them back
     set changed {}
     set trimmed 0
-    if {$round > 1} {
-      foreach net $heads end $ends {
-        if {$end <= $aim + $tolerance || ![dict exists $last_round $net]} {
-          continue
-        }
-        set inst [dict get $last_round $net]
-        set ladder [concat $::trunk_long_delay_cell $::trunk_balance_cells]
-        set step [lsearch -exact $ladder [[$inst getMaster] getName]]
-        if {$step >= 0 && $step < [llength $ladder] - 1} {
-          $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
-          dict set changed $net $inst
-        } else {
-          set output [[$inst findITerm $::tree_buffer_output] getNet]
-          foreach load [net_sinks $output] {
-            $load disconnect
-            $load connect $net
-          }
-          odb::dbInst_destroy $inst
-          odb::dbNet_destroy $output
-        }
-        incr trimmed
+    foreach net $heads end $ends {
+      set over [expr {max([lindex $end 0] - [lindex $aim 0], $scale * ([lindex $end 1] - [lindex $aim 1]))}]
+      if {$over <= $tolerance || ![dict exists $last_round $net]} {
+        continue
       }
-      if {$trimmed > 0} {
-        puts "trunk: round $round took back $trimmed cells that overshot"
-        estimate_parasitics -placement
-        set ends [lmap net $heads {latest_arrival [branch_pins $net]}]
+      set inst [dict get $last_round $net]
+      set step [lsearch -exact $::trunk_balance_cells [[$inst getMaster] getName]]
+      if {$step < [llength $::trunk_balance_cells] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::trunk_balance_cells [expr {$step + 1}]]]
+        dict set changed $net $inst
+      } else {
+        set output [[$inst findITerm $::tree_buffer_output] getNet]
+        foreach load [net_sinks $output] {
+          $load disconnect
+          $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
       }
+      incr trimmed
     }
+
+    # Add a buffer where a branch ends early at both corners
     set delayed 0
     foreach net $heads end $ends {
-      set deficit [expr {$aim - $end}]
+      set deficit [expr {min([lindex $aim 0] - [lindex $end 0], $scale * ([lindex $aim 1] - [lindex $end 1]))}]
       if {$deficit < $tolerance || [dict exists $changed $net]} {
         continue
       }
-      set cell [expr {$deficit >= $::trunk_long_delay ? $::trunk_long_delay_cell : $delay_cell}]
       set driver [$net getFirstOutput]
       lassign [iterm_center $driver] x y
       set name clock_balance_[incr ::balance_index]
-      set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+      set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $delay_cell] $name]
       set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
       $output setSigType CLOCK
       foreach load [net_sinks $net] {
@@ -441,17 +446,19 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
       incr delayed
     }
     set last_round $changed
-    puts [format "trunk: round %d, branches end %.3f to %.3f ns against %.3f, %d delayed" $round \
-      [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] $aim $delayed]
+    puts [format "trunk: round %d, branches end %.3f to %.3f ns slow against %.3f, %d delayed, %d trimmed" $round \
+      [tcl::mathfunc::min {*}[lmap end $ends {lindex $end 0}]] [tcl::mathfunc::max {*}[lmap end $ends {lindex $end 0}]] \
+      [lindex $aim 0] $delayed $trimmed]
     incr inserted $delayed
     if {$delayed == 0 && $trimmed == 0} {
       break
     }
   }
   estimate_parasitics -placement
-  set ends [lmap net $heads {latest_arrival [branch_pins $net]}]
-  puts [format "trunk: branches end %.3f to %.3f ns after %d cells" \
-    [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends] $inserted]
+  set ends [lmap net $heads {branch_ends $net}]
+  puts [format "trunk: branches end %.3f to %.3f ns slow, %.3f to %.3f ns fast, after %d buffers" \
+    [tcl::mathfunc::min {*}[lmap end $ends {lindex $end 0}]] [tcl::mathfunc::max {*}[lmap end $ends {lindex $end 0}]] \
+    [tcl::mathfunc::min {*}[lmap end $ends {lindex $end 1}]] [tcl::mathfunc::max {*}[lmap end $ends {lindex $end 1}]] $inserted]
   return $inserted
 }
 
