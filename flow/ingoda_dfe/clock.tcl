@@ -23,7 +23,7 @@ set trunk_width *2
 set trunk_spacing *2
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_output GCLK
-set gate_span_limit 80
+set gate_span_limit 0
 set gate_buffer sg13g2_buf_8
 set trunk_tolerance 0.05
 set trunk_delay_cell sg13g2_buf_2
