@@ -496,6 +496,68 @@ macro's pins, and every SRAM input comes straight from a register. Input
 hold reaches 1.38 ns on the address at the slow corner, so the clock tree
 clocks the SRAMs about 0.8 ns ahead of the registers that feed them.
 
+Core clock tree
+---------------
+
+Synthesis turns the registers' enables into clock gates (``sg13g2_slgcp_1``,
+test enable on ``scan_en``), 1,093 gates of four to six registers each. About
+180 of them sit behind the RTL's tap and Walsh gates, so about 910 small
+gates, the RTL's 18 gates and about 250 free registers hang on the core
+clock, about 1,180 clock pins in all. The tree is built from the floorplan in three
+parts:
+
+=================  ==================================================  ==========================
+Part               Structure                                           Levels
+=================  ==================================================  ==========================
+Trunk              ``sg13g2_buf_16`` every 650 um from the port on     feed, root, two H levels
+                   the south edge to the middle of the registers,
+                   then an H-tree of four-way branches to 16 taps,
+                   on Metal4 and Metal5 at twice the width and
+                   spacing
+Below the taps     trees of the tree builder, eight loads a leaf       2 to 4
+Gates              each small gate beside its registers, driving one   2
+                   ``sg13g2_buf_8`` that drives them
+Balance            buffers at a branch head, where a branch ends       0 to 3
+                   early
+=================  ==================================================  ==========================
+
+The depth follows from the die and the kit's fan-out limit of 8. The
+farthest register lies about 2,300 um (Manhattan) from the port. A
+``sg13g2_buf_16`` carries the clock about 650 um of double-width wire in
+0.2 ns at the slow corner, so the port reaches the middle of the registers
+through one repeater and the root. Each four-way H level drives four
+children and leaves four of its eight loads to the large gates and the SRAM
+branches; two levels give 16 taps of at most about 160 pins, which the tree
+builder serves in two to four levels. A small gate and its buffer add two
+levels. The deepest register thus lies 4 + 4 + 2 + 3 = 13 levels from the
+port at most, within the 14 that this release allows.
+
+The insertion delay follows from the same cells. The trunk takes about
+1.0 ns to the taps (0.2 ns for each of its stages, a little more where an H
+level drives its full load), the trees below the taps 0.3 to 0.5 ns and a
+gate with its buffer about 0.35 ns, so the latest branch ends near 1.9 ns
+and the others are delayed to it. That is within the 2.2 ns that this
+release allows.
+
+Skew is judged with the 5% derates on the whole clock path, late on one
+register and early on the other, without credit for the common trunk. The
+derates alone then part two registers by a tenth of the insertion delay,
+about 0.19 ns at 1.9 ns, before any real difference between their paths. A
+skew of 200 ps by that measure needs an insertion delay under about 1.6 ns
+with branches equal to 10 ps, which this die's span and a gate level in
+front of nearly every register do not allow. The trunk aims at branches
+equal within 50 ps at both corners.
+
+The SRAMs are clocked about 0.8 ns ahead of the registers that feed them
+(SRAM timing). Each SRAM gets a ``sg13g2_buf_4`` beside its clock pins,
+driven from the trunk or tree net whose arrival, one buffer on, lies nearest
+that advance, which places the SRAMs on the H levels of the trunk.
+
+The gates that drive more than eight registers hang on the trunk itself.
+Each goes to the H level from which its own tree ends nearest the latest
+tap branch, next to where it stands among its registers. The sample and
+register clocks keep their small trees (four to six levels, about 0.5 ns).
+
 Floorplan
 ---------
 

@@ -296,11 +296,11 @@ proc branch_pins {net} {
   return $pins
 }
 
-# Latest arrival of a branch at the slow and at the fast corner
+# Mean arrival of a branch at the slow and at the fast corner
 proc branch_ends {net} {
   set pins [branch_pins $net]
-  return [list [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] \
-    [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_min_rise}]]]
+  return [list [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}] \
+    [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_min_rise}]] / [llength $pins]}]]
 }
 
 proc latest_arrival {pins} {
@@ -374,8 +374,8 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
   }
 
   # Delay the early branches
-  # The latest branch after the gates have moved sets the aim at each
-  # corner. A branch gets a buffer at its head while it ends early at both,
+  # The branch that ends latest on average, after the gates have moved,
+  # sets the aim at each corner. A branch gets a buffer at its head while it ends early at both,
   # and a buffer that overshot either is made faster or taken back. Only
   # buffers are used, so that the branches stay even at the fast corner too.
   set inserted 0
@@ -390,7 +390,7 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
       set scale [expr {[lindex $aim 0] / [lindex $aim 1]}]
       foreach net $heads end $ends {
         set driver [$net getFirstOutput]
-        report_to cts_branches.rpt [list puts [format "%-40s %-14s head %.3f ends %.3f slow %.3f fast, %4d pins" \
+        report_to cts_branches.rpt [list puts [format "%-40s %-14s head %.3f, mean end %.3f slow %.3f fast, %4d pins" \
           [$net getName] [[[$driver getInst] getMaster] getName] [net_arrival $net] {*}$end \
           [llength [branch_pins $net]]]]
       }
