@@ -421,11 +421,12 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
       incr trimmed
     }
 
-    # Add a buffer where a branch ends early at both corners
+    # Add a buffer where a branch ends early at the slow corner and not late at the fast
     set delayed 0
     foreach net $heads end $ends {
-      set deficit [expr {min([lindex $aim 0] - [lindex $end 0], $scale * ([lindex $aim 1] - [lindex $end 1]))}]
-      if {$deficit < $tolerance || [dict exists $changed $net]} {
+      set deficit [expr {[lindex $aim 0] - [lindex $end 0]}]
+      set fast_deficit [expr {$scale * ([lindex $aim 1] - [lindex $end 1])}]
+      if {$deficit < $tolerance || $fast_deficit < 0.0 || [dict exists $changed $net]} {
         continue
       }
       set driver [$net getFirstOutput]
