@@ -45,4 +45,4 @@ set memory_tap_driver sg13g2_buf_16
 # endpoints lost between this stage and extraction (see runs).
 set clock_setup_margin 0.52
 set clock_hold_margin 0.10
-set memory_hold_margin 0.16
+set memory_hold_margin 0.13

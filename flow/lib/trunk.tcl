@@ -375,9 +375,10 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
 
   # Delay the early branches
   # The branch that ends latest on average, after the gates have moved,
-  # sets the aim at each corner. A branch gets a buffer at its head while it ends early at both,
-  # and a buffer that overshot either is made faster or taken back. Only
-  # buffers are used, so that the branches stay even at the fast corner too.
+  # sets the aim at each corner. A branch gets a buffer at its head while it
+  # ends early at the slow corner and is not late at the fast one, and a
+  # buffer that overshot either is made faster or taken back. Only buffers
+  # are used, so that the branches stay even at the fast corner too.
   set inserted 0
   set aim {}
   set last_round {}
