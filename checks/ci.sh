@@ -59,6 +59,9 @@ step clock_baseline_bad make clock-baseline-bad
 # Placed netlist against the RTL
 step equivalence make equivalence-place TOOL_THREADS="$threads"
 
+# The equivalence check must fail on a netlist with one clock gate's enable inverted
+step equivalence_bad make equivalence-synth-bad TOOL_THREADS="$threads"
+
 # Constraints on the placed layout in every mode and corner
 step early signoff run signoff/ingoda_dfe.toml --early build/ingoda_dfe/place.def \
   --out build/signoff/ci_early -j "$threads"
