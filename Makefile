@@ -137,6 +137,14 @@ $(BLOCK_BUILD)/final.png: $(BLOCK_BUILD)/final.odb flow/lib/picture.tcl
 	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -gui -exit flow/lib/picture.tcl \
 	  2>&1 | tee $(LOGS)/final_picture.log
 
+# Picture of the core clock trunk on the routed layout
+trunk-picture: $(BLOCK_BUILD)/final.odb flow/lib/trunk_picture.tcl
+	FLOW_DEF=$(BLOCK_BUILD)/final.def FLOW_IMAGE=$(BLOCK_BUILD)/trunk.png FLOW_TRUNK=core_trunk QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -gui -exit flow/lib/trunk_picture.tcl \
+	  2>&1 | tee $(LOGS)/trunk_picture.log
+
+.PHONY: trunk-picture
+
 # Both modes' constraints on the placed design
 $(BLOCK_BUILD)/reports/modes.rpt: $(BLOCK_BUILD)/place.odb $(CONSTRAINT_FILES)
 	rm -f $@
