@@ -55,8 +55,11 @@ You write the files below, with your block's name in place of ``DESIGN``.
    * - ``flow/DESIGN/pdn.tcl``
      - Supply connections and the power grid.
    * - ``flow/DESIGN/clock.tcl``
-     - Tree cells, clustering and skew bound, the memories' clock pins (``memory_clock_pins``) and how far
-       ahead of their feeding registers they are clocked, and the repair margins behind the tree.
+     - Tree cells, clustering and skew bound, the clocks that get a trunk (``clock_trunks``, clock port
+       and name prefix) with the trunk's cell, H-tree levels, repeater distance, layers and rule, the
+       clock gates' cells and output pin, the span over which a small gate's loads get a buffer, the
+       balance cells and tolerance, the memories' clock pins (``memory_clock_pins``) and how far ahead of
+       their feeding registers they are clocked, and the repair margins behind the tree.
    * - ``flow/DESIGN/route.tcl``
      - Repair margins on the global routes, the antenna margin, the span over which a signal net keeps the
        next track free (``long_net_span``, optional), and the extraction rules (``extraction_rules``).
@@ -96,7 +99,9 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
      - ``build/kit/*.txt``
    * - Synthesis
      - ``synth``
-     - ``rtl/files.f``, the functional constraints, memories and resets of the description
+     - ``rtl/files.f``, the synthesis constraints (``constraints/DESIGN_synth.sdc``, the functional ones
+       with the reset ports timed), memories and resets of the description, ``CLOCK_GATING`` (1 by
+       default: register enables become clock gates)
      - ``build/synth/DESIGN.v``, reports, stages for the equivalence check
    * - Technology
      - ahead of ``floorplan``
@@ -164,6 +169,17 @@ placement on estimates wires from the kit's extraction rules, scaled to the slow
 stage first gives every signal net whose pins span more than ``long_net_span`` a rule that keeps the next
 track free beside it. The
 clock tree stage takes the memories' clock pins off the tree and hangs them higher on it once it stands.
+For each clock in ``clock_trunks`` it first places every clock gate at the centre of its loads, builds a
+trunk of ``trunk_buffer`` cells from the port to the middle of the clock's pins (one every
+``trunk_repeat_distance``), then an H-tree of ``trunk_levels`` four-way levels to its taps, routed on
+``trunk_layers`` under a rule of ``trunk_width`` and ``trunk_spacing``, and hangs every pin on the tap of
+its quarter. Gates that drive more than ``clock_fanout`` pins hang on the H levels instead, and a small
+gate whose loads span more than ``gate_span_limit`` gets a ``gate_buffer``. The tree builder then works
+only on the taps' nets and the gates' output nets. Once the trees stand, each large gate moves to the H
+level from which its branch ends nearest the latest tap branch, and every branch whose mean arrival lies
+more than ``trunk_tolerance`` before the latest at the slow corner, and not after it at the fast corner,
+gets buffers from ``trunk_balance_cells`` at its head. The stage writes each branch's arrivals to
+``cts_branches.rpt``.
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
 the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, extracts the block,
 and times it at each corner with the capacitance scaled by ``corner_capacitance`` of ``corners.tcl``.
