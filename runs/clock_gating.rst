@@ -161,5 +161,5 @@ Not run or not checked
   separately in the clock tree report.
 - ``make ci`` as a whole was not run, only its equivalence and scan shift
   targets.
-- Twice the layout run was ended by a termination signal from outside during
-  the clock tree stage. Both times the stage was run again and finished.
+- Twice the clock tree stage was stopped by a signal meant for another run on
+  the same machine. Both times the stage was run again and finished.

@@ -305,3 +305,84 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1,481,630 um2, 52%
      - Tie cells by location
+   * - 33
+     - 32 with clock gates inferred in synthesis; flow and sign-off's rtl, equiv, power, slack and electrical checks
+     - +0.723 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - not recorded
+     - not recorded
+     - 1,426,434 um2, 50%
+     - Clock gating in synthesis
+   * - 34
+     - clock tree stage only: trunk with a port buffer, 64 taps, delay cells
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - Designed core clock tree
+   * - 35
+     - 16-tap trunk, buffers behind spread gates; sign-off's clocks check fails on one pin's slew
+     - +0.588 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Designed core clock tree
+   * - 36
+     - 35 with stronger buffers behind spread gates
+     - +0.636 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Designed core clock tree
+   * - 37
+     - a buffer behind every small gate, branches evened at both corners
+     - +0.940 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Designed core clock tree
+   * - 38
+     - 37 with a 0.10 ns hold margin behind the tree
+     - +0.756 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Designed core clock tree
+   * - 39
+     - 38 with branches evened by mean arrival
+     - +0.822 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Designed core clock tree
+   * - 40
+     - 39 evened at the slow corner, bounded by the fast
+     - +1.278 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Designed core clock tree
+   * - 41
+     - 40 with hold margins of 0.08 ns at global route and 0.13 ns at the SRAM inputs
+     - +1.282 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Designed core clock tree

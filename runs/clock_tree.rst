@@ -1,0 +1,146 @@
+Designed core clock tree
+========================
+
+Release 1.2 clocks the core from a trunk that the clock tree stage builds
+from the floorplan (``flow/lib/trunk.tcl`` with the settings of
+``flow/ingoda_dfe/clock.tcl``), and synthesis turns the registers' enables
+into clock gates (Clock gating in synthesis). The specification derives the
+tree (Core clock tree). This record gives the attempts that led to it and the
+figures before and after, release 1.1's run (run 31) against release 1.2's
+(run 42).
+
+.. image:: images/trunk.png
+
+The picture shows the trunk of run 42 highlighted on the routed layout: the
+feed from the port on the south edge, the root, the two H levels and the 16
+taps, and the branches to the large gates and the SRAMs' buffers.
+
+Attempts
+--------
+
+Every attempt below ran on the gated netlist from the placement of the tie
+step (Tie cells by location) on, in a working copy with 8 threads. Figures
+marked CTS are the clock tree stage's own, on estimated wires. The others
+come from sign-off's ``slack``, ``clocks`` and ``electrical`` checks or from
+``checks/clock`` on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Run
+     - Tree
+     - Result
+   * - 34
+     - Port buffer, three repeaters every 400 um, 64 taps, every gate on a
+       tap or the trunk, branches evened with delay cells
+     - CTS: registers at 1.86 to 2.40 ns, 10 to 16 levels, 533 hold buffers.
+       The delay cells overshot and set the aim ever later.
+   * - 35
+     - No port buffer, one repeater every 650 um, 16 taps; gates with more
+       than eight loads on the H levels, small gates on the taps with a
+       ``sg13g2_buf_4`` where their loads span over 80 um
+     - setup +0.588 ns, hold +0.072 ns; clocks check failed: 151.5 ps at
+       the typical corner on a register whose gate's loads lay 800 um apart
+   * - 36
+     - 35 with ``sg13g2_buf_8`` behind the spread gates
+     - setup +0.636 ns, hold +0.088 ns; clocks check passed
+   * - 37
+     - a ``sg13g2_buf_8`` behind every small gate; branches evened with
+       buffers only, at both corners
+     - setup +0.940 ns, hold +0.076 ns, 672 hold buffers, registers at
+       1.72 to 1.97 ns, spread 0.431 ns with derates, 43.9 mW
+   * - 38
+     - 37 with a hold margin of 0.10 ns behind the tree
+     - setup +0.756 ns, 421 hold buffers
+   * - 39
+     - 38 with branches evened by their mean arrival
+     - setup +0.822 ns, 402 hold buffers
+   * - 40
+     - 39 evened at the slow corner, bounded by the fast
+     - setup +1.278 ns, hold +0.075 ns, 453 hold buffers
+   * - 41
+     - 40 with hold margins of 0.08 ns at global route and 0.13 ns at the
+       SRAM inputs
+     - setup +1.282 ns, hold +0.043 ns, 423 hold buffers
+
+Run 42, the release run, repeats run 41 from a clean checkout.
+
+Cause and fix
+-------------
+
+In release 1.1 the clock crossed the die in a chain of single buffers about
+150 um apart, and the tree builder then balanced every register to the
+farthest. The trunk carries the clock in strong buffers 650 um apart on
+double-width Metal4 and Metal5, and the tree builder only covers a tap's
+quarter of a quarter. That halved the depth and took about 1.1 ns off the
+insertion delay.
+
+The tree builder balances each tap's tree on its own. Runs 34 to 36 showed
+branches 0.3 to 0.9 ns apart, set by how many pins a tap holds, by the large
+gates' own trees and by the weak gates driving their registers over long
+wires. Each small gate now drives one buffer, which gives its registers a
+sharp edge and the tree builder a gate delay that hardly varies. The large
+gates move up the trunk by their branch's length, and early branches get
+buffers at their head. Delay cells were dropped after run 34: their delay
+changed with load, and at the fast corner in another proportion than the
+buffers', so branches even at the slow corner were uneven at the fast one
+and hold repair followed.
+
+Skew set setup in runs 37 to 39. The worst path ran from a free register of
+a tap branch to a register behind the lanes' product gate, whose branch
+ended 0.2 to 0.27 ns earlier (``timing/func/slow_1p08V_125C/setup.rpt``,
+run 39):
+
+.. code-block:: text
+
+   Startpoint: g_lane[1].u_lane.window_3$_DFF_PP0_
+   Endpoint: g_lane[1].u_lane.product_ii_q[0][21]$_DFF_PP0_
+      ...  1.9888 ^ g_lane[1].u_lane.window_3$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+      ...  9.2420 ^ g_lane[1].u_lane.product_ii_q[0][21]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                                        0.8219   slack (MET)
+
+Evening the branches by their mean arrival at the slow corner, as long as
+no branch comes late at the fast one, brought that branch level with the
+rest and setup to +1.28 ns.
+
+Before and after
+----------------
+
+Release 1.1 is run 31's layout and sign-off folder, release 1.2 run 42's.
+Insertion delay and spread are the flow's extraction of each layout at each
+corner, timed by ``make clock-baseline``. Depth counts the buffers between
+the port and a clock pin, without the gates. The spread with derates is the
+latest late arrival less the earliest early one under the 5% derates, which
+is how the tree builder's report measures skew.
+
+RELEASE_TABLE
+
+What was missed
+---------------
+
+- Skew. With derates and no credit for the common trunk, two registers at
+  1.9 ns part by 0.19 ns before any real difference between their paths
+  (Core clock tree). Three trees were tried: the 64-tap tree with delay
+  cells (run 34, 0.755 ns at the clock tree stage), the 16-tap tree evened
+  by branch (run 37, 0.431 ns) and evened by mean arrival at both corners
+  (runs 39 to 42, RELEASE_SKEW). The spread that is left lies inside the
+  taps' trees and between a gate's registers and the free ones. A tree under
+  1.6 ns with branches equal within 10 ps would be needed, and a gate stands
+  in front of 97% of the registers.
+- Hold buffers. Three settings were tried: the 0.13 ns margin of release
+  1.1 (run 37, 672), 0.10 ns behind the tree (runs 38 to 40, 402 to 453)
+  and 0.08 and 0.13 ns at global route and the SRAM inputs (runs 41 and 42,
+  RELEASE_HOLD). The rest comes from scan connections and short register
+  paths between branches whose fast-corner arrivals differ by up to 0.12 ns,
+  and from the SRAMs' inputs. Reordering the scan chains by clock arrival
+  after the tree was not tried.
+
+Not run
+-------
+
+- The sample and register clocks keep the tree builder's trees (four to
+  six levels, 0.45 to 0.55 ns); their spread with derates is under 75 ps,
+  so no trunk was built for them.
+- The runs before 42 ran only sign-off's slack, clocks, electrical and, for
+  run 37, power checks.
