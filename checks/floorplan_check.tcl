@@ -37,7 +37,7 @@ proc covers {box x1 y1 x2 y2} {
 # Targets of the floorplan and scan plan
 set target_utilization 0.52
 set target_aspect 1.6
-set target_die {2159.04 1349.46}
+set target_die {2110.56 1319.22}
 set target_keepout_side 0.25
 set target_signal_layers {Metal1 Metal5}
 set target_chains {core_clk 6 sample_clk 1 reg_clk 1}

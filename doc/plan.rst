@@ -578,9 +578,15 @@ East part of the middle band               NLMS, chip sum, despread, outputs
 South edge, east of the south row          sequencer, register port, test pins
 =========================================  =====================================
 
-The outline was sized from the synthesized netlist at RTL freeze and is
-now fixed at 2159.04 x 1349.46 um (2,913,538 um2, within the
-specification's 2,914,000 um2). The floorplan takes it as a setting,
+The outline is sized for 52% utilization of the synthesized netlist and
+is then fixed. Releases 1.0 and 1.1 used 2159.04 x 1349.46 um (2,913,538
+um2, within the specification's 2,914,000 um2), sized at RTL freeze.
+Release 1.2 infers clock gates in synthesis, which takes 6.8% off the cell
+area and left the placed design at 49.5% of that outline, so its outline
+is 2110.56 x 1319.22 um (2,784,293 um2, keep-out 329.8 um on a side),
+scaled from the old one by about the square root of 49.5 / 52 and snapped
+to whole rows and sites, with the keep-out's edge inside a row as before:
+an edge on a row boundary cut that row's ground rail at the keep-out. The floorplan takes it as a setting,
 checks that it is a whole number of rows and sites and that the macro rows
 fit, and reports the utilization that it gives the current netlist. The
 derivation at freeze was as follows. At two lanes the standard cells take 792,000 um2, the scan
@@ -588,7 +594,7 @@ flip-flops that replace the plain ones add 116,000 um2, placement buffers
 are allowed 3%, and the SRAMs take 484,000 um2. At 52% this needs
 2,730,000 um2 of core less the keep-out. A die of height ``H`` at 1.6 to
 1 has ``1.6 H^2``, of which the keep-out takes ``(H / 4)^2``, and with the
-core's margins this gives a die of about 2160 x 1350 um and a keep-out
+core's margins this gave a die of about 2160 x 1350 um and a keep-out
 of 337 um on a side. The tap SRAM rows need
 2 x 702.83 + 40 um of width and the middle stack 2 x 136.97 + 2 x 118.78
 um of height, so the outline is set by utilization, not by the macros.

@@ -40,8 +40,8 @@ set clock_wire_layers {Metal4 Metal5}
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Outline
-# Fixed at RTL freeze from the netlist of that day at 52% utilization (derived in the plan)
-set die_size {2159.04 1349.46}
+# Sized for 52% utilization of the gated netlist (derived in the plan)
+set die_size {2110.56 1319.22}
 set utilization 0.52
 set utilization_tolerance 0.02
 set aspect 1.6
