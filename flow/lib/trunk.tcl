@@ -314,7 +314,8 @@ proc net_arrival {net} {
 
 # Even out the branches below the trunk
 # Each clock gate moves to the trunk level from which its branch ends
-# nearest the latest tap branch. Then every branch that ends early gets
+# nearest the latest tap branch, or to the earliest level with a load to
+# spare where every level ends it later. Then every branch that ends early gets
 # buffers at its head, one a round, until it ends within the tolerance.
 proc balance_branches {tap_nets tolerance delay_cell rounds} {
   set master [[ord::get_db] findMaster $delay_cell]
@@ -361,6 +362,14 @@ proc balance_branches {tap_nets tolerance delay_cell rounds} {
       if {$error >= -$tolerance && $error < $best_error && [nearest_trunk_net $level {*}[iterm_center $iterm]] ne ""} {
         set best_level $level
         set best_error $error
+      }
+    }
+    if {$best_level eq ""} {
+      foreach {level arrival} [lsort -stride 2 -index 1 -real $levels] {
+        if {[nearest_trunk_net $level {*}[iterm_center $iterm]] ne ""} {
+          set best_level $level
+          break
+        }
       }
     }
     if {$best_level eq ""} {
