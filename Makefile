@@ -151,6 +151,21 @@ $(BLOCK_BUILD)/reports/modes.rpt: $(BLOCK_BUILD)/place.odb $(CONSTRAINT_FILES)
 	FLOW_MODE=func FLOW_MODE_SDC=$(FUNC_SDC) $(PNR) flow/lib/modes.tcl 2>&1 | tee $(LOGS)/modes_func.log
 	FLOW_MODE=shift FLOW_MODE_SDC=$(SHIFT_SDC) $(PNR) flow/lib/modes.tcl 2>&1 | tee $(LOGS)/modes_shift.log
 
+# The endpoint check must fail where the shift mode's functional inputs lose their bound
+ENDPOINTS_BAD := $(BLOCK_BUILD)/bad/shift_unbounded.sdc
+check-endpoints-bad: $(BLOCK_BUILD)/place.odb
+	@mkdir -p $(BLOCK_BUILD)/bad
+	sed -e '/set_max_delay.*-from \$$functional_inputs/d' \
+	  -e 's|\[file join \[file dirname \[info script\]\] ingoda_dfe_common.sdc\]|constraints/ingoda_dfe_common.sdc|' \
+	  $(SHIFT_SDC) > $(ENDPOINTS_BAD)
+	FLOW_MODE=bad FLOW_MODE_SDC=$(ENDPOINTS_BAD) $(PNR) flow/lib/modes.tcl > $(LOGS)/endpoints_bad.log 2>&1; \
+	  status=$$?; grep -E "unconstrained|^Error" $(LOGS)/endpoints_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-endpoints-bad: the check passed unbounded inputs"; exit 1; fi; \
+	  grep -q "checks: [0-9]* unconstrained endpoints" $(LOGS)/endpoints_bad.log || { echo "check-endpoints-bad: failed for another reason"; exit 1; }
+	@echo "check-endpoints-bad: PASS, the check found the unconstrained endpoints"
+
+.PHONY: check-endpoints-bad
+
 # Picture of the placed layout
 $(BLOCK_BUILD)/place.png: $(BLOCK_BUILD)/place.odb flow/lib/picture.tcl
 	FLOW_DEF=$(BLOCK_BUILD)/place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \

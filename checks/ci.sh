@@ -32,6 +32,9 @@ step function signoff run signoff/ingoda_dfe.toml --only lock,design,bench,cover
 # Synthesis through placement, with the endpoint, constraint, macro and supply checks and the floorplan check
 step flow make ci-flow TOOL_THREADS="$threads"
 
+# The endpoint check must fail where inputs reach registers untimed
+step endpoints_bad make check-endpoints-bad TOOL_THREADS="$threads"
+
 # The floorplan check must fail on a damaged layout
 step floorplan_bad make check-floorplan-bad TOOL_THREADS="$threads"
 

@@ -39,15 +39,11 @@ set_output_delay {*}[at_mean_arrival reg_clk] -max $scan_budget [get_ports {scan
 
 # Functional ports
 # While scan_en is high every flop takes its chain neighbour, so nothing these inputs carry is captured
-# and nothing outside samples these outputs. The inputs are timed from their interface's clock edge,
-# so that registers and clock gates that an input alone feeds keep a timed path, and the outputs are
-# bounded to one shift period.
+# and nothing outside samples these outputs. Their paths are bounded to one shift period.
 set shift_period [get_property [get_clocks core_clk] period]
 set functional_inputs [get_ports {sample_valid sample_data* slot_strobe slot_pn_offset* slot_modulation* reg_req reg_write reg_addr* reg_wdata*}]
 set functional_outputs [get_ports {chip_valid chip_i* chip_q* reg_ack reg_rdata*}]
-set_input_delay {*}[at_mean_arrival sample_clk] 0.0 [get_ports {sample_valid sample_data*}]
-set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {slot_strobe slot_pn_offset* slot_modulation*}]
-set_input_delay {*}[at_mean_arrival reg_clk] 0.0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_max_delay -ignore_clock_latency $shift_period -from $functional_inputs
 # Their values are never captured during shift, so hold is not checked.
 set_false_path -hold -from $functional_inputs
 set_max_delay -ignore_clock_latency $shift_period -to $functional_outputs

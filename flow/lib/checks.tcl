@@ -14,8 +14,29 @@ proc read_checked_constraints {} {
 proc check_endpoints {} {
   tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
   puts -nonewline $text
-  if {[regexp {There (is|are) (\d+) unconstrained endpoint} $text -> - count]} {
-    error "checks: $count unconstrained endpoints"
+
+  # Count an endpoint that a maximum-delay exception times as constrained
+  # The timer lists an endpoint that only unclocked inputs reach, although
+  # the exception gives it a required time, as sign-off does.
+  set open {}
+  set listing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {There (is|are) \d+ unconstrained endpoint} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
+      if {![string is double -strict $slack] || $slack > 1e29} {
+        lappend open $name
+      }
+      continue
+    }
+    set listing 0
+  }
+  if {[llength $open] > 0} {
+    error "checks: [llength $open] unconstrained endpoints, such as [lindex $open 0]"
   }
   if {[regexp -line {^Warning: .*(no clock|unclocked|generated clock)} $text line]} {
     error "checks: $line"
