@@ -9,52 +9,62 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 | Release | Commit | Run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | `cae2cdf` | 20 | `make signoff` and `signoff run --release`: SIGNOFF PASS; capacitance correlation 68.6% (open) | first release |
-| 1.1 | `4d76aaa` | 31 | `make signoff`: SIGNOFF FAIL on the RTL comparison alone, a `tool:` row (see below); own checks pass but the capacitance correlation, 73.7% (open); `signoff run --release`: 28 passed, record 17 of 17, SIGNOFF FAIL on the same RTL comparison | estimates from the kit's extraction rules with fitted layer factors; the coupling check, with the trees' buffers held from repair, long tree branches repeated and the memories' clock taps spaced and strongly driven; scan shift timing models among the hand-off views |
+| 1.1 | `4d76aaa` | 31 | `make signoff`: SIGNOFF FAIL on the RTL comparison alone, then a `tool:` row (Release 1.1 run); own checks pass but the capacitance correlation, 73.7% (open); `signoff run --release`: 28 passed, record 17 of 17, SIGNOFF FAIL on the same RTL comparison | estimates from the kit's extraction rules with fitted layer factors; the coupling check, with the trees' buffers held from repair, long tree branches repeated and the memories' clock taps spaced and strongly driven; scan shift timing models among the hand-off views |
+| 1.2 | `61b9ef8` | 42 | @@VERDICT@@ | clock gates inferred in synthesis; a designed core clock trunk with balanced branches; tie cells by location, kept from repair; outline sized anew for 52% utilization of the gated netlist |
 
-Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release. Both releases build from their commits.
+Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release. All three releases build from their commits.
 
-Release 1.1 is commit `4d76aaa`, rebuilt from a clean checkout with an empty build folder by `make signoff` (run 31, 6 threads). Sign-off passed 27 checks and failed one, its RTL comparison, which fell back to a reading of the RTL that left 3,352 registers unpaired and reported differences only through them. The same check passed on run 25 from the same synthesized netlist, sign-off's equivalence check proves run 31's final netlist equal to that netlist register by register, and `make equivalence-synth` proves the netlist equal to the RTL, so the comparison is a `tool:` row of `signoff/pending`, with those two checks standing in. The project's own checks passed on that run except the capacitance correlation: 73.7% of long nets' loads lie within 10% of extraction, against the specification's 90% (`signoff/pending`). The job's completion condition, a clean rebuild that signs off with the correlation and margin targets held, is therefore not met: the correlation target is missed and sign-off ends in SIGNOFF FAIL on a check that the project holds to be wrong here; the WNS correlation and every margin target are held.
+Release 1.2 is commit `61b9ef8`, rebuilt from a clean checkout with an empty build folder by `make signoff` (run 42, 10 threads): SIGNOFF PASS, 28 checks passed, its RTL comparison among them, so the `tool:` row of release 1.1 is gone. `signoff run --release` on the same layout: @@RELEASE@@. The project's own checks passed except two: the capacitance correlation, 73.3% of long nets' loads within 10% of extraction against the specification's 90% (`signoff/pending`, as in release 1.1), and the coupling check, on which four of 5,461 tree nets come within the allowance (two nets of the new clock trunk and two of the scan enable tree; Known limitations). The job's completion condition, a rebuild that signs off with every own check passing, is therefore not met. Release 1.1's run is recorded in Release 1.1 run.
 
 For the chip team, the integration notes (`doc/integration.rst`) describe the hand-off views that `make views` builds, the pins, supplies, clocks, resets, scan and timing budgets. For the next block, the flow guide (`doc/flow_guide.rst`) lists the files that a block writes and what each stage of the flow library does with them. The correlation and margin record is `doc/correlation.rst`. The tools that the build needs and the step each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-All figures are from the release 1.1 run (run 31) unless another run is named. Where a figure moved from release 1.0 (run 20), both are given.
+All figures are from the release 1.2 run (run 42) unless another run is named. Where a figure moved from release 1.1 (run 31), both are given.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV and extracted parasitics | 7.518 ns | +0.935 ns worst slack (release 1.0: +0.856) | sign-off |
-| Hold at slow and fast corners, both modes, 50 ps uncertainty | no violation | +0.075 ns worst slack, fast corner (release 1.0: +0.066) | sign-off |
-| Scan shift mode at 25 MHz | met | met, +26.7 ns setup | sign-off |
-| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass | sign-off |
+| Core clock, setup at slow corner with 5% OCV and extracted parasitics | 7.518 ns | +0.947 ns worst slack (release 1.1: +0.935) | sign-off |
+| Hold at slow and fast corners, both modes, 50 ps uncertainty | no violation | +0.053 ns worst slack, fast corner (release 1.1: +0.075) | sign-off |
+| Scan shift mode at 25 MHz | met | met | sign-off |
+| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass; clock pin slew @@SLEW@@ ps at the typical corner against 150 | sign-off |
 | Latency, window's last sample to chip | 60 core cycles at most | 14 | bench run `test=workload` |
 | Capacity, chip spacing | 72 core cycles at most | 72 | bench run `test=capacity` |
-| Outline | 1.6 to 1 with the northeast keep-out, at most 2,914,000 um2 | 2159.04 x 1349.46 um (2,913,538 um2), keep-out 337.4 um, nothing of the block in it | sign-off goals, own checks |
-| Utilization | 52% on the placed design | 52.6% placed (own check); 52.1% routed (release 1.0: 52.4%) | own check, sign-off |
-| Size | about 31,000 instances planned | 50,838 synthesized (47,759 without buffers and ties); plan corrected | First synthesis |
-| Power on the workload | no limit | 66.0 mW (release 1.0: 67.8 mW) | sign-off |
-| Static IR drop | 3% per rail | 0.088% worst, fed at the chip's strap crossings (release 1.0: 0.056%) | sign-off |
+| Outline | 1.6 to 1 with the northeast keep-out, at most 2,914,000 um2, 52% utilization | 2110.56 x 1319.22 um (2,784,293 um2), keep-out 329.8 um, nothing of the block in it (release 1.1: 2159.04 x 1349.46 um) | sign-off goals, own checks |
+| Utilization | 52% on the placed design | 51.9% placed (own check); 52.2% routed (release 1.1: 52.1% on its outline) | own check, sign-off |
+| Size | about 31,000 instances planned | 38,030 synthesized (release 1.1: 50,838); plan corrected | sign-off |
+| Power on the workload | no limit; this release: at least 10% below release 1.1 | 43.1 mW, 34.7% below release 1.1's 66.0 mW | sign-off |
+| Static IR drop | 3% per rail | @@IR@@ worst, fed at the chip's strap crossings (release 1.1: 0.088%) | sign-off |
 | Current density | the kit's DC limits | within them | own check |
-| Capacitance correlation, nets over 100 um | 90% within 10% | 73.7% (open; release 1.0: 68.6%) | own check |
-| WNS correlation, global route against extracted | within 0.376 ns | 0.111 ns (release 1.0: 0.050) | own check |
-| Setup margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met: placement, clock tree and global route carry 0.36, 0.52 and 0.41 ns against 0.33, 0.25 and 0.25 ns sized | own check |
-| Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | met: 0.13, 0.10 and 0.16 ns (SRAM inputs) carried against 0.08, 0.08 and 0.13 ns sized; 415 hold buffers (release 1.0: 836) | own check |
-| DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra DRC rule sets, run apart: all six sets clean on release 1.1's and on release 1.0's layout; density not checked | sign-off, Extra DRC rule sets |
-| Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through on the routed netlist | own checks |
-| Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; core reset to 5,241 pins through a tree of buffers held from repair, upper levels split in two, branches over 300 um repeated | own checks, Closure runs |
-| Equivalence and RTL comparison | equal | equivalence passes; RTL comparison fails (`tool:` row), `make equivalence-synth` proves the synthesized netlist equal to the RTL | sign-off, own check |
-| Bench, coverage, mutants, gate-level | pass | pass (lines 98.6%, branches 97.2%, mutants 28 of 30 and 17 of 20) | sign-off |
-| Coupling noise on the reset, scan enable and core clock trees | none in the specification | every net's glitch at least 0.264 V (20% of the supply) below its receivers' threshold at the fast corner; 41 nets failed on release 1.0's layout | own check, Coupling on the quiet trees |
+| Capacitance correlation, nets over 100 um | 90% within 10% | 73.3% (open; release 1.1: 73.7%) | own check |
+| WNS correlation, global route against extracted | within 0.376 ns | 0.100 ns (release 1.1: 0.111) | own check |
+| Setup margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met: placement, clock tree and global route carry 0.36, 0.52 and 0.41 ns against 0.31, 0.22 and 0.19 ns sized | own check |
+| Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | met: 0.10, 0.08 and 0.13 ns (SRAM inputs) carried against 0.09, 0.06 and 0.11 ns sized | own check |
+| Hold buffers | this release: at most release 1.1's 415 | 396 | own check |
+| Core clock insertion delay, slow corner | this release: at most 2.2 ns to every register and SRAM clock pin | registers 1.695 to 1.896 ns, SRAMs 1.102 to 1.149 ns (release 1.1: 2.861 to 3.004 and 2.077 to 2.208 ns) | `make clock-baseline`, flow's extraction |
+| Core clock depth | this release: at most 14 levels from the port | 7 to 12 buffers, with the gates at most 13 levels (release 1.1: 22 to 26 buffers) | `make clock-baseline` |
+| Core clock skew with derates, slow corner | this release: at most 200 ps | 380 ps (missed; release 1.1: 437 ps), Designed core clock tree | `make clock-baseline` |
+| DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra DRC rule sets were not run on release 1.2's GDS; density not checked | sign-off |
+| Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through on the routed netlist; every clock gate opened by `scan_en` | own checks |
+| Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; core reset through a tree of buffers held from repair, branches over 300 um repeated | own checks |
+| Equivalence and RTL comparison | equal | pass | sign-off |
+| Bench, coverage, mutants, gate-level | pass | pass | sign-off |
+| Coupling noise on the reset, scan enable and core clock trees | none in the specification | four of 5,461 nets within 20% of the supply of their receivers' threshold (release 1.1: none of 4,375) | own check |
 
-### Changes from release 1.0
+### Changes from release 1.1
 
-Setup slack rose by 0.079 ns to +0.935 ns and hold slack by 9 ps to +0.075 ns. Every stage now estimates wires from the extraction rules, and the global-route WNS lies within 0.111 ns of the extracted one, so repair at each stage works on figures nearer the layout's own; the placement, clock tree and global route repair to the same margins as before. Hold buffers fell from 836 to 415, most of them on scan connections (630 in release 1.0, 198 plus 26 shared now): run 21, which changed only the estimates, already had 416, so the estimates before extraction, not the margins, set that count. Power fell by 1.8 mW (2.7%) to 66.0 mW, of it 1.3 mW in the clock network and 0.3 mW in logic, with 2,952 fewer placed cells, and utilization fell from 52.4% to 52.1% routed. The static IR drop rose from 0.056% to 0.088%, still under a thirtieth of the 3% limit; it depends on where the densest switching cells stand. Wire length fell by 0.9%.
+Synthesis now turns register enables into clock gates (`sg13g2_slgcp_1`, test enable on `scan_en`): 1,093 gates for 5,934 register bits, so 7,609 of the 7,864 core registers and 33 of the 37 sample registers lie behind a gate. The registers' power fell from 33.6 to @@REGPWR@@ mW, and the block's from 66.0 to 43.1 mW (Clock gating in synthesis). The gates took 6.8% off the cell area, so the outline is sized anew for 52% utilization (specification, Floorplan).
+
+The core clock comes through a trunk designed from the floorplan: strong buffers 650 um apart from the port to the middle of the registers, two four-way H levels on double-width Metal4 and Metal5 to 16 taps, the tree builder below the taps, a buffer behind each small gate and balancing buffers at the branch heads (specification, Core clock tree). Insertion delay fell from about 3.0 to 1.9 ns and depth from 22 to 26 buffers to 7 to 12. Setup slack rose by 12 ps to +0.947 ns and hold buffers fell from 415 to 396; hold slack fell from +0.075 to +0.053 ns with margins carried nearer their sized values. Skew with derates fell only from 437 to 380 ps (Designed core clock tree).
+
+Tie cells are placed by location, at most eight pins within 100 um each, and kept from repair: 569 tie cells and no buffer or inverter on a tie net, where release 1.1 had 1,250 tie cells and 487 buffers and inverters (Tie cells by location). The shift mode's functional inputs are bounded as before, and the flow's endpoint check counts an endpoint that such a bound times as constrained, since the enable multiplexers that gave eleven registers and eight gates a clocked path are gone. Wire length fell by 12% to 2,680,080 um.
 
 ## Known limitations
 
-- The capacitance correlation target is missed (73.7% against 90%). The rule-based estimate sees the neighbours of the global routes but not the coupling that detailed routing makes. Keeping the next track free beside long nets brought it to 92.8 and 93.1% on release candidates, but its detours broke the placement margin, the coupling allowance and, on one candidate, an SRAM input's slew limit, so it is left unset (Capacitance correlation attempts).
-- Sign-off's RTL comparison fails on release 1.1's layout (a `tool:` row of `signoff/pending`, reasons above). It passed on release 1.0 and on run 25, built from the same synthesized netlist.
-- The kit's extra DRC rule sets run apart from sign-off (`make check-extra-rules`), flat on one thread each; sets 0 and 4 take about 1.5 and 2 hours on this die. On release 1.1's GDS they were started as soon as the GDS was written and all six found no marker, set 4 after 1 h 56 min; on release 1.0's GDS all six found no marker too (Extra DRC rule sets).
+- The capacitance correlation target is missed (73.3% against 90%). The rule-based estimate sees the neighbours of the global routes but not the coupling that detailed routing makes. Keeping the next track free beside long nets brought it to 92.8 and 93.1% on release 1.1's candidates, but its detours broke the placement margin, the coupling allowance and, on one candidate, an SRAM input's slew limit, so it is left unset (Capacitance correlation attempts).
+- The coupling check fails on four of 5,461 nets. On the clock trunk's root and first H level, whose wires run about 1 mm on Metal4 and Metal5 at twice the spacing, the bound on the glitch comes to 0.31 to 0.33 V against thresholds of 0.54 to 0.57 V, so 0.21 to 0.25 V of margin against the 0.264 V allowance; two leaf nets of the scan enable tree, which now also reaches the 1,093 inferred gates, come within it in the same way. Wider spacing or shields on the trunk's upper levels and repeaters on those leaves were not tried.
+- The skew target of this release, 200 ps with derates at the slow corner, is missed: 380 ps. With 5% derates late and early and no credit for the common trunk, two registers 1.9 ns from the port part by 0.19 ns before any real difference between their branches, and a gate stands in front of 97% of the registers. Three trees were tried (Designed core clock tree); the spread that is left, 0.20 ns, lies inside the taps' trees and between branches that end evenly at one corner and not at the other.
+- The kit's extra DRC rule sets run apart from sign-off (`make check-extra-rules`), flat on one thread each; sets 0 and 4 take about 1.5 and 2 hours on this die. They found no marker on the GDS of releases 1.0 and 1.1 and were not run on release 1.2's, whose outline is new (Extra DRC rule sets).
 - The coupling check takes every aggressor as switching at once, without timing windows, does not judge the sample and register clock trees, and does not follow a glitch through the next buffer (Coupling on the quiet trees).
 - The feedback filter settles only under the start-up sequence of the interface specification: if it adapts while the feedforward taps are still training, it learns from wrong decisions. The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on a channel whose strongest path comes three chips late, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95% (Feedback adaptation on the late-path channel).
 - Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass).
@@ -72,7 +82,7 @@ These changes were made after the freeze, each for the reason given:
 | `9a1aa47` | the synchronizer's last stage has no reset where none is wanted, in place of a clear tied high | the constant asynchronous clear in the RTL |
 | `824eb48` | a strobe's offset and modulation are captured on every strobe | sign-off's RTL comparison left 3,352 registers unpaired (Review fixes and the full pass) |
 
-Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four, and both releases were built from the same RTL, unchanged since.
+Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four, and all three releases were built from the same RTL, unchanged since.
 
 ## Layout of the repository
 
@@ -100,8 +110,8 @@ The test command is:
 make ci
 ```
 
-It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, the reset domain check, each with its failure on a bad case, the hold margin check's failure on a bad case, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, the reset domain check, each with its failure on a bad case, the endpoint check's failure on shift constraints without the functional inputs' bound, the tie net check's failure on a damaged layout, the hold margin check's failure on a bad case, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL and the equivalence check's failure on a netlist with one gate's enable inverted, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
+Other targets: `make synth` (with clock gates inferred from register enables; `CLOCK_GATING=0` leaves them out), `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS and picture), `make trunk-picture` (the core clock trunk on the routed layout), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
 
-Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits; the coupling check, which bounds or simulates the glitch that neighbours can cause on each net of the reset, scan enable and core clock trees at the fast corner. While sign-off's RTL comparison fails as the `tool:` row says, `make equivalence-synth` (the synthesized netlist against the RTL) together with sign-off's equivalence check (the final netlist against the synthesized one) stands in for it. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
+Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits; the coupling check, which bounds or simulates the glitch that neighbours can cause on each net of the reset, scan enable and core clock trees at the fast corner. `make equivalence-synth` proves the synthesized netlist equal to the RTL, with the clock gates that synthesis infers, and stood in for sign-off's RTL comparison while that failed on release 1.1. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
