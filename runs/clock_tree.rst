@@ -114,7 +114,38 @@ the port and a clock pin, without the gates. The spread with derates is the
 latest late arrival less the earliest early one under the 5% derates, which
 is how the tree builder's report measures skew.
 
-RELEASE_TABLE
+=========================================  ====================  ====================
+Figure                                     Release 1.1 (run 31)  Release 1.2 (run 42)
+=========================================  ====================  ====================
+Depth, buffers from port to register       22 to 26              7 to 12
+Depth with the gates                       23 to 26              8 to 13
+Insertion, registers, slow corner          2.861 to 3.004 ns     1.695 to 1.896 ns
+Insertion, SRAMs, slow corner              2.077 to 2.208 ns     1.102 to 1.149 ns
+Insertion, registers, fast corner          1.214 to 1.293 ns     0.715 to 0.848 ns
+Spread, slow corner                        0.143 ns              0.201 ns
+Spread with derates, slow corner           0.437 ns              0.380 ns
+Spread with derates, fast corner           0.205 ns              0.211 ns
+Core clock tree buffers                    2,333                 2,170
+Clock gates                                18                    1,111
+Clock tree buffers, power                  16.434 mW             12.977 mW
+Clock gates, power                         0.073 mW              2.122 mW
+Registers, power                           33.562 mW             12.332 mW
+SRAMs, power                               9.130 mW              9.128 mW
+Combinational logic, power                 6.813 mW              6.561 mW
+Tie cells and their buffers                1,737, 0.000 mW       569, 0.000 mW
+Power on the workload                      66.012 mW             43.120 mW (-34.7%)
+Setup slack, slow corner (sign-off)        +0.935 ns             +0.947 ns
+Hold slack, fast corner (sign-off)         +0.075 ns             +0.053 ns
+Hold buffers                               415                   396
+Utilization, routed                        52.1%                 52.2% (new outline)
+Wire length                                3,045,708 um          2,680,082 um
+=========================================  ====================  ====================
+
+Power is sign-off's, at the typical corner with the workload's activity,
+split by ``make clock-baseline``. The clock tree buffers include the
+buffers behind the gates (1,093) and the trunk's (22). Release 1.1's depth
+with the gates counts its one level of RTL gates; in release 1.2 1,024
+registers lie behind two gates, the RTL's and an inferred one.
 
 What was missed
 ---------------
@@ -124,17 +155,19 @@ What was missed
   (Core clock tree). Three trees were tried: the 64-tap tree with delay
   cells (run 34, 0.755 ns at the clock tree stage), the 16-tap tree evened
   by branch (run 37, 0.431 ns) and evened by mean arrival at both corners
-  (runs 39 to 42, RELEASE_SKEW). The spread that is left lies inside the
+  (runs 39 to 42, 0.380 ns in run 42). The spread that is left lies inside the
   taps' trees and between a gate's registers and the free ones. A tree under
   1.6 ns with branches equal within 10 ps would be needed, and a gate stands
   in front of 97% of the registers.
-- Hold buffers. Three settings were tried: the 0.13 ns margin of release
-  1.1 (run 37, 672), 0.10 ns behind the tree (runs 38 to 40, 402 to 453)
-  and 0.08 and 0.13 ns at global route and the SRAM inputs (runs 41 and 42,
-  RELEASE_HOLD). The rest comes from scan connections and short register
-  paths between branches whose fast-corner arrivals differ by up to 0.12 ns,
-  and from the SRAMs' inputs. Reordering the scan chains by clock arrival
-  after the tree was not tried.
+
+The hold buffer target was met, 396 against 415, after three settings: the
+0.13 ns margin of release 1.1 (run 37, 672), 0.10 ns behind the tree (runs
+38 to 40, 402 to 453) and 0.08 and 0.13 ns at global route and the SRAM
+inputs (runs 41 and 42, 423 and 396). The count moves by some 50 between
+runs that differ only in the balance, so it is near its limit: 162 of the
+396 are on SRAM inputs, 154 on scan connections, where the chains' order
+takes no account of the clock branches, and the rest on short register
+paths between branches.
 
 Not run
 -------

@@ -62,7 +62,16 @@ Lock is not applicable there only because the clean checkout had no locked
 limits beside it. Sign-off's RTL comparison passed, 7 of 7 items, where it
 failed on release 1.1; the ``tool:`` row is gone from ``signoff/pending``.
 
-RELEASE_BLOCK
+``signoff run --release`` on the same layout passed 29 checks, its record
+check matching all 17 figures of ``runs/signoff.csv``, which ``make
+signoff`` had written:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1141 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ingoda_dfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Own checks
 ----------
@@ -99,7 +108,30 @@ on register inputs and 25 shared by both.
 Figures
 -------
 
-FIGURE_BLOCK
+=====================================  ==================  ==================
+Figure                                 Run 31 (1.1)        Run 42 (1.2)
+=====================================  ==================  ==================
+Setup slack, slow corner               +0.935 ns           +0.947 ns
+Hold slack, fast corner                +0.075 ns           +0.053 ns
+Hold buffers                           415                 396
+Synthesized cells                      50,838              38,030
+Outline                                2159.04 x 1349.46   2110.56 x 1319.22
+Utilization, routed                    52.1%               52.2%
+Power on the workload                  66.0 mW             43.1 mW
+Clock network power                    16.5 mW             15.1 mW
+Sequential power                       33.6 mW             12.3 mW
+Static IR drop, worst rail             0.088%              0.070%
+Clock pin slew, typical corner         not recorded        102 ps
+Wire length                            3,045,708 um        2,680,082 um
+Capacitance correlation                73.7%               73.3%
+WNS correlation                        0.111 ns            0.100 ns
+Flow's final setup against sign-off    +0.856 / +0.935 ns  +0.901 / +0.947 ns
+Coupling check, failing nets           0                   4
+=====================================  ==================  ==================
+
+The clock network power is sign-off's own figure, which counts the gates
+with the tree. Designed core clock tree gives the tree's figures before and
+after, and the README the reasons for each change.
 
 Hand-off views
 --------------

@@ -10,11 +10,11 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 |---|---|---|---|---|
 | 1.0 | `cae2cdf` | 20 | `make signoff` and `signoff run --release`: SIGNOFF PASS; capacitance correlation 68.6% (open) | first release |
 | 1.1 | `4d76aaa` | 31 | `make signoff`: SIGNOFF FAIL on the RTL comparison alone, then a `tool:` row (Release 1.1 run); own checks pass but the capacitance correlation, 73.7% (open); `signoff run --release`: 28 passed, record 17 of 17, SIGNOFF FAIL on the same RTL comparison | estimates from the kit's extraction rules with fitted layer factors; the coupling check, with the trees' buffers held from repair, long tree branches repeated and the memories' clock taps spaced and strongly driven; scan shift timing models among the hand-off views |
-| 1.2 | `61b9ef8` | 42 | @@VERDICT@@ | clock gates inferred in synthesis; a designed core clock trunk with balanced branches; tie cells by location, kept from repair; outline sized anew for 52% utilization of the gated netlist |
+| 1.2 | `61b9ef8` | 42 | `make signoff`: SIGNOFF PASS, 28 passed; own checks pass but the capacitance correlation, 73.3% (open), and the coupling check, four nets (open); `signoff run --release`: SIGNOFF PASS, 29 passed, record 17 of 17 | clock gates inferred in synthesis; a designed core clock trunk with balanced branches; tie cells by location, kept from repair; outline sized anew for 52% utilization of the gated netlist |
 
 Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release. All three releases build from their commits.
 
-Release 1.2 is commit `61b9ef8`, rebuilt from a clean checkout with an empty build folder by `make signoff` (run 42, 10 threads): SIGNOFF PASS, 28 checks passed, its RTL comparison among them, so the `tool:` row of release 1.1 is gone. `signoff run --release` on the same layout: @@RELEASE@@. The project's own checks passed except two: the capacitance correlation, 73.3% of long nets' loads within 10% of extraction against the specification's 90% (`signoff/pending`, as in release 1.1), and the coupling check, on which four of 5,461 tree nets come within the allowance (two nets of the new clock trunk and two of the scan enable tree; Known limitations). The job's completion condition, a rebuild that signs off with every own check passing, is therefore not met. Release 1.1's run is recorded in Release 1.1 run.
+Release 1.2 is commit `61b9ef8`, rebuilt from a clean checkout with an empty build folder by `make signoff` (run 42, 10 threads): SIGNOFF PASS, 28 checks passed, its RTL comparison among them, so the `tool:` row of release 1.1 is gone. `signoff run --release` on the same layout: SIGNOFF PASS, 29 passed, its record check matching all 17 figures of `runs/signoff.csv`. The project's own checks passed except two: the capacitance correlation, 73.3% of long nets' loads within 10% of extraction against the specification's 90% (`signoff/pending`, as in release 1.1), and the coupling check, on which four of 5,461 tree nets come within the allowance (two nets of the new clock trunk and two of the scan enable tree; Known limitations). The job's completion condition, a rebuild that signs off with every own check passing, is therefore not met. Release 1.1's run is recorded in Release 1.1 run.
 
 For the chip team, the integration notes (`doc/integration.rst`) describe the hand-off views that `make views` builds, the pins, supplies, clocks, resets, scan and timing budgets. For the next block, the flow guide (`doc/flow_guide.rst`) lists the files that a block writes and what each stage of the flow library does with them. The correlation and margin record is `doc/correlation.rst`. The tools that the build needs and the step each runs are in `tools/README.rst`.
 
@@ -27,14 +27,14 @@ All figures are from the release 1.2 run (run 42) unless another run is named. W
 | Core clock, setup at slow corner with 5% OCV and extracted parasitics | 7.518 ns | +0.947 ns worst slack (release 1.1: +0.935) | sign-off |
 | Hold at slow and fast corners, both modes, 50 ps uncertainty | no violation | +0.053 ns worst slack, fast corner (release 1.1: +0.075) | sign-off |
 | Scan shift mode at 25 MHz | met | met | sign-off |
-| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass; clock pin slew @@SLEW@@ ps at the typical corner against 150 | sign-off |
+| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass; clock pin slew 102 ps at the typical corner against 150 | sign-off |
 | Latency, window's last sample to chip | 60 core cycles at most | 14 | bench run `test=workload` |
 | Capacity, chip spacing | 72 core cycles at most | 72 | bench run `test=capacity` |
 | Outline | 1.6 to 1 with the northeast keep-out, at most 2,914,000 um2, 52% utilization | 2110.56 x 1319.22 um (2,784,293 um2), keep-out 329.8 um, nothing of the block in it (release 1.1: 2159.04 x 1349.46 um) | sign-off goals, own checks |
 | Utilization | 52% on the placed design | 51.9% placed (own check); 52.2% routed (release 1.1: 52.1% on its outline) | own check, sign-off |
 | Size | about 31,000 instances planned | 38,030 synthesized (release 1.1: 50,838); plan corrected | sign-off |
 | Power on the workload | no limit; this release: at least 10% below release 1.1 | 43.1 mW, 34.7% below release 1.1's 66.0 mW | sign-off |
-| Static IR drop | 3% per rail | @@IR@@ worst, fed at the chip's strap crossings (release 1.1: 0.088%) | sign-off |
+| Static IR drop | 3% per rail | 0.070% worst, fed at the chip's strap crossings (release 1.1: 0.088%) | sign-off |
 | Current density | the kit's DC limits | within them | own check |
 | Capacitance correlation, nets over 100 um | 90% within 10% | 73.3% (open; release 1.1: 73.7%) | own check |
 | WNS correlation, global route against extracted | within 0.376 ns | 0.100 ns (release 1.1: 0.111) | own check |
@@ -53,7 +53,7 @@ All figures are from the release 1.2 run (run 42) unless another run is named. W
 
 ### Changes from release 1.1
 
-Synthesis now turns register enables into clock gates (`sg13g2_slgcp_1`, test enable on `scan_en`): 1,093 gates for 5,934 register bits, so 7,609 of the 7,864 core registers and 33 of the 37 sample registers lie behind a gate. The registers' power fell from 33.6 to @@REGPWR@@ mW, and the block's from 66.0 to 43.1 mW (Clock gating in synthesis). The gates took 6.8% off the cell area, so the outline is sized anew for 52% utilization (specification, Floorplan).
+Synthesis now turns register enables into clock gates (`sg13g2_slgcp_1`, test enable on `scan_en`): 1,093 gates for 5,934 register bits, so 7,609 of the 7,864 core registers and 33 of the 37 sample registers lie behind a gate. The registers' power fell from 33.6 to 12.3 mW, and the block's from 66.0 to 43.1 mW (Clock gating in synthesis). The gates took 6.8% off the cell area, so the outline is sized anew for 52% utilization (specification, Floorplan).
 
 The core clock comes through a trunk designed from the floorplan: strong buffers 650 um apart from the port to the middle of the registers, two four-way H levels on double-width Metal4 and Metal5 to 16 taps, the tree builder below the taps, a buffer behind each small gate and balancing buffers at the branch heads (specification, Core clock tree). Insertion delay fell from about 3.0 to 1.9 ns and depth from 22 to 26 buffers to 7 to 12. Setup slack rose by 12 ps to +0.947 ns and hold buffers fell from 415 to 396; hold slack fell from +0.075 to +0.053 ns with margins carried nearer their sized values. Skew with derates fell only from 437 to 380 ps (Designed core clock tree).
 
