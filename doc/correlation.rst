@@ -13,6 +13,14 @@ measured on the release 1.1 run (run 31, commit ``4d76aaa``) unless another
 run is named. The scripts are in ``checks/correlation``; its README gives
 the method in full.
 
+The release 1.2 run (run 42, commit ``61b9ef8``) changed the netlist, the
+clock tree and the outline but not the estimates. It gave 73.3% of long
+nets within 10% and a WNS correlation of 0.100 ns. Its setup margins were
+sized 0.31, 0.22 and 0.19 ns at placement, clock tree and global route
+(carried 0.36, 0.52 and 0.41 ns), and its hold margins 0.09, 0.06 and
+0.11 ns (carried 0.10, 0.08 and 0.13 ns); the hold margins of this release
+were lowered to those carried values, still above every sized one.
+
 Rule-based estimates
 --------------------
 

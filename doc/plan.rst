@@ -551,7 +551,9 @@ equal within 50 ps at both corners.
 The SRAMs are clocked about 0.8 ns ahead of the registers that feed them
 (SRAM timing). Each SRAM gets a ``sg13g2_buf_4`` beside its clock pins,
 driven from the trunk or tree net whose arrival, one buffer on, lies nearest
-that advance, which places the SRAMs on the H levels of the trunk.
+that advance. On this floorplan that is the first H level or a tap of the
+trunk, and the advance comes to 0.67 to 0.79 ns at the slow corner (release
+1.2 run).
 
 The gates that drive more than eight registers hang on the trunk itself.
 Each goes to the H level from which its own tree ends nearest the latest

@@ -386,3 +386,12 @@ Placement figures use ideal clocks and estimated wires.
      - not recorded
      - not recorded
      - Designed core clock tree
+   * - 42
+     - release 1.2: ``make signoff`` from a clean checkout; SIGNOFF PASS, and ``signoff run --release`` passes; own checks fail on the capacitance correlation and the coupling check
+     - +0.947 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - not recorded
+     - 0
+     - 1,414,747 um2, 52%
+     - Release 1.2 run, Designed core clock tree
