@@ -63,7 +63,8 @@ step clock_baseline_bad make clock-baseline-bad
 step equivalence make equivalence-place TOOL_THREADS="$threads"
 
 # The equivalence check must fail on a netlist with one clock gate's enable inverted
-step equivalence_bad make equivalence-synth-bad TOOL_THREADS="$threads"
+# Its search is pinned to four threads, where it ends in about two minutes; at twelve it ran past a quarter hour.
+step equivalence_bad make equivalence-synth-bad TOOL_THREADS=4
 
 # Constraints on the placed layout in every mode and corner
 step early signoff run signoff/ingoda_dfe.toml --early build/ingoda_dfe/place.def \
