@@ -1,4 +1,4 @@
-# Coupling noise on the reset, scan enable and core clock trees
+# Coupling noise on the reset, scan enable and clock trees
 
 COUPLING_FROM ?= $(BLOCK_BUILD)
 COUPLING_WORK ?= $(BUILD)/checks/coupling
@@ -13,21 +13,26 @@ COUPLING_LIBERTY := $(FAST_KIT_FILES)
 # The functional constraints drive every input port with this cell
 COUPLING_PORT_DRIVER := sg13g2_buf_8
 COUPLING_CONSTANT_CELLS := sg13g2_tiehi sg13g2_tielo
+# Every one of these trees must be traced and judged
+COUPLING_TREES := "core reset" "sample reset" "register reset" "scan enable" \
+  "core clock" "sample clock" "register clock"
 
 COUPLING_SCRIPTS := checks/coupling/noise.py checks/coupling/readers.py checks/coupling/transient.py
 COUPLING_SPICE := --stdcells $(KIT)/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
   --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models --spiceinit $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit
-coupling_noise = python3 -B checks/coupling/noise.py --trees $(1)/trees.tsv --slews $(1)/slews.tsv --spef $(2) \
-  --liberty $(COUPLING_LIBERTY) --thresholds $(3) --vdd $(COUPLING_SUPPLY) --margin $(COUPLING_MARGIN) \
+coupling_noise = python3 -B checks/coupling/noise.py --trees $(1) --slews $(COUPLING_WORK)/slews.tsv --spef $(2) \
+  --expect-trees $(COUPLING_TREES) --liberty $(COUPLING_LIBERTY) --thresholds $(3) \
+  --vdd $(COUPLING_SUPPLY) --margin $(COUPLING_MARGIN) \
   --port-driver $(COUPLING_PORT_DRIVER) --constant-cells $(COUPLING_CONSTANT_CELLS) \
   --table $(4)/nets.tsv --summary $(4)/summary.txt $(COUPLING_SPICE) --temperature $(COUPLING_TEMPERATURE) \
   --transient-work $(4)/transient --threads $(TOOL_THREADS)
 
 # Extract the routed block with every coupling, trace the trees and time the block at the fast corner
-$(COUPLING_WORK)/trees.tsv: $(COUPLING_FROM)/final.def checks/coupling/extract.tcl $(COUPLING_EXTRACTION) $(CORNER_FILES)
+$(COUPLING_WORK)/trees.tsv: $(COUPLING_FROM)/final.def checks/coupling/extract.tcl $(COUPLING_EXTRACTION) $(CORNER_FILES) \
+  $(KIT_LISTS)/dont_use.txt
 	@mkdir -p $(COUPLING_WORK)
 	FLOW_BUILD=$(COUPLING_FROM) FLOW_TECH_DIR=$(COUPLING_FROM)/technology FLOW_THREADS=$(TOOL_THREADS) \
-	  COUPLING_WORK=$(COUPLING_WORK) COUPLING_DEF=$< COUPLING_CLOCK=$(FLOW_MAIN_CLOCK) \
+	  COUPLING_WORK=$(COUPLING_WORK) COUPLING_DEF=$< \
 	  COUPLING_EXTRACT_HOOK=$(COUPLING_EXTRACTION) \
 	  $(PNR) checks/coupling/extract.tcl > $(COUPLING_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(COUPLING_WORK)/extract.log; exit 1; }
@@ -35,7 +40,7 @@ $(COUPLING_WORK)/trees.tsv: $(COUPLING_FROM)/final.def checks/coupling/extract.t
 
 # Glitch against threshold on every tree net
 check-coupling: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING_SCRIPTS)
-	$(call coupling_noise,$(COUPLING_WORK),$(COUPLING_WORK)/fast.spef,$(COUPLING_THRESHOLDS),$(COUPLING_WORK)) \
+	$(call coupling_noise,$(COUPLING_WORK)/trees.tsv,$(COUPLING_WORK)/fast.spef,$(COUPLING_THRESHOLDS),$(COUPLING_WORK)) \
 	  2>&1 | tee $(COUPLING_WORK)/coupling.rpt
 
 # Input thresholds of the receiving pins, from DC sweeps of the kit's cells at the fast corner
@@ -50,7 +55,7 @@ coupling-thresholds: checks/coupling/thresholds.py checks/coupling/receivers.tsv
 # The undamaged input is first judged by the bound alone, so that the coupled net is one that passes it.
 check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING_SCRIPTS)
 	@mkdir -p $(COUPLING_WORK)/bad/good
-	-$(call coupling_noise,$(COUPLING_WORK),$(COUPLING_WORK)/fast.spef,$(COUPLING_THRESHOLDS),$(COUPLING_WORK)/bad/good) \
+	-$(call coupling_noise,$(COUPLING_WORK)/trees.tsv,$(COUPLING_WORK)/fast.spef,$(COUPLING_THRESHOLDS),$(COUPLING_WORK)/bad/good) \
 	  --bound-only > $(COUPLING_WORK)/bad/good.log 2>&1
 	python3 -B $(COUPLING_BAD)/damage.py --work $(COUPLING_WORK) --thresholds $(COUPLING_THRESHOLDS) \
 	  --table $(COUPLING_WORK)/bad/good/nets.tsv --out $(COUPLING_WORK)/bad
@@ -60,7 +65,7 @@ check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING
 	  thresholds=$(COUPLING_WORK)/bad/$$case.tsv; [ -f $$thresholds ] || thresholds=$(COUPLING_THRESHOLDS); \
 	  only=""; [ $$case = coupled ] && only="--only $$(cat $(COUPLING_WORK)/bad/victim.txt)"; \
 	  mkdir -p $(COUPLING_WORK)/bad/$$case; \
-	  $(call coupling_noise,$(COUPLING_WORK),$$spef,$$thresholds,$(COUPLING_WORK)/bad/$$case) $$only \
+	  $(call coupling_noise,$(COUPLING_WORK)/trees.tsv,$$spef,$$thresholds,$(COUPLING_WORK)/bad/$$case) $$only \
 	    > $(COUPLING_WORK)/bad/$$case.log 2>&1; \
 	  bash $(COUPLING_BAD)/expect.sh $$? $(COUPLING_WORK)/bad/$$case.log "$$(cat $(COUPLING_WORK)/bad/$$case.expect)" \
 	    || status=1; \

@@ -6,9 +6,9 @@ source $block_dir/route.tcl
 set work $::env(COUPLING_WORK)
 file mkdir $work
 
-# Reset port of each domain, and the clock whose tree is judged
+# Reset and clock ports of each domain
 set domain_resets {core core_rst_n sample sample_rst_n register reg_rst_n}
-set clock_port $::env(COUPLING_CLOCK)
+set domain_clocks {core core_clk sample sample_clk register reg_clk}
 
 # Read the routed layout with the fast corner's cells
 foreach lib $fast_libs {
@@ -35,6 +35,18 @@ set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports $test_ports]
 read_spef $work/fast.spef
+
+# Every clock of the constraints must have its tree judged
+set unresolved 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {$name ni [dict values $domain_clocks]} {
+      puts "FAIL coupling: clock [get_name $clock] enters at $name, which no judged tree starts from"
+      incr unresolved
+    }
+  }
+}
 
 # Cells that pass a reset, scan enable or clock on unchanged
 proc is_repeater {master} {
@@ -74,7 +86,7 @@ proc passes_on {inst tree} {
   if {[is_repeater $master]} {
     return 1
   }
-  return [expr {$tree eq "core clock" && $master in $::clock_gates}]
+  return [expr {[string match "* clock" $tree] && $master in $::clock_gates}]
 }
 
 proc output_nets {inst} {
@@ -187,6 +199,10 @@ proc collect_tree {source tree} {
     set queue [lassign $queue entry]
     lassign $entry net level
     if {[dict exists $::tree_of [$net getName]]} {
+      if {[dict get $::tree_of [$net getName]] ne $tree} {
+        puts "FAIL coupling: [$net getName] of the [dict get $::tree_of [$net getName]] tree is reached again from the $tree tree"
+        incr ::unresolved
+      }
       continue
     }
     dict set ::tree_of [$net getName] $tree
@@ -223,7 +239,6 @@ foreach inst [$block getInsts] {
   dict set sources [$source getName] $source
 }
 puts "coupling: [dict size $sources] reset sources, $tied clear pins tied off"
-set unresolved 0
 foreach name [lsort [dict keys $sources]] {
   set source [dict get $sources $name]
   set domains [reset_port_behind $source]
@@ -239,18 +254,59 @@ foreach name [lsort [dict keys $sources]] {
 set scan_net [[$block findBTerm $scan_enable] getNet]
 collect_tree $scan_net "scan enable"
 
-# Core clock tree, from its port through buffers and clock gates
-set clock_net [[$block findBTerm $clock_port] getNet]
-collect_tree $clock_net "core clock"
+# Clock trees, from each clock port through buffers and clock gates
+dict for {domain port} $domain_clocks {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    puts "FAIL coupling: clock port $port is not in the layout"
+    incr unresolved
+    continue
+  }
+  collect_tree [$bterm getNet] "$domain clock"
+}
 
-# Every net that the tree builder named must have been reached
+# Every net that a tree builder named must have been reached
 foreach net [$block getNets] {
   set name [$net getName]
-  if {([string match reset_tree_* $name] || [string match scan_enable_tree_* $name]) && ![dict exists $tree_of $name]} {
+  if {([string match reset_tree_* $name] || [string match scan_enable_tree_* $name] || [string match clknet_* $name])
+      && ![dict exists $tree_of $name]} {
     puts "FAIL coupling: tree net $name was not reached from any source"
     incr unresolved
   }
 }
+
+# Every clock pin must sit on a clock tree, unless a tie cell holds it
+set clock_pins [dict create]
+set held 0
+set reached 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $clock_pins [$master getName]]} {
+    set names {}
+    foreach mterm [$master getMTerms] {
+      set pin [lindex [get_lib_pins -quiet */[$master getName]/[$mterm getName]] 0]
+      if {$pin ne "" && [$mterm getIoType] eq "INPUT" && [get_property $pin is_clock]} {
+        lappend names [$mterm getName]
+      }
+    }
+    dict set clock_pins [$master getName] $names
+  }
+  foreach name [dict get $clock_pins [$master getName]] {
+    set net [[$inst findITerm $name] getNet]
+    if {$net eq "NULL"} {
+      puts "FAIL coupling: clock pin [$inst getName]/$name is not connected"
+      incr unresolved
+    } elseif {[dict exists $tree_of [$net getName]] && [string match "* clock" [dict get $tree_of [$net getName]]]} {
+      incr reached
+    } elseif {[$net getFirstOutput] ne "NULL" && [[[[$net getFirstOutput] getInst] getMaster] getName] in $ties} {
+      incr held
+    } else {
+      puts "FAIL coupling: clock pin [$inst getName]/$name on [$net getName] is not reached from a clock port"
+      incr unresolved
+    }
+  }
+}
+puts "coupling: $reached clock pins on the clock trees, $held held by tie cells"
 
 # Write each tree net with its driver, receivers and routed length
 set out [open $work/trees.tsv w]
@@ -292,7 +348,12 @@ close $out
 dict for {tree count} $counts {
   puts "coupling: $tree tree, $count nets"
 }
-foreach tree [concat [lmap domain [dict keys $domain_resets] {string cat $domain " reset"}] {{scan enable} {core clock}}] {
+set trees [lmap domain [dict keys $domain_resets] {string cat $domain " reset"}]
+lappend trees "scan enable"
+foreach domain [dict keys $domain_clocks] {
+  lappend trees "$domain clock"
+}
+foreach tree $trees {
   if {![dict exists $counts $tree]} {
     puts "FAIL coupling: no net found of the $tree tree"
     incr unresolved

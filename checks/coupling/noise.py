@@ -12,8 +12,8 @@ from transient import run_deck, supported, write_deck
 
 # Levels at which each tree is held quiet in operation
 # A reset is held high between resets, and a glitch down clears registers.
-# The scan enable and the clock rest at both levels.
-QUIET_LEVELS = {"reset": ("high",), "scan enable": ("low", "high"), "core clock": ("low", "high")}
+# The scan enable and every clock rest at both levels.
+QUIET_LEVELS = {"reset": ("high",), "scan enable": ("low", "high"), "clock": ("low", "high")}
 
 
 def quiet_levels(tree):
@@ -323,6 +323,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--worst", type=int, default=5)
+    parser.add_argument("--expect-trees", nargs="*", default=[], help="trees that must each have a net")
     parser.add_argument("--only", nargs="*", help="judge only these nets")
     parser.add_argument("--bound-only", action="store_true", help="judge by the bound alone, without simulation")
     parser.add_argument("--stdcells")
@@ -340,6 +341,12 @@ def main():
         # Read the inputs
         trees = read_table(settings.trees, ["tree", "net", "level", "driver_cell", "driver", "receivers",
                                             "length_um", "layers"])
+        for tree in settings.expect_trees:
+            if not any(row["tree"] == tree for row in trees):
+                raise CheckError(f"{settings.trees} holds no net of the {tree} tree")
+        unknown = sorted({row["tree"] for row in trees} - set(settings.expect_trees))
+        if settings.expect_trees and unknown:
+            raise CheckError(f"{settings.trees} holds the {unknown[0]} tree, which is not judged")
         if settings.only:
             trees = [row for row in trees if unescape(row["net"]) in set(settings.only)]
             if len(trees) != len(set(settings.only)):
@@ -438,6 +445,17 @@ def main():
                          f"alone, threshold {result['threshold']:.3f} V at {result['receiver']}, "
                          f"margin {result['margin']:.3f} V")
         lines.append("")
+    # One row for each tree over its quiet levels
+    width = max(len(row["tree"]) for row, _ in results)
+    lines.append(f"{'Tree':<{width}}  {'Nets':>5}  {'Glitch (V)':>10}  {'Margin (V)':>10}  {'Within':>6}  Worst net")
+    for tree in sorted({row["tree"] for row, _ in results}, key=lambda name: (name.split()[-1], name)):
+        members = [(row, result) for row, result in results if row["tree"] == tree]
+        worst_row, worst = min(members, key=lambda item: item[1]["margin"])
+        within = {row["net"] for row, result in members if result["margin"] < allowed}
+        lines.append(f"{tree:<{width}}  {len({row['net'] for row, _ in members}):>5}  "
+                     f"{max(result['glitch'] for _, result in members):>10.3f}  {worst['margin']:>10.3f}  "
+                     f"{len(within):>6}  {worst_row['net']} held {worst['level']}")
+    lines.append("")
     with open(settings.summary, "w") as out:
         out.write("\n".join(lines))
     print("\n".join(lines))
