@@ -50,25 +50,28 @@ coupling-thresholds: checks/coupling/thresholds.py checks/coupling/receivers.tsv
 	  --vdd $(COUPLING_SUPPLY) --temperature $(COUPLING_TEMPERATURE) --work $(COUPLING_WORK)/sweeps \
 	  --output $(COUPLING_THRESHOLDS) --command "make coupling-thresholds"
 
-# The check must fail on a reset net coupled hard to the clock, a pin without a threshold,
-# a cut parasitics file and one whose couplings are all zero
-# The undamaged input is first judged by the bound alone, so that the coupled net is one that passes it.
-check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING_SCRIPTS)
+# The check must fail on a reset net coupled hard to the clock, a sample and a register clock net coupled
+# hard to a data net, a clear pin and a clock pin without a threshold, a trees table that lacks the register
+# clock tree, a cut parasitics file and one whose couplings are all zero
+# The undamaged input is first judged by the bound alone, so that each coupled net is one that passes it.
+COUPLING_BAD_CASES := coupled clocks threshold clock_threshold untraced cut zero
+check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING_SCRIPTS) $(COUPLING_BAD)/damage.py
 	@mkdir -p $(COUPLING_WORK)/bad/good
 	-$(call coupling_noise,$(COUPLING_WORK)/trees.tsv,$(COUPLING_WORK)/fast.spef,$(COUPLING_THRESHOLDS),$(COUPLING_WORK)/bad/good) \
 	  --bound-only > $(COUPLING_WORK)/bad/good.log 2>&1
 	python3 -B $(COUPLING_BAD)/damage.py --work $(COUPLING_WORK) --thresholds $(COUPLING_THRESHOLDS) \
 	  --table $(COUPLING_WORK)/bad/good/nets.tsv --out $(COUPLING_WORK)/bad
 	@status=0; \
-	for case in coupled threshold cut zero; do \
-	  spef=$(COUPLING_WORK)/bad/$$case.spef; [ -f $$spef ] || spef=$(COUPLING_WORK)/fast.spef; \
-	  thresholds=$(COUPLING_WORK)/bad/$$case.tsv; [ -f $$thresholds ] || thresholds=$(COUPLING_THRESHOLDS); \
-	  only=""; [ $$case = coupled ] && only="--only $$(cat $(COUPLING_WORK)/bad/victim.txt)"; \
-	  mkdir -p $(COUPLING_WORK)/bad/$$case; \
-	  $(call coupling_noise,$(COUPLING_WORK)/trees.tsv,$$spef,$$thresholds,$(COUPLING_WORK)/bad/$$case) $$only \
-	    > $(COUPLING_WORK)/bad/$$case.log 2>&1; \
-	  bash $(COUPLING_BAD)/expect.sh $$? $(COUPLING_WORK)/bad/$$case.log "$$(cat $(COUPLING_WORK)/bad/$$case.expect)" \
-	    || status=1; \
+	for case in $(COUPLING_BAD_CASES); do \
+	  bad=$(COUPLING_WORK)/bad/$$case; \
+	  spef=$$bad.spef; [ -f $$spef ] || spef=$(COUPLING_WORK)/fast.spef; \
+	  thresholds=$$bad.tsv; [ -f $$thresholds ] || thresholds=$(COUPLING_THRESHOLDS); \
+	  trees=$$bad.trees.tsv; [ -f $$trees ] || trees=$(COUPLING_WORK)/trees.tsv; \
+	  only=""; [ -f $$bad.only ] && only="--only $$(cat $$bad.only)"; \
+	  mkdir -p $$bad; \
+	  echo "coupling-bad: $$case"; \
+	  $(call coupling_noise,$$trees,$$spef,$$thresholds,$$bad) $$only > $$bad.log 2>&1; \
+	  bash $(COUPLING_BAD)/expect.sh $$? $$bad.log $$bad.expect || status=1; \
 	done; exit $$status
 
 .PHONY: check-coupling check-coupling-bad coupling-thresholds
