@@ -26,15 +26,14 @@ coupling_noise = python3 -B checks/coupling/noise.py --trees $(1) --slews $(COUP
   --port-driver $(COUPLING_PORT_DRIVER) --constant-cells $(COUPLING_CONSTANT_CELLS) \
   --table $(4)/nets.tsv --summary $(4)/summary.txt $(COUPLING_SPICE) --temperature $(COUPLING_TEMPERATURE) \
   --transient-work $(4)/transient --threads $(TOOL_THREADS)
+coupling_extract = FLOW_BUILD=$(COUPLING_FROM) FLOW_TECH_DIR=$(COUPLING_FROM)/technology FLOW_THREADS=$(TOOL_THREADS) \
+  COUPLING_WORK=$(2) COUPLING_DEF=$(1) COUPLING_EXTRACT_HOOK=$(COUPLING_EXTRACTION) $(PNR) checks/coupling/extract.tcl
 
 # Extract the routed block with every coupling, trace the trees and time the block at the fast corner
 $(COUPLING_WORK)/trees.tsv: $(COUPLING_FROM)/final.def checks/coupling/extract.tcl $(COUPLING_EXTRACTION) $(CORNER_FILES) \
   $(KIT_LISTS)/dont_use.txt
 	@mkdir -p $(COUPLING_WORK)
-	FLOW_BUILD=$(COUPLING_FROM) FLOW_TECH_DIR=$(COUPLING_FROM)/technology FLOW_THREADS=$(TOOL_THREADS) \
-	  COUPLING_WORK=$(COUPLING_WORK) COUPLING_DEF=$< \
-	  COUPLING_EXTRACT_HOOK=$(COUPLING_EXTRACTION) \
-	  $(PNR) checks/coupling/extract.tcl > $(COUPLING_WORK)/extract.log 2>&1 \
+	$(call coupling_extract,$<,$(COUPLING_WORK)) > $(COUPLING_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(COUPLING_WORK)/extract.log; exit 1; }
 	grep "coupling:" $(COUPLING_WORK)/extract.log
 
@@ -52,7 +51,8 @@ coupling-thresholds: checks/coupling/thresholds.py checks/coupling/receivers.tsv
 
 # The check must fail on a reset net coupled hard to the clock, a sample and a register clock net coupled
 # hard to a data net, a clear pin and a clock pin without a threshold, a trees table that lacks the register
-# clock tree, a cut parasitics file and one whose couplings are all zero
+# clock tree, a cut parasitics file, one whose couplings are all zero and a layout whose register clock tree
+# is open below its first buffer
 # The undamaged input is first judged by the bound alone, so that each coupled net is one that passes it.
 COUPLING_BAD_CASES := coupled clocks threshold clock_threshold untraced cut zero
 check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING_SCRIPTS) $(COUPLING_BAD)/damage.py
@@ -60,7 +60,7 @@ check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING
 	-$(call coupling_noise,$(COUPLING_WORK)/trees.tsv,$(COUPLING_WORK)/fast.spef,$(COUPLING_THRESHOLDS),$(COUPLING_WORK)/bad/good) \
 	  --bound-only > $(COUPLING_WORK)/bad/good.log 2>&1
 	python3 -B $(COUPLING_BAD)/damage.py --work $(COUPLING_WORK) --thresholds $(COUPLING_THRESHOLDS) \
-	  --table $(COUPLING_WORK)/bad/good/nets.tsv --out $(COUPLING_WORK)/bad
+	  --table $(COUPLING_WORK)/bad/good/nets.tsv --def $(COUPLING_FROM)/final.def --out $(COUPLING_WORK)/bad
 	@status=0; \
 	for case in $(COUPLING_BAD_CASES); do \
 	  bad=$(COUPLING_WORK)/bad/$$case; \
@@ -72,6 +72,12 @@ check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING
 	  echo "coupling-bad: $$case"; \
 	  $(call coupling_noise,$$trees,$$spef,$$thresholds,$$bad) $$only > $$bad.log 2>&1; \
 	  bash $(COUPLING_BAD)/expect.sh $$? $$bad.log $$bad.expect || status=1; \
-	done; exit $$status
+	done; \
+	bad=$(COUPLING_WORK)/bad/open_tree; \
+	mkdir -p $$bad; \
+	echo "coupling-bad: open_tree"; \
+	$(call coupling_extract,$$bad.def,$$bad) > $$bad.log 2>&1; \
+	bash $(COUPLING_BAD)/expect.sh $$? $$bad.log $$bad.expect || status=1; \
+	exit $$status
 
 .PHONY: check-coupling check-coupling-bad coupling-thresholds

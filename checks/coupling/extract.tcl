@@ -38,15 +38,22 @@ read_spef $work/fast.spef
 
 # Every clock of the constraints must have its tree judged
 set unresolved 0
+set entries {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set name [get_full_name $source]
+    lappend entries "[get_name $clock] at $name"
     if {$name ni [dict values $domain_clocks]} {
       puts "FAIL coupling: clock [get_name $clock] enters at $name, which no judged tree starts from"
       incr unresolved
     }
   }
 }
+if {[llength $entries] == 0} {
+  puts "FAIL coupling: the constraints define no clock"
+  incr unresolved
+}
+puts "coupling: clocks [join $entries {, }]"
 
 # Cells that pass a reset, scan enable or clock on unchanged
 proc is_repeater {master} {

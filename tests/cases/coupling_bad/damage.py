@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 
 
 def read_rows(path):
@@ -71,6 +72,29 @@ def add_coupling(lines, victim, aggressor, farad):
     return damaged
 
 
+def open_driver(def_path, output, net, driver):
+    """A copy of the DEF whose net has lost the connection to its driver pin"""
+    instance, pin = driver.rsplit("/", 1)
+    spellings = {f"( {name} {pin} )" for name in (instance, re.sub(r"([\[\]])", r"\\\1", instance))}
+    found = 0
+    in_nets = False
+    with open(def_path) as source, open(output, "w") as out:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["NETS"]:
+                in_nets = True
+            elif words[:2] == ["END", "NETS"]:
+                in_nets = False
+            elif in_nets and words[:2] == ["-", net]:
+                for spelling in spellings:
+                    if spelling in line:
+                        line = line.replace(spelling, "", 1)
+                        found += 1
+            out.write(line)
+    if found != 1:
+        raise SystemExit(f"damage: found the driver {driver} of {net} {found} times in {def_path}")
+
+
 def write(folder, name, lines):
     with open(os.path.join(folder, name), "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -81,6 +105,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--thresholds", required=True)
     parser.add_argument("--table", required=True, help="the check's table of the undamaged input")
+    parser.add_argument("--def", dest="def_path", required=True, help="the routed layout")
     parser.add_argument("--out", required=True)
     settings = parser.parse_args()
     spef = os.path.join(settings.work, "fast.spef")
@@ -161,6 +186,13 @@ def main():
                 out.write(line)
     print("damage: untraced.trees.tsv lacks the register clock tree")
     expected["untraced"] = ["holds no net of the register clock tree"]
+
+    # Open the register clock tree below its first buffer in the layout, so that the trace stops there
+    first = min((row for row in trees if row["tree"] == "register clock" and row["driver_cell"] != "port"),
+                key=lambda row: int(row["level"]))
+    open_driver(settings.def_path, os.path.join(settings.out, "open_tree.def"), first["net"], first["driver"])
+    print(f"damage: open_tree.def leaves {first['net']} without its driver {first['driver']}")
+    expected["open_tree"] = ["is not reached from a clock port", "tree sources or nets unresolved"]
 
     # Cut the parasitics inside a net half way down, and zero every coupling
     # as an extraction whose rules hold no coupling does
