@@ -64,7 +64,83 @@ come from sign-off's ``slack``, ``clocks`` and ``electrical`` checks or from
        SRAM inputs
      - setup +1.282 ns, hold +0.043 ns, 423 hold buffers
 
-Run 42, the release run, repeats run 41 from a clean checkout.
+Run 42, the release run, is not a repeat of run 41. It was built from a
+clean checkout on the new outline (specification, Floorplan) and with the
+shift mode's functional inputs bounded again, and its setup slack is
++0.947 ns where run 41's was +1.282 ns.
+
+Run 42's worst setup path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs' worst paths run from a lane's ``window_3`` register, on a tap
+branch, through the multiplier to a product register behind the lane's
+product gate, which hangs on an H level. Sign-off's report
+(``timing/func/slow_1p08V_125C/setup.rpt``, run 42, cut to the clock pins):
+
+.. code-block:: text
+
+   0.8471 ^ core_trunk_h_2/X (sg13g2_buf_16)
+   1.0560 ^ core_trunk_h_2_0/X (sg13g2_buf_16)
+   1.1567 ^ clock_balance_32/X (sg13g2_buf_2)
+   1.3025 ^ clock_balance_9/X (sg13g2_buf_2)
+   1.9063 ^ g_lane[0].u_lane.window_3$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+   7.6532 ^ g_lane[0].u_lane.product_qi_q[0][22]$_DFF_PP0_/D (sg13g2_sdfrbpq_1)
+   ...
+   8.1758 ^ core_trunk_h_3/X (sg13g2_buf_16)
+   8.4388 ^ g_lane[0].u_lane.u_gate_product.u_cell/GCLK (sg13g2_slgcp_1)
+   8.5742 ^ clock_balance_29/X (sg13g2_buf_2)
+   9.1170 ^ g_lane[0].u_lane.product_qi_q[0][22]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+   0.0414    clock reconvergence pessimism
+   0.9472    slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Run 41
+     - Run 42
+     - Slack lost
+   * - Launch clock, late
+     - 1.914 ns
+     - 1.906 ns
+     - -0.008 ns
+   * - Capture clock, early, less the period
+     - 1.723 ns
+     - 1.599 ns
+     - 0.124 ns
+   * - Common path credit
+     - 0.072 ns (to ``core_trunk_h_0``)
+     - 0.041 ns (to the root)
+     - 0.031 ns
+   * - Data path, clock pin to D
+     - 5.549 ns
+     - 5.747 ns
+     - 0.198 ns
+   * - Setup time
+     - 0.343 ns
+     - 0.332 ns
+     - -0.011 ns
+   * - Slack
+     - +1.282 ns
+     - +0.947 ns
+     - 0.334 ns
+
+The 0.33 ns has three causes. On the new outline lane 0's window registers
+and its product registers fall in different quadrants of the H-tree, so the
+launch comes through ``core_trunk_h_2`` and the capture through
+``core_trunk_h_3``, and the common path ends at the root, which halves the
+credit for it. The product gate's branch ends 0.12 ns earlier against the
+tap branches than in run 41: the branches were evened on the clock tree
+stage's estimated wires, and on the routed trunk the gate's short branch
+from the H level came out faster than the tap branches with their three
+more buffers. The data path is 0.20 ns longer, 0.17 ns of it in the window
+register's fanout: six repair inverters (``inv_2`` to ``inv_16``) take
+0.68 ns from its output to the first partial product gate, where run 41's
+four buffers and inverters took 0.49 ns. The first two causes lie in the
+trunk's structure on the new outline and the third in the placement.
+Global route repaired setup only to its 0.41 ns margin, so nothing took
+the loss back. Release 1.3 keeps the structure and repairs setup at
+global route to 1.0 ns, which recovers the slack (Release 1.3 run).
 
 Cause and fix
 -------------
