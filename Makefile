@@ -78,6 +78,7 @@ $(BLOCK_BUILD)/floorplan.odb: $(BLOCK_BUILD)/floorplan.stamp
 # Global placement, scan stitching, repair and detailed placement
 $(BLOCK_BUILD)/place.stamp: $(BLOCK_BUILD)/floorplan.odb $(ESTIMATE_RULES) FORCE
 	$(call stamp,$(BLOCK_BUILD)/floorplan.odb $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) flow/lib/place.tcl \
+	  flow/lib/trunk.tcl flow/$(DESIGN)/clock.tcl \
 	  flow/$(DESIGN)/layer_rc.tcl $(ESTIMATE_RULES) $(FLOW_ESTIMATE_HOOK) \
 	  $(FLOW_SETUP) \
 	  $(FLOW_TECH_DIR)/*.tcl $(KIT_LISTS)/*.txt)

@@ -20,7 +20,7 @@ set trunk_levels 2
 set trunk_repeat_distance 650
 set trunk_layers Metal4-Metal5
 set trunk_width *2
-set trunk_spacing *2
+set trunk_spacing *4
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_output GCLK
 set gate_span_limit 0

@@ -115,6 +115,7 @@ set tree_level_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_repeater_buffer sg13g2_buf_16
 set tree_branch_limit 300.0
+set tree_leaf_span 80.0
 set tree_buffer_input A
 set tree_buffer_output X
 set reset_spaced_level 3

@@ -5,6 +5,8 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/trees.tcl
 source flow/lib/ties.tcl
+source flow/lib/trunk.tcl
+source $block_dir/clock.tcl
 
 open_stage floorplan
 set_dont_use [concat [kit_list dont_use.txt] [kit_list hold_cells.txt]]
@@ -21,6 +23,11 @@ global_placement -timing_driven -density $place_density
 
 # Stitch the chains by location
 scan_stitch
+
+# Move each clock gate among its registers before the trees are built
+# The clock tree stage puts the gates there, and a scan enable leaf built
+# for a gate's old place then ran up to a millimetre to reach it.
+place_clock_gates
 
 # Build the reset and scan enable trees from the placement
 # Their nets and buffers are then kept from later repairs, which would string

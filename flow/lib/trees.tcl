@@ -47,8 +47,10 @@ proc node_input {node} {
 }
 
 # Split nodes by median cuts across the longer side until each group fits one driver
-proc split_nodes {nodes fanout} {
-  if {[llength $nodes] <= $fanout} {
+# A group that fits the fanout but spreads wider than the span limit (half
+# perimeter, in database units) is halved again.
+proc split_nodes {nodes fanout {span_limit 0}} {
+  if {[llength $nodes] <= 1} {
     return [list $nodes]
   }
   set points [lmap node $nodes {list $node {*}[node_location $node]}]
@@ -56,13 +58,20 @@ proc split_nodes {nodes fanout} {
   set ys [lmap point $points {lindex $point 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $nodes] <= $fanout && ($span_limit <= 0 || $span_x + $span_y <= $span_limit)} {
+    return [list $nodes]
+  }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
 
   # Cut at a multiple of the fanout, so that groups come out full
   set groups [expr {int(ceil([llength $nodes] / double($fanout)))}]
   set cut [expr {int(ceil($groups / 2.0)) * $fanout}]
-  return [concat [split_nodes [lrange $sorted 0 $cut-1] $fanout] [split_nodes [lrange $sorted $cut end] $fanout]]
+  if {$groups == 1} {
+    set cut [expr {[llength $nodes] / 2}]
+  }
+  return [concat [split_nodes [lrange $sorted 0 $cut-1] $fanout $span_limit] \
+    [split_nodes [lrange $sorted $cut end] $fanout $span_limit]]
 }
 
 # Where a net's driver stands, an instance or a port
@@ -96,7 +105,8 @@ proc build_tree {net pin prefix} {
     set master [[ord::get_db] findMaster [lindex $::tree_level_buffers [expr {min($level, [llength $::tree_level_buffers]) - 1}]]]
     set next {}
     set index 0
-    foreach group [split_nodes $nodes $fanout] {
+    set span_limit [expr {$level == 1 ? round($::tree_leaf_span * [[ord::get_db_tech] getDbUnitsPerMicron]) : 0}]
+    foreach group [split_nodes $nodes $fanout $span_limit] {
       set name ${prefix}_${root}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block ${name}_net]
