@@ -21,6 +21,21 @@ set trunk_repeat_distance 650
 set trunk_layers Metal4-Metal5
 set trunk_width *2
 set trunk_spacing *4
+
+# Ground shields beside the trunk's upper levels
+# The spacing rule keeps two tracks free on each side, and a ground wire is
+# drawn in them after routing, tied to the Metal5 ground stripes. The
+# spacings are the technology LEF's for wires of the trunk's width and its
+# Via4 rule for adjacent cuts.
+set trunk_shield_width 0.21
+set trunk_shield_gap 0.36
+set trunk_shield_spacing 0.24
+set trunk_shield_cut_spacing 0.30
+set trunk_shield_min_length 2.0
+set trunk_shield_reach 60.0
+set trunk_shield_via Via4_YX
+set trunk_shield_net VSS
+
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set clock_gate_output GCLK
 set gate_span_limit 0

@@ -2,7 +2,7 @@
 
 # Margins for repair on the global routes
 # At or above the margin sized from the slack that near-critical endpoints lost between global route and extraction (see runs)
-set route_setup_margin 0.41
+set route_setup_margin 1.0
 set route_hold_margin 0.08
 set route_cap_margin 25
 set route_slew_margin 20

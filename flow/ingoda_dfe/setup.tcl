@@ -111,7 +111,7 @@ set scan_mode_port scan_mode
 set reset_pin RESET_B
 set tree_fanout 8
 set tree_level_fanouts {8 8 4 2}
-set tree_level_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set tree_level_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set tree_repeater_buffer sg13g2_buf_16
 set tree_branch_limit 300.0

@@ -6,7 +6,9 @@ source flow/lib/corners.tcl
 source flow/lib/trees.tcl
 source flow/lib/ties.tcl
 source flow/lib/spacing.tcl
+source flow/lib/trunk.tcl
 source $block_dir/route.tcl
+source $block_dir/clock.tcl
 
 set ::clock_tree_built 1
 open_corners route
@@ -39,6 +41,11 @@ if {[info exists long_net_span]} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
       -output_drc $build/reports/final_drc.rpt -verbose 1
   }
+}
+
+# Shield the trunk
+if {[info exists trunk_shield_width]} {
+  shield_trunk
 }
 global_connect
 check_placement -verbose

@@ -533,3 +533,40 @@ proc buffer_spread_gates {limit} {
   }
   puts "trunk: buffered $buffered small gates whose loads span over $limit um"
 }
+
+# Draw ground shields beside the trunk's routed upper levels
+# The geometry is worked out on the routed DEF, where every wire carries its
+# net, and comes back as ground wires of the supply net.
+proc shield_trunk {} {
+  set block [ord::get_db_block]
+  set rules [lmap prefix [dict values $::clock_trunks] {string cat $prefix _rule}]
+  set names {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] in $rules} {
+      lappend names [$net getName]
+    }
+  }
+  set work $::build/shields
+  file mkdir $work
+  set handle [open $work/nets.txt w]
+  puts $handle [join $names \n]
+  close $handle
+  set handle [open $work/macros.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  close $handle
+  write_def $work/routed.def
+  set lefs [join [concat [list $::tech_lef $::cell_lef] $::macro_lefs]]
+  puts [exec klayout -zz -r flow/lib/shields.py -rd design=$work/routed.def -rd nets=$work/nets.txt \
+    -rd output=$work/shields.tcl -rd lefs=$lefs -rd width=$::trunk_shield_width -rd gap=$::trunk_shield_gap \
+    -rd spacing=$::trunk_shield_spacing -rd cut_spacing=$::trunk_shield_cut_spacing \
+    -rd min_length=$::trunk_shield_min_length -rd stub_reach=$::trunk_shield_reach \
+    -rd ground=$::trunk_shield_net -rd via_name=$::trunk_shield_via -rd stripe_width=$::stripe_width \
+    -rd macro_boxes=$work/macros.txt 2>@1]
+  source $work/shields.tcl
+}
