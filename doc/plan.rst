@@ -512,8 +512,8 @@ Part               Structure                                           Levels
 Trunk              ``sg13g2_buf_16`` every 650 um from the port on     feed, root, two H levels
                    the south edge to the middle of the registers,
                    then an H-tree of four-way branches to 16 taps,
-                   on Metal4 and Metal5 at twice the width and
-                   spacing
+                   on Metal4 and Metal5 at twice the width and four
+                   times the spacing, with a ground shield each side
 Below the taps     trees of the tree builder, eight loads a leaf       2 to 4
 Gates              each small gate beside its registers, driving one   2
                    ``sg13g2_buf_8`` that drives them
@@ -548,6 +548,58 @@ with branches equal to 10 ps, which this die's span and a gate level in
 front of nearly every register do not allow. The trunk aims at branches
 equal within 50 ps at both corners.
 
+Trunk wiring
+~~~~~~~~~~~~
+
+The trunk's upper nets are the longest quiet wires of the block: the root
+and each first H level run 2.1 to 2.9 mm on Metal4 and Metal5, and every
+net they cross or pass may switch while the clock stands. A glitch on them
+must stay 20% of the supply (0.264 V) below the threshold of the pins they
+drive, 0.539 to 0.571 V at the fast corner, so at most 0.275 to 0.307 V.
+
+On release 1.2's layout, at twice the width and spacing, the root and the
+first H level coupled 0.069 and 0.074 fF/um to some 1,300 neighbours each,
+196 of 412 fF and 194 of 380 fF in all. Their ``sg13g2_buf_16`` drivers
+hold them through 174 ohm low and 189 ohm high, and the wire adds its own
+resistance out to the far pins. With every neighbour switching at once the
+glitch came to 0.32 to 0.33 V (simulated), within the allowance. Nets
+that run beside the trunk on the same layer within 2 um carried at most
+53 to 56% of the coupling; the rest comes from the wires that cross above
+and below, which no rule on the trunk's own layer can change.
+
+=====================================  ==============  ===============  ==============
+Rule on the trunk's upper nets         Coupling, fF    Ground, fF       Glitch, V
+                                       (first H level) (first H level)  (first H level)
+=====================================  ==============  ===============  ==============
+twice the spacing (release 1.2)        194             187              0.328
+four times the spacing                 160             225              0.307
+six times the spacing                  139             239              0.341
+four times, ground shield each side    87              532              0.185
+=====================================  ==============  ===============  ==============
+
+The figures come from the coupling check on trial layouts (Release 1.3
+run). Wider spacing takes off only the same-layer part: at four times the
+minimum the coupling fell by 17% and the glitch by 6%, and at six times
+the route changed and the glitch rose. A ground wire beside the trunk
+turns the same-layer coupling into capacitance to ground, about
+0.105 fF/um for the two, measured by extraction of one 256 um run, so the
+coupled share of the net's charge falls from about a half to a sixth and
+the glitch to 0.19 V. The trunk is therefore routed at four times the
+minimum spacing, which keeps two tracks free on each side, and after
+routing each straight run over 2 um gets a 0.21 um ground wire 0.36 um
+from its edge, tied by a Via4 to the Metal5 ground stripe that it
+crosses, or on Metal5 by a short Metal4 stub to the nearest one. A
+shield is cut wherever another wire or via comes within 0.24 um, and a
+piece that can't be tied is left out.
+
+The rule costs two tracks on each side of the trunk beyond release 1.2's
+one, and about 25 mm of shield wire, 1% of the block's wiring. The shields
+add about 1.3 pF to the trunk, which the clock switches at 133 MHz: about
+0.26 mW at the typical corner, or 0.6% of the block's power, and a few
+tens of picoseconds of trunk delay, which the branch balancing takes up.
+The leaves of the reset and scan enable trees are limited in the same
+spirit (Reset and scan enable trees).
+
 The SRAMs are clocked about 0.8 ns ahead of the registers that feed them
 (SRAM timing). Each SRAM gets a ``sg13g2_buf_4`` beside its clock pins,
 driven from the trunk or tree net whose arrival, one buffer on, lies nearest
@@ -559,6 +611,29 @@ The gates that drive more than eight registers hang on the trunk itself.
 Each goes to the H level from which its own tree ends nearest the latest
 tap branch, next to where it stands among its registers. The sample and
 register clocks keep their small trees (four to six levels, about 0.5 ns).
+
+Reset and scan enable trees
+---------------------------
+
+The asynchronous resets and the scan enable are constant in functional
+operation, so their trees are built for holding their value, not for
+speed. After global placement each is rebuilt by location: leaves of up to
+eight pins, upper levels split in four and two, ``sg13g2_buf_16`` at the
+root, and a repeater every 300 um on longer branches. The clock gates are
+moved among their registers before the trees are built, because the scan
+enable reaches their test enables too.
+
+A leaf holds its pins through its driver while every neighbour switches.
+Where the driver's resistance times the leaf's capacitance is longer than
+the neighbours' edges (about 30 ps at the fast corner), the glitch
+approaches the coupled share of the leaf's capacitance times the supply.
+On release 1.2's layout a ``sg13g2_buf_2`` leaf (1,443 ohm, about 50 fF)
+came to 0.30 V with 12 fF coupled, within 0.27 V of a scan enable
+threshold of 0.566 V, and two leaves of 539 and 953 um, built before the
+clock gates they serve moved, failed the allowance. Each leaf now spans at
+most 80 um (half perimeter of its pins) and is driven by a
+``sg13g2_buf_4`` (674 ohm), which halves the time constant.
+The trees' nets and buffers are kept from later repair.
 
 Floorplan
 ---------

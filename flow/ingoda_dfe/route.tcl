@@ -2,6 +2,8 @@
 
 # Margins for repair on the global routes
 # At or above the margin sized from the slack that near-critical endpoints lost between global route and extraction (see runs)
+# Setup is repaired to 1.0 ns so that sign-off keeps at least release 1.2's
+# slack.
 set route_setup_margin 1.0
 set route_hold_margin 0.08
 set route_cap_margin 25

@@ -104,7 +104,8 @@ set scan_mode_port scan_mode
 # Reset and scan enable trees
 # Each reset synchronizer's net and the scan enable are rebuilt as trees of
 # buffers by location after global placement. Leaves take eight pins, the
-# Liberty fanout limit. Upper levels are strong and split in two, and a
+# Liberty fanout limit, within 80 um, on a buffer strong enough to hold them
+# against coupling. Upper levels are strong and split in two, and a
 # branch longer than the limit gets repeaters, because coupling on the long
 # upper wires came within the noise allowance of the pins' threshold (see
 # the coupling check). The reset trees' upper nets also get double spacing.
