@@ -201,12 +201,85 @@ only a net whose bound fails, and simulated glitches came to about a third
 of their bounds. The worst core reset glitch, 0.394 V, is on a leaf net
 driven by a ``sg13g2_buf_2`` whose ``RESET_B`` receivers switch at 0.674 V.
 
+Release 1.2, and the sample and register clock trees
+-----------------------------------------------------
+
+The check now also traces the sample and register clock trees from their
+ports through buffers, inverters and clock gates to every clock pin, and
+fails on a clock of the constraints with no traced tree, a clock net or
+clock pin that no tree reaches, and a net that two trees reach. Its bad
+twin adds four cases: a sample and a register clock net each coupled by
+50 fF to the fastest data net (``clknet_leaf_6_sample_clk`` came to a
+simulated 1.005 V, ``clknet_leaf_12_reg_clk`` to 0.657 V), a clock pin of
+those trees without a threshold, a trees table without the register clock
+tree, and a layout whose register clock tree is open below its first
+buffer (88 clock pins and 22 clock nets left unreached). The unextended
+check passes the first of these as it passes the undamaged layout.
+
+On release 1.2's layout (run 42) the extended check fails on the same
+four nets as before and on no other, 4 of 5,510:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Nets
+     - Largest glitch (V)
+     - Smallest margin (V)
+     - Within the allowance
+     - Worst net
+   * - core clock
+     - 3,276
+     - 0.328
+     - 0.211
+     - 2
+     - ``core_trunk_h_1_net``, held high
+   * - sample clock
+     - 25
+     - 0.138
+     - 0.429
+     - 0
+     - ``clknet_leaf_8_sample_clk``
+   * - register clock
+     - 24
+     - 0.147
+     - 0.420
+     - 0
+     - ``clknet_2_2__f_reg_clk``
+   * - scan enable
+     - 1,367
+     - 0.372
+     - 0.212
+     - 2
+     - ``scan_enable_tree_scan_en_1_835_net``, held high
+   * - core reset
+     - 800
+     - 0.405
+     - 0.264
+     - 0
+     - ``reset_tree__02851__2_5_net``
+   * - register reset
+     - 9
+     - 0.376
+     - 0.298
+     - 0
+     - ``net4801``
+   * - sample reset
+     - 9
+     - 0.175
+     - 0.489
+     - 0
+     - ``reset_tree__17260__root_net``
+
+Release 1.3 shields the trunk's upper levels and limits the tree leaves
+(specification, Core clock tree and Reset and scan enable trees; Release
+1.3 run).
+
 Not judged
 ----------
 
 The check uses no timing windows: every aggressor switches at once, in the
-same direction. The sample and register clock trees are not judged, and a
-glitch is not followed through the next buffer. The coupling comes from the
+same direction. A glitch is not followed through the next buffer. The coupling comes from the
 layout tool's extraction with a 0.01 fF coupling threshold. OpenROAD's
 extraction with the same rules wrote every coupling capacitor as zero on
 this layout, so no second extraction was compared.
