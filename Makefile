@@ -494,3 +494,6 @@ include checks/power/power.mk
 
 # Clock tree and power baseline of a routed build
 include checks/clock/clock.mk
+
+# Engineering changes on the frozen layout
+include flow/lib/eco.mk
