@@ -77,6 +77,13 @@ You write the files below, with your block's name in place of ``DESIGN``.
        out take 1.
    * - ``signoff/DESIGN_extra.toml``
      - Sign-off configuration of the kit's extra DRC rule sets.
+   * - ``signoff/DESIGN.common.toml``
+     - The memories, modes, scan, crossings and deck settings that the release's configuration and those
+       of its engineering changes include.
+   * - ``flow/DESIGN/eco.tcl``
+     - Change sets for engineering changes on the released layout (see below).
+   * - ``signoff/DESIGN_eco.toml``, ``signoff/DESIGN_eco_metal.toml``
+     - Sign-off configurations of all-layer and metal-only changes, each with its ``[frozen]`` table.
 
 Stages
 ------
@@ -127,6 +134,10 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
      - ``final``
      - ``route.tcl``, ``layer_rc.tcl``
      - ``final.odb``, ``.def``, ``.v``, ``final.gds``, ``final.png``
+   * - Engineering change
+     - ``eco``
+     - ``eco.tcl``, ``route.tcl``, ``corners.tcl``
+     - ``eco/NAME/``: ``start.*``, ``eco.odb``, ``.def``, ``.v``, ``eco.gds``, ``eco.png``
    * - Hand-off views
      - ``views``
      - ``corners.tcl``, ``route.tcl``, every ``constraints/*.sdc``
@@ -183,6 +194,100 @@ gets buffers from ``trunk_balance_cells`` at its head. The stage writes each bra
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
 the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, extracts the block,
 and times it at each corner with the capacitance scaled by ``corner_capacitance`` of ``corners.tcl``.
+
+Engineering changes
+-------------------
+
+Once a layout is released, you change it with a script on its routed database instead of running the flow
+again, so that all that the change does not touch stays as signed off. The stage is ``flow/lib/eco.tcl``, and
+your block's change sets are in ``flow/DESIGN/eco.tcl``. Each set has a kind and a list of edits, which the
+stage applies in order. An argument in brackets is a query that runs on the start layout when the stage reaches
+the edit, as in Ingoda-DFE's rehearsals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Edit
+     - Kinds
+     - Effect
+   * - ``spare_buffer NET SHARE ?KIND?``
+     - both
+     - The nearest free spare buffer (``buf_4`` by default) takes that share of the net's loads, the farthest
+       from its driver first.
+   * - ``spare KIND {PIN NET ...}``
+     - both
+     - The free spare of that kind nearest to the nets' pins is joined to them. A net that does not exist is
+       made, and inputs left out stay tied.
+   * - ``connect INSTANCE PIN NET``, ``disconnect INSTANCE PIN``
+     - both
+     - A pin moves to another net, or is left open.
+   * - ``resize INSTANCE MASTER``
+     - all_layer
+     - The cell takes another master with the same pins, or its next drive with ``+1``.
+   * - ``add MASTER NAME {PIN NET ...}``, ``remove INSTANCE``
+     - all_layer
+     - A cell is placed at the centre of the pins on its nets, or taken out.
+
+A ``metal_only`` set changes wires alone. It may only rewire spares and other pins, and the stage stops if any
+cell has changed its master, place or orientation, or if one was added or removed. Spares are found by name
+and master: ``spare_GROUP_KIND_INDEX`` with a master of that kind (``spare_017_nand2_0`` is an
+``sg13g2_nand2_*``), and a spare is free while its inputs are on tie nets and its outputs drive nothing. The
+stage unties the inputs that an edit names and routes again every net whose pins changed, the tie nets
+included. An ``all_layer`` set may also add, remove and resize cells. The stage then takes the fill out,
+legalizes the new and resized cells with all other cells locked, fills the rows again and routes the nets of
+every cell that moved or changed. In both kinds the router works incrementally, and a set with no edits writes
+the start layout again unchanged.
+
+Run a set with::
+
+    make eco ECO=NAME TOOL_THREADS=4
+
+``ECO`` is ``main`` unless you give another. make copies the frozen layout (``build/DESIGN/final.odb``,
+``.def`` and ``.gds``, or the files that ``ECO_BASE`` names without their suffix) into
+``build/DESIGN/eco/NAME`` as ``start.*``, and the stage writes ``eco.odb``, ``eco.def``, ``eco.v``,
+``eco.gds`` and ``eco.png`` there. The frozen layout is hashed but never made, so that a change never reruns the
+flow under it. The stage extracts the start and the result and writes their slack at each mode and corner to
+``reports/start_summary.rpt`` and ``reports/eco_summary.rpt`` in the same folder.
+
+Ingoda-DFE keeps two rehearsals besides ``main``. ``resize`` gives the weakest cell on the slowest
+functional path at the slow corner its next drive. ``spare_buffer`` lets a spare buffer take the far half of
+the loads of the longest signal net with six loads or more. Release 1.2 has no spares, so that rehearsal needs a
+start that has them, given as ``ECO_BASE``.
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so you derive it from the changed RTL yourself:
+
+1. Make the change to the RTL, and to the testbench where it shows the change, in a working copy, and keep
+   the difference as ``eco/NAME.patch`` (``git diff > eco/NAME.patch``). The released RTL itself stays as it
+   is.
+2. Run ``make eco-synth ECO=NAME``. make copies the project to ``build/DESIGN/eco/NAME/source``, applies the
+   patch there and synthesizes the copy. Its netlist, ``source/build/synth/DESIGN.v``, is the reference of
+   the change.
+3. Compare that netlist with the release's synthesized netlist, register by register. Register names match
+   between the two, but gate and net names do not. The changed cone is the fan-in of every register whose
+   next state differs.
+4. Write the cone into a change set. In a ``metal_only`` set, each new gate becomes a ``spare`` edit of its
+   kind with its nets, and ``connect`` edits move the registers' inputs onto the cone's outputs. Gates that
+   the change leaves without a load stay where they are, since a metal-only change removes no cell. An
+   ``all_layer`` set uses ``add`` and ``remove`` instead.
+5. Run ``make eco ECO=NAME``, and for a metal-only set ``make check-metal-only ECO=NAME`` (see
+   ``checks/eco/README.rst``), which compares the cells and every layer below Metal1 with the start.
+6. Run ``make signoff-eco ECO=NAME``.
+
+``make signoff-eco`` signs off the change with ``signoff/DESIGN_eco.toml`` for an all-layer set and
+``signoff/DESIGN_eco_metal.toml`` for a metal-only one, into ``build/signoff/eco_NAME``. Both include the
+block's limits, supply feed points and ``signoff/DESIGN.common.toml``, which holds the memories, modes, scan,
+crossings and deck settings that ``signoff/DESIGN.toml`` reads too, so a change is judged by the same limits
+as the release. make passes the set's folder and the reference as the variables ``eco`` and ``synth``. With a
+patch, ``files.synth`` is the resynthesized netlist and the equivalence check proves the changed layout
+against the changed RTL. Without one it is the release's netlist. The ``[frozen]`` table compares the
+result with its start. Both kinds keep the ports, pins, pin order, outline and the supply straps on TopMetal1
+and TopVia1, and a metal-only change keeps the placement and the base layers too. Note that sign-off's RTL
+comparison and testbench read the RTL files of the design description, which are still the released ones,
+so after a functional change it is the equivalence check that proves the new function.
 
 What the library assumes
 ------------------------
