@@ -12,8 +12,10 @@
 #   add MASTER NAME {PIN NET ...}   all_layer only; placed at the centre of the pins on its nets
 #   remove INSTANCE                 all_layer only
 #
-# Arguments in brackets are queries, which run on the start layout when the
-# stage reaches the edit (worst_path_cell SCENE, longest_net MIN_LOADS).
+# Each edit is a Tcl command line. Arguments in brackets are queries, which
+# run on the start layout when the stage reaches the edit (worst_path_cell
+# SCENE, longest_net MIN_LOADS), and a name with brackets or dollar signs is
+# written in braces ({g_lane[0].u_lane.window_3$_DFF_PP0_}).
 
 # Changes since release 1.2
 set eco_sets(main) {

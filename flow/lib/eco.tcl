@@ -446,15 +446,13 @@ if {$eco_kind eq "all_layer"} {
 }
 
 # Apply the edits
-# Each edit is substituted first, so that its queries run on the start layout.
+# Each edit runs as a command line, so that its queries run on the start layout
 global_route -start_incremental
 foreach edit $eco_edits {
-  set edit [subst $edit]
-  set verb [lindex $edit 0]
-  if {$verb ni $eco_verbs($eco_kind)} {
-    error "eco: $verb is not an edit of kind $eco_kind"
+  if {![regexp {^\s*([a-z_]+)} $edit -> verb] || $verb ni $eco_verbs($eco_kind)} {
+    error "eco: '$edit' is not an edit of kind $eco_kind"
   }
-  eco_$verb {*}[lrange $edit 1 end]
+  uplevel #0 "eco_[string trimleft $edit]"
 }
 
 # Legalize the new and resized cells only
