@@ -4,7 +4,7 @@ ECO ?= main
 ECO_BASE ?= $(BLOCK_BUILD)/final
 ECO_DIR := $(BLOCK_BUILD)/eco/$(ECO)
 ECO_FILES := $(STAGE_FILES) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/route.tcl
-ECO_KIND = $(shell echo 'source flow/$(DESIGN)/eco.tcl; puts [dict get $$eco_sets($(ECO)) kind]' | tclsh)
+ECO_KIND = $(shell echo 'source flow/$(DESIGN)/eco.tcl; puts [dict get $$eco_sets($(ECO)) kind]' | tclsh 2>/dev/null)
 ECO_SIGNOFF = signoff/$(DESIGN)_eco$(if $(filter metal_only,$(ECO_KIND)),_metal).toml
 
 # Resynthesized netlist of the changed RTL, the reference of the equivalence check
@@ -56,11 +56,15 @@ $(ECO_SOURCE)/patched: $(ECO_PATCH)
 $(ECO_SOURCE)/build/synth/$(DESIGN).v: $(ECO_SOURCE)/patched
 	$(MAKE) -C $(ECO_SOURCE) synth TOOL_THREADS=$(TOOL_THREADS)
 
-eco-synth: $(ECO_SYNTH)
+# The release's netlist is only named, never made again, since the release was signed off against it
+eco-synth: $(if $(wildcard $(ECO_PATCH)),$(ECO_SYNTH))
+	@[ -f $(ECO_SYNTH) ] || { echo "eco-synth: no netlist $(ECO_SYNTH)"; exit 1; }
+	@echo "eco-synth: the reference of change $(ECO) is $(ECO_SYNTH)"
 
 # Sign-off of the change, with the configuration of its kind
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_$(ECO)
 signoff-eco: eco eco-synth
+	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
 	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)
 
 # Cells and front-end layers of a metal-only change against its start
