@@ -52,7 +52,7 @@ Checking the checker
 
 ``make check-metal-only-bad`` runs the check twice and passes only when both runs fail:
 
-* on the all-layer rehearsal (``make eco ECO=resize`` must have run), in which one cell takes a larger drive,
-  so that its master and the layers under it differ, and
+* on the all-layer rehearsal, which the target runs first where it is not current (``make eco ECO=resize``), and
+  in which one cell takes a larger drive, so that its master and the layers under it differ, and
 * on a copy of that rehearsal's start in which ``tests/cases/metal_only_bad/damage.py`` moves one logic cell by
   one site, with its GDS written by the flow's own GDS step.

@@ -73,11 +73,11 @@ check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py
 	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --threads $(TOOL_THREADS) 2>&1 | tee $(ECO_DIR)/logs/metal_only.log
 
-# The check must fail on the all-layer rehearsal and on a start with one cell moved
+# The check must fail on the all-layer rehearsal, made first where it is not current, and on a start with one cell moved
 METAL_ONLY_BAD := $(BUILD)/checks/metal_only_bad
 METAL_ONLY_RESIZED := $(BLOCK_BUILD)/eco/resize
 check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage.py
-	@[ -f $(METAL_ONLY_RESIZED)/eco.gds ] || { echo "check-metal-only-bad: run make eco ECO=resize first"; exit 1; }
+	$(MAKE) --no-print-directory eco ECO=resize TOOL_THREADS=$(TOOL_THREADS)
 	@mkdir -p $(METAL_ONLY_BAD)
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(METAL_ONLY_RESIZED)/start --result $(METAL_ONLY_RESIZED)/eco \
 	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
