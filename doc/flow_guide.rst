@@ -201,8 +201,11 @@ Engineering changes
 Once a layout is released, you change it with a script on its routed database instead of running the flow
 again, so that all that the change does not touch stays as signed off. The stage is ``flow/lib/eco.tcl``, and
 your block's change sets are in ``flow/DESIGN/eco.tcl``. Each set has a kind and a list of edits, which the
-stage applies in order. An argument in brackets is a query that runs on the start layout when the stage reaches
-the edit, as in Ingoda-DFE's rehearsals.
+stage applies in order. Each edit is a Tcl command line, so a name with brackets or dollar signs goes in braces.
+An argument in brackets is a query, which runs on the start layout when the stage reaches the edit. The stage
+offers ``worst_path_cell SCENE``, the weakest cell on a scene's worst setup path that has a larger drive, and
+``longest_net MIN_LOADS``, the signal net with the widest pin span among those with that many loads or more,
+leaving out ports, tie nets, clock nets and nets kept from repair.
 
 .. list-table::
    :header-rows: 1
