@@ -33,6 +33,7 @@ KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/
   $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 LIBRARY := flow/lib/start.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/trees.tcl flow/lib/ties.tcl flow/lib/spacing.tcl
 FLOORPLAN_FILES := $(FLOW_SETUP) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
+SPARE_FILES := flow/lib/spares.tcl flow/$(DESIGN)/spares.tcl
 CONSTRAINT_FILES := $(wildcard constraints/$(DESIGN)_*.sdc)
 LOGS := $(BLOCK_BUILD)/logs
 
@@ -77,7 +78,7 @@ $(BLOCK_BUILD)/floorplan.odb: $(BLOCK_BUILD)/floorplan.stamp
 
 # Global placement, scan stitching, repair and detailed placement
 $(BLOCK_BUILD)/place.stamp: $(BLOCK_BUILD)/floorplan.odb $(ESTIMATE_RULES) FORCE
-	$(call stamp,$(BLOCK_BUILD)/floorplan.odb $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) flow/lib/place.tcl \
+	$(call stamp,$(BLOCK_BUILD)/floorplan.odb $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) $(SPARE_FILES) flow/lib/place.tcl \
 	  flow/$(DESIGN)/layer_rc.tcl $(ESTIMATE_RULES) $(FLOW_ESTIMATE_HOOK) \
 	  $(FLOW_SETUP) \
 	  $(FLOW_TECH_DIR)/*.tcl $(KIT_LISTS)/*.txt)
@@ -90,7 +91,7 @@ $(BLOCK_BUILD)/place.odb: $(BLOCK_BUILD)/place.stamp
 FAST_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(MACROS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
 CORNER_FILES := flow/lib/corners.tcl flow/$(DESIGN)/corners.tcl $(FAST_KIT_FILES)
-STAGE_FILES := $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) $(CORNER_FILES) $(FLOW_SETUP) flow/$(DESIGN)/layer_rc.tcl \
+STAGE_FILES := $(FUNC_SDC) $(CONSTRAINT_FILES) $(LIBRARY) $(SPARE_FILES) $(CORNER_FILES) $(FLOW_SETUP) flow/$(DESIGN)/layer_rc.tcl \
   $(ESTIMATE_RULES) $(FLOW_ESTIMATE_HOOK) \
   $(FLOW_TECH_DIR)/*.tcl $(KIT_LISTS)/*.txt
 
@@ -254,6 +255,21 @@ check-ties-bad: $(BLOCK_BUILD)/place.odb
 	  status=$$?; cat $(LOGS)/ties_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check-ties-bad: the check passed a damaged layout"; exit 1; fi
 	tclsh tests/cases/reset_domains_bad/expect.tcl $(TIES_BAD_CASE)/expected.txt $(LOGS)/ties_bad.log
+
+# Every spare cell as inserted: master, place, orientation, tied inputs and open outputs
+check-spares: $(BLOCK_BUILD)/place.odb
+	FLOW_ODB=$< FLOW_CHECK_NAME=check $(PNR) checks/spares.tcl 2>&1 | tee $(LOGS)/spares_check.log
+
+# The spare check must fail on a moved, resized, turned, rewired, removed and an added spare
+SPARES_BAD_CASE := tests/cases/spares_bad
+check-spares-bad: $(BLOCK_BUILD)/place.odb
+	mkdir -p $(BLOCK_BUILD)/bad
+	FLOW_ODB=$< FLOW_BAD_ODB=$(BLOCK_BUILD)/bad/spares.odb $(PNR) $(SPARES_BAD_CASE)/damage.tcl \
+	  2>&1 | tee $(LOGS)/spares_damage.log
+	FLOW_ODB=$(BLOCK_BUILD)/bad/spares.odb FLOW_CHECK_NAME=bad $(PNR) checks/spares.tcl > $(LOGS)/spares_bad.log 2>&1; \
+	  status=$$?; cat $(LOGS)/spares_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check-spares-bad: the check passed a damaged layout"; exit 1; fi
+	tclsh tests/cases/reset_domains_bad/expect.tcl $(SPARES_BAD_CASE)/expected.txt $(LOGS)/spares_bad.log
 
 # The kit's extra DRC rule sets, which the main sign-off run leaves out as a release does
 check-extra-rules: $(BLOCK_BUILD)/final.gds signoff/$(DESIGN).sources.toml
@@ -467,7 +483,7 @@ ci:
 
 .PHONY: all ci floorplan place ci-flow clean check-floorplan check-floorplan-bad FORCE
 .PHONY: views check-scan check-scan-bad check-reset-x check-reset-x-rtl check-reset-x-bad
-.PHONY: cts route final signoff check-ties check-ties-bad
+.PHONY: cts route final signoff check-ties check-ties-bad check-spares check-spares-bad
 
 # Parasitic correlation and stage margins
 include checks/correlation/correlation.mk

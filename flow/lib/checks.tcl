@@ -38,9 +38,58 @@ proc check_endpoints {} {
   if {[llength $open] > 0} {
     error "checks: [llength $open] unconstrained endpoints, such as [lindex $open 0]"
   }
-  if {[regexp -line {^Warning: .*(no clock|unclocked|generated clock)} $text line]} {
+
+  # Pass the clock pins of spare flops, which are tied off
+  set unclocked {}
+  set spares 0
+  set listing 0
+  set counted 0
+  foreach line [split $text "\n"] {
+    if {[regexp {There (is|are) (\d+) unclocked register/latch pin} $line -> - count]} {
+      incr counted $count
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+      if {[spare_clock_tied $name]} {
+        incr spares
+      } else {
+        lappend unclocked $name
+      }
+      continue
+    }
+    set listing 0
+  }
+  if {$spares > 0} {
+    puts "checks: $spares spare flops with their clock tied"
+  }
+  if {$spares + [llength $unclocked] != $counted} {
+    error "checks: $counted unclocked register pins reported, [expr {$spares + [llength $unclocked]}] read"
+  }
+  if {[llength $unclocked] > 0} {
+    error "checks: [llength $unclocked] unclocked register pins, such as [lindex $unclocked 0]"
+  }
+  if {[regexp -line {^Warning: .*(no clock|generated clock)} $text line]} {
     error "checks: $line"
   }
+}
+
+# A spare's clock pin on a tie net
+proc spare_clock_tied {pin} {
+  set block [ord::get_db_block]
+  if {![regexp {^(spare_\d+_[a-z0-9]+_\d+)/(\w+)$} $pin -> name pin_name]} {
+    return 0
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $pin_name ne $::clock_pin} {
+    return 0
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+  return [expr {$master in [lmap entry [kit_list tie_cells.txt] {lindex $entry 0}]}]
 }
 
 # Stop on macros outside the core, off the grid or overlapping

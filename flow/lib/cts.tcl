@@ -5,6 +5,7 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/trees.tcl
 source flow/lib/trunk.tcl
+source flow/lib/spares.tcl
 source $block_dir/clock.tcl
 
 open_corners place
@@ -297,4 +298,5 @@ report_corner_slack cts
 report_trees cts $reset_pin
 report_trees cts $scan_enable_pin
 report_reset_slack cts
+check_spares cts
 save_stage cts

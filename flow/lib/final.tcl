@@ -6,6 +6,7 @@ source flow/lib/corners.tcl
 source flow/lib/trees.tcl
 source flow/lib/ties.tcl
 source flow/lib/spacing.tcl
+source flow/lib/spares.tcl
 source $block_dir/route.tcl
 
 set ::clock_tree_built 1
@@ -45,6 +46,7 @@ check_placement -verbose
 check_supplies
 report_to final_antennas.rpt {check_antennas -verbose}
 check_ties final $tree_fanout
+check_spares final
 
 # Save before extraction, which drops the router's patches
 save_stage final

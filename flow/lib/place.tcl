@@ -38,8 +38,14 @@ foreach {nets pin prefix} [list $reset_nets $reset_pin reset_tree $enable_nets $
 }
 space_reset_trees
 
+# Fix the spare groups, whose inputs the tie cells below then serve
+source flow/lib/spares.tcl
+source $block_dir/spares.tcl
+insert_spares $spare_pitch $spare_mix $spare_group_rows $spare_tie $macro_halo
+
 # Give each group of nearby tie loads its own tie cell
 spread_ties $tree_fanout $tie_span_limit
+keep_spares $spare_free_kinds
 
 read_checked_constraints
 check_endpoints
@@ -85,5 +91,6 @@ report_to place_area.rpt {report_design_area}
 report_trees place $reset_pin
 report_trees place $scan_enable_pin
 check_ties place $tree_fanout
+check_spares place
 puts [format "place: worst setup slack %.3f ns, limit %.3f ns" [sta::worst_slack -max] $placed_wns_limit]
 save_stage place

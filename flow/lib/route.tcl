@@ -6,6 +6,7 @@ source flow/lib/corners.tcl
 source flow/lib/trees.tcl
 source flow/lib/ties.tcl
 source flow/lib/spacing.tcl
+source flow/lib/spares.tcl
 source $block_dir/clock.tcl
 source $block_dir/route.tcl
 
@@ -70,5 +71,6 @@ report_trees route $reset_pin
 report_trees route $scan_enable_pin
 report_reset_slack route
 check_ties route $tree_fanout
+check_spares route
 write_guides $build/route.guide
 save_stage route
