@@ -446,10 +446,33 @@ proc source_port {iterm} {
   return ""
 }
 
+# A spare flop with its clock on a tie cell and its output open
+proc tied_spare {inst} {
+  if {![regexp {^spare_\d+_[a-z0-9]+_\d+$} [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm $::clock_pin]
+  set q [$inst findITerm $::scan_output_pin]
+  if {$clock eq "NULL" || $q eq "NULL" || [$q getNet] ne "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
 set first_stages {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[tied_spare $inst]} {
+    incr spare_flops
+    continue
+  }
   set names [list [$inst getName]]
   set q [$inst findITerm $scan_output_pin]
   if {$q ne "NULL" && [$q getNet] ne "NULL"} {
@@ -476,7 +499,7 @@ foreach {inst first} $first_stages {
   }
 }
 result scan/swapped [expr {[llength $unswapped] == 0}] \
-  "[dict size $flops] scan flops, [dict size $first_stages] plain flops, of which [llength $unswapped] are not synchronizer first stages [lrange $unswapped 0 4]"
+  "[dict size $flops] scan flops, [dict size $first_stages] plain flops, of which [llength $unswapped] are not synchronizer first stages [lrange $unswapped 0 4], and $spare_flops spare flops tied off"
 
 set domains {}
 foreach {clock count} $target_chains {

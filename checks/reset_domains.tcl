@@ -129,12 +129,39 @@ proc clear_sources {net} {
   return $sources
 }
 
+# A spare flop with its clock and clear on tie cells and its output open
+proc tied_spare {inst} {
+  if {![regexp {^spare_\d+_[a-z0-9]+_\d+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  foreach pin [list [pin_of $inst $::clock_pins] [pin_of $inst $::clear_pins]] {
+    if {[$pin getNet] eq "NULL"} {
+      return 0
+    }
+    lassign [driver_of [$pin getNet]] kind driver
+    if {$kind ne "pin" || ![matches_any [[[$driver getInst] getMaster] getName] $::tie_masters]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Find the domain of every register
 set source_cache [dict create]
 set domain [dict create]
 set registers {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![is_register $inst]} {
+    continue
+  }
+  if {[tied_spare $inst]} {
+    incr spares
     continue
   }
   set clock [clock_domain [pin_of $inst $clock_pins]]
@@ -146,7 +173,7 @@ foreach inst [$block getInsts] {
   dict set domain [$inst getName] $clock
   lappend registers $inst
 }
-puts "reset_domains: [llength $registers] registers with an asynchronous clear"
+puts "reset_domains: [llength $registers] registers with an asynchronous clear, and $spares spare flops tied off"
 
 # Check that only its own domain's reset clears a register, except a synchronizer's first stage
 set first_stages 0

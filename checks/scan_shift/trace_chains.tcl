@@ -49,7 +49,23 @@ foreach statement [split $text ";"] {
     lappend scan_flops $name
   }
 }
-puts "trace: $instances instances, [llength $scan_flops] scan flops, $chain_count chains"
+# Leave out spare flops, whose clock is on a tie cell and whose output is open
+set spares 0
+set functional {}
+foreach flop $scan_flops {
+  set tied 0
+  if {[regexp {^spare_\d+_[a-z0-9]+_\d+$} $flop] && ![info exists net_of($flop,Q)] \
+    && [info exists net_of($flop,CLK)] && [info exists driver($net_of($flop,CLK))]} {
+    set tied [regexp {^sg13g2_tie} $master_of([lindex $driver($net_of($flop,CLK)) 0])]
+  }
+  if {$tied} {
+    incr spares
+  } else {
+    lappend functional $flop
+  }
+}
+set scan_flops $functional
+puts "trace: $instances instances, [llength $scan_flops] scan flops, $chain_count chains, $spares spare flops tied off"
 if {$instances == 0} {
   puts "trace: FAIL, no cell instances read"
   exit 2
