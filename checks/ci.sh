@@ -53,6 +53,9 @@ step reset_domains_bad make check-reset-domains-bad TOOL_THREADS="$threads"
 # The tie net check must fail on a buffered tie net and an overloaded tie cell
 step ties_bad make check-ties-bad TOOL_THREADS="$threads"
 
+# The spare check must fail on moved, resized, turned, rewired, removed and added spares
+step spares_bad make check-spares-bad TOOL_THREADS="$threads"
+
 # The hold margin check must fail on an endpoint that met its margin and misses hold after extraction
 step hold_margins_bad make check-hold-margins-bad
 
