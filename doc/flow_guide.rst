@@ -163,7 +163,13 @@ cell of its own at the group's centre. These cells and nets are kept from every 
 global route and detailed route stop when a buffer or inverter sits on a tie net, when a tie cell drives more
 than ``tree_fanout`` pins, or when a tie cell or net is open to repair, and write their counts to
 ``STAGE_ties.rpt``. The global route stage checks the clock tree stage's result in the same way as it opens
-it. Every stage from
+it. Just before the tie cells are shared out, placement fixes groups of spare cells on a grid of
+``spare_pitch``, each ``spare_mix`` packed into ``spare_group_rows`` rows, clear of blockages and of macros
+and their ``macro_halo``, with every input on a tie cell of value ``spare_tie`` (your ``spares.tcl`` sets
+these). The spares are kept from repair, but for the kinds in ``spare_free_kinds``, and their record is
+written to ``spares.tsv`` in the build folder. Placement, the clock tree stage, global route and detailed
+route stop when a spare has changed, moved, lost a tie or gone, and write the distance from every register
+to the nearest group to ``STAGE_spares.rpt``. Every stage from
 placement on estimates wires from the kit's extraction rules, scaled to the slow corner by
 ``corner_capacitance`` and by ``estimate_factors.txt``, where the tools give the hook. The global route
 stage first gives every signal net whose pins span more than ``long_net_span`` a rule that keeps the next

@@ -13,7 +13,7 @@ and against decisions on data chips. The block is one flat level,
 This document is the specification that the RTL, the reference model and
 the testbench are written from. Ports, registers and transfer rules are in
 the interface specification (Ingoda-DFE interface). The budgets are derived
-here, and the floorplan and clocking close the document.
+here, and the clocking, the floorplan and the spare cells close the document.
 
 Rates
 -----
@@ -604,3 +604,84 @@ um of height, so the outline is set by utilization, not by the macros.
 Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
 stripes and vertical TopMetal1 stripes, which are the block's supply pins.
 TopMetal2 belongs to the chip.
+
+Spare cells
+-----------
+
+The placed design holds groups of spare cells on a grid, so that a late
+change to a unit can be made in the metal layers alone. Each group stands
+in four adjacent rows, fixed at legal sites, with every input tied low and
+every output open. A cell is named ``spare_<group>_<kind>_<index>`` (for
+example ``spare_017_nand2_0``), with groups numbered from 000, and an ECO
+finds the spares by that pattern.
+
+==============  =====================  =========  ====================
+Kind            Cell                   Per group  Use in a change
+==============  =====================  =========  ====================
+``sdfrbpq``     ``sg13g2_sdfrbpq_1``   2          added or moved register
+``mux2``        ``sg13g2_mux2_1``      1          select
+``nand2``       ``sg13g2_nand2_1``     2          gate, inverter
+``nand2x2``     ``sg13g2_nand2_2``     1          stronger inverter or gate
+``nor2``        ``sg13g2_nor2_1``      2          gate, inverter
+``xor2``        ``sg13g2_xor2_1``      1          sign, parity, inversion
+``a21oi``       ``sg13g2_a21oi_1``     1          and-or term
+``o21ai``       ``sg13g2_o21ai_1``     1          or-and term
+``a22oi``       ``sg13g2_a22oi_1``     1          two-way and-or, select
+==============  =====================  =========  ====================
+
+The mix follows the synthesized netlist. Of its 24,800 logic gates
+(buffers, inverters, ties, flip-flops and clock gates aside) a22oi takes
+22%, xor2 and xnor2 15%, nor2 15%, nand2 14%, o21ai 12% and a21oi 8%, so a
+fix to a unit's datapath or control is most likely written in these. A
+group holds one or two of each. A mux2 is added although synthesis
+decomposes selects, because the commonest late fix, choosing another
+operand under a condition, is one mux where a decomposed select would need
+three gates. Inverters and buffers are left out, because no buffer or
+inverter may sit on a tie net (see the tie cell rule), and a nand2 or nor2
+with its inputs joined serves as an inverter. The x2 nand2 drives a net that
+crosses a grid cell.
+
+The design has one register for three logic gates, while a late change is
+mostly logic, so a group has two registers for ten gates. They are scan
+flip-flops, like every register after the scan swap, so that a register
+added by a change can be stitched into its chain in the same metal change.
+A spare flip-flop has its clock, reset, data, scan data and scan enable
+tied low. It is held cleared, and its clock pin is on no clock net, so the
+tree builder never sees it. The gates are kept from repair (dont_touch).
+The flip-flops are left open to the tools, because the tree builder stops
+on a kept cell that it has to reconnect, and their fixed place, their tied
+clock and their open output leave repair nothing to change.
+
+The grid divides the rows' extent, 2090.4 x 1296.5 um, into 14 x 9 cells
+of 149.3 x 144.1 um, and places a group at the free footprint nearest each
+cell's centre, within that cell and clear of blockages, macros and their
+10 um halos. A cell with no such footprint (inside an SRAM, its halo or the
+keep-out) gets no group. Any point of a grid cell then lies within
+(149.3 + 144.1) / 2 = 146.7 um (Manhattan) of a group's centre, wherever
+that cell has a group.
+
+The pitch is set by the delay that the spares' wires add and the area that
+the utilization leaves. A gate 150 um from its loads drives about 24 fF of
+wire (0.16 fF per um by the flow's estimate), which makes a ``nand2_1``
+about 0.12 ns slower at the slow corner. A spare that must be reached over
+that distance and drive back over it costs about 0.25 ns, 3% of the core
+period. The placed design must stay at 52% within 2 points (Floorplan) with
+the spares counted as cells, and without them it stands at 51.9%. A group
+takes 229 um2, and its 35 tied inputs need five tie cells, 36 um2 more.
+About 100 groups take one point of the 2,608,000 um2 of core less the
+keep-out, which leaves one point for a later netlist to grow. That number
+over the 2,057,000 um2 of rows outside the SRAMs and their halos gives a
+pitch of about 143 um, rounded up to 150 um.
+
+On this floorplan the grid gives 102 groups (24 grid cells lie inside an
+SRAM, a halo or the keep-out), 1,224 spares of 23,319 um2 and 510 tie cells
+of 3,701 um2. The placed utilization comes to 53.0%, and no register or
+clock gate lies farther than 143.8 um from a group (spare cell trial).
+
+Every stage from placement to the final database stops with a ``FAIL
+spares`` line when a spare has changed cell, place or orientation, is no
+longer fixed, has an input off its tie cell or an output that drives
+anything, or is gone, and when a cell carries a spare's name that was not
+inserted as one. The record of the inserted spares is written beside the
+placed database. Each stage also reports the distance from every register
+and clock gate to the nearest group.
