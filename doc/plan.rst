@@ -649,7 +649,7 @@ A spare flip-flop has its clock, reset, data, scan data and scan enable
 tied low. It is held cleared, and its clock pin is on no clock net, so the
 tree builder never sees it. The gates are kept from repair (dont_touch).
 The flip-flops are left open to the tools, because the tree builder stops
-on a kept cell that it has to reconnect, and their fixed place, their tied
+on a kept flip-flop that it has to reconnect. Their fixed place, their tied
 clock and their open output leave repair nothing to change.
 
 The grid divides the rows' extent, 2090.4 x 1296.5 um, into 14 x 9 cells

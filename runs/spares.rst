@@ -105,4 +105,49 @@ tied clock pin in the same way.
 
 Sign-off's early run on the placed DEF passes (lock, exceptions,
 constrained, sdc), so sign-off takes the spare flops' tied clocks without an
-entry.
+entry. On the routed trial, ``signoff run signoff/ingoda_dfe.toml --only
+equiv,structure,electrical,lvs,power,rtl -j 4`` gave:
+
+==========  ======  ================================================
+Check       Result  Detail
+==========  ======  ================================================
+equiv       pass    7,988 of 7,988 registers proved
+structure   pass    no constant output or unread input listed
+electrical  pass    0 pins over slew, capacitance or fanout
+lvs         pass    0 opens, 0 shorts
+power       pass    43.61 mW (release 1.2: 43.12 mW), leakage 13.9 uW
+                    (13.6 uW)
+rtl         fail    3,352 registers of the RTL and of the netlist
+                    without a partner, 430 registers and 128 SRAM
+                    inputs differ through them
+==========  ======  ================================================
+
+The RTL comparison's failure does not come from the spare cells. The same
+check, run alone on other databases of the trial, gave:
+
+======================================================  ======
+Database                                                rtl
+======================================================  ======
+Trial, placed, with spares                              pass
+Trial, clock tree, with spares                          pass
+Trial, global route, with spares                        fail
+Trial, final                                            fail
+Trial, final, spare flops removed                       fail
+Trial, final, spare flops out of reset (tied high)      fail
+Trial, final, every spare and its tie cells removed     fail
+Baseline, final                                         pass
+======================================================  ======
+
+Every failing run reports the same 3,352 unpaired registers, the feedback
+filter's history and taps and the lanes' tap and product registers among
+them. The failure thus enters with the global route stage's repairs on
+this trial (load repair, no setup repair, 155 hold buffers where the
+baseline got 107 after a setup repair), while equivalence with the
+synthesized netlist still proves every register. It is open.
+
+The spare flops are left free of dont_touch in this trial. A clock tree run
+on the same placed database with every spare flop kept as well built the
+same tree with the same slack, so their tied clock keeps them off it.
+
+Not run here: the ECO use of a spare, sign-off's slack, clocks, drc and
+crossings checks, and the views.
