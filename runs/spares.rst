@@ -130,7 +130,9 @@ Database                                                rtl
 ======================================================  ======
 Trial, placed, with spares                              pass
 Trial, clock tree, with spares                          pass
-Trial, global route, with spares                        fail
+Trial, global route, after its load repair only         fail
+Trial, global route, after hold repair                  fail
+Trial, global route stage's database                 fail
 Trial, final                                            fail
 Trial, final, spare flops removed                       fail
 Trial, final, spare flops out of reset (tied high)      fail
@@ -140,10 +142,12 @@ Baseline, final                                         pass
 
 Every failing run reports the same 3,352 unpaired registers, the feedback
 filter's history and taps and the lanes' tap and product registers among
-them. The failure thus enters with the global route stage's repairs on
-this trial (load repair, no setup repair, 155 hold buffers where the
-baseline got 107 after a setup repair), while equivalence with the
-synthesized netlist still proves every register. It is open.
+them. The failure thus enters with the global route stage's load repair on
+this trial (238 buffers and 104 resized cells, with no setup repair after
+it), while equivalence with the synthesized netlist still proves every
+register, and no register's output net was renamed. The baseline's load
+repair (220 buffers, 143 resized cells) was followed by a setup repair, and
+its final database passes. It is open.
 
 The spare flops are left free of dont_touch in this trial. A clock tree run
 on the same placed database with every spare flop kept as well built the
