@@ -147,7 +147,10 @@ this trial (238 buffers and 104 resized cells, with no setup repair after
 it), while equivalence with the synthesized netlist still proves every
 register, and no register's output net was renamed. The baseline's load
 repair (220 buffers, 143 resized cells) was followed by a setup repair, and
-its final database passes. It is open.
+its final database passes. The project's own equivalence check
+(``make equivalence-place`` with ``PLACED_NETLIST`` set to the trial's final
+netlist) proves that netlist equal to the RTL, with registers free. The
+sign-off failure is open.
 
 The spare flops are left free of dont_touch in this trial. A clock tree run
 on the same placed database with every spare flop kept as well built the
