@@ -118,26 +118,23 @@ proc eco_connect_iterm {iterm net} {
 }
 
 # Spare cells
-# A spare is named spare_GROUP_KIND_INDEX and its master carries the kind in
-# its name (spare_017_nand2_0 is an sg13g2_nand2_*). It is free while every
-# input sits on a tie net and its outputs drive nothing.
+# A spare is named spare_GROUP_KIND_INDEX, and its master is the one that the
+# block's spare mix gives that kind. It is free while every input sits on a
+# tie net and its outputs drive nothing.
+source $block_dir/spares.tcl
+set spare_masters {}
+foreach {kind master count} $spare_mix {
+  dict set spare_masters $kind $master
+}
+
 proc spare_kind {inst} {
-  if {![regexp {^spare_[0-9]+_(.+)_[0-9]+$} [$inst getName] -> kind]} {
+  if {![regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
     return ""
   }
-  set master [[$inst getMaster] getName]
-  if {[regexp "^\[a-z0-9\]+_${kind}(_\[0-9\]+)?\$" $master]} {
+  if {[dict exists $::spare_masters $kind] && [dict get $::spare_masters $kind] eq [[$inst getMaster] getName]} {
     return $kind
   }
   return ""
-}
-
-# Count no spare as a repeater on its tie net
-# A spare buffer or inverter waits on a tie net by design, so the tie check
-# would otherwise fail on every layout with spares.
-rename is_repeater is_any_repeater
-proc is_repeater {inst} {
-  return [expr {[spare_kind $inst] eq "" && [is_any_repeater $inst]}]
 }
 
 proc spare_is_free {inst} {
@@ -391,7 +388,7 @@ proc eco_spare {kind connections} {
 }
 
 # A spare buffer takes the share of a net's loads farthest from its driver
-proc eco_spare_buffer {net_name share {kind buf_4}} {
+proc eco_spare_buffer {net_name share {kind buf}} {
   set net [eco_net $net_name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {

@@ -7,6 +7,7 @@ source flow/lib/trees.tcl
 source flow/lib/ties.tcl
 source flow/lib/spacing.tcl
 source flow/lib/trunk.tcl
+source flow/lib/spares.tcl
 source $block_dir/route.tcl
 source $block_dir/clock.tcl
 
@@ -52,6 +53,7 @@ check_placement -verbose
 check_supplies
 report_to final_antennas.rpt {check_antennas -verbose}
 check_ties final $tree_fanout
+check_spares final
 
 # Save before extraction, which drops the router's patches
 save_stage final

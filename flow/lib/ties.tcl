@@ -62,6 +62,12 @@ proc tie_net_of_kind {kind location} {
   error "ties: the kit lists no $kind tie cell"
 }
 
+# A buffer or inverter on a tie net that is not a spare
+# A spare waits on its group's tie net by design, with its output open.
+proc is_tie_repeater {inst} {
+  return [expr {[is_repeater $inst] && ![regexp {^spare_\d+_[a-z0-9]+_\d+$} [$inst getName]]}]
+}
+
 # Take the buffers and inverters off the tie nets
 # Their loads move to a tie net of the value they saw, a buffer's to the
 # net that drove it and an inverter's to a net of the other kind.
@@ -74,7 +80,7 @@ proc collapse_tie_repeaters {} {
       set kind [tie_kind [[$net getFirstOutput] getInst]]
       foreach iterm [tie_loads $net] {
         set inst [$iterm getInst]
-        if {![is_repeater $inst]} {
+        if {![is_tie_repeater $inst]} {
           continue
         }
         if {[is_inverter $inst]} {
@@ -212,7 +218,7 @@ proc tie_repeaters {net} {
     set queue [lassign $queue net]
     foreach iterm [tie_loads $net] {
       set inst [$iterm getInst]
-      if {![is_repeater $inst]} {
+      if {![is_tie_repeater $inst]} {
         continue
       }
       lappend found $inst
