@@ -6,6 +6,9 @@
 # slack.
 set route_setup_margin 1.0
 set route_hold_margin 0.08
+set route_recover_power 100
+# Hold slack kept on the extracted block, over the 25 ps that sign-off read below the flow on a shielded trunk
+set final_hold_margin 0.05
 set route_cap_margin 25
 set route_slew_margin 20
 

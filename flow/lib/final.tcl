@@ -47,6 +47,76 @@ if {[info exists long_net_span]} {
 if {[info exists trunk_shield_width]} {
   shield_trunk
 }
+
+# Repair hold once more on the extracted block
+# The shields load the trunk after the last repair, and extraction moves
+# some gated branches against the estimates, so endpoints that met the
+# global route's margin can miss here. New buffers are legalized among the
+# locked cells and only their nets are routed again.
+if {[info exists final_hold_margin]} {
+  set block [ord::get_db_block]
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/final_hold.spef
+  read_corner_parasitics $build/final_hold
+  report_corner_slack final_routed
+  if {[sta::worst_slack -min] < $final_hold_margin} {
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    set memory_sinks {}
+    foreach inst [$block getInsts] {
+      foreach name $memory_clock_pins {
+        if {[[$inst getMaster] isBlock] && [$inst findITerm $name] ne "NULL"} {
+          lappend memory_sinks [sta::find_pin [$inst getName]/$name]
+        }
+      }
+    }
+    set_clock_uncertainty -hold [expr {$memory_hold_margin - $route_hold_margin}] $memory_sinks
+    repair_timing -hold -hold_margin $final_hold_margin -skip_size_down
+    unset_clock_uncertainty -hold $memory_sinks
+
+    # Legalize the new cells among the locked ones
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+
+    # Route the new cells' nets again
+    set nets {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal]) && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "final: [llength $changed] cells added for hold, [llength $nets] nets routed again"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $build/reports/final_hold_drc.rpt -verbose 1
+    filler_placement [kit_list fill_cells.txt]
+  }
+}
 global_connect
 check_placement -verbose
 check_supplies

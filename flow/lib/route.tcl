@@ -49,6 +49,11 @@ if {[sta::worst_slack -min] < $route_hold_margin} {
   repair_timing -hold -hold_margin $route_hold_margin
   unset_clock_uncertainty -hold $memory_sinks
 }
+
+# Give the setup slack beyond the margin back as smaller cells
+if {[info exists route_recover_power]} {
+  repair_timing -recover_power $route_recover_power -setup_margin $route_setup_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
