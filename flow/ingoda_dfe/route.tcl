@@ -3,12 +3,13 @@
 # Margins for repair on the global routes
 # At or above the margin sized from the slack that near-critical endpoints lost between global route and extraction (see runs)
 # Setup is repaired to 1.0 ns so that sign-off keeps at least release 1.2's
-# slack.
+# slack, and the slack beyond it is then given back as smaller cells. Hold
+# carries 0.10 ns, because the trunk's shields, drawn after routing, load
+# the H levels and move the branches of the gates hung there by up to
+# 0.05 ns at the fast corner, which these estimates can't see.
 set route_setup_margin 1.0
-set route_hold_margin 0.08
+set route_hold_margin 0.10
 set route_recover_power 100
-# Hold slack kept on the extracted block, over the 25 ps that sign-off read below the flow on a shielded trunk
-set final_hold_margin 0.05
 set route_cap_margin 25
 set route_slew_margin 20
 
