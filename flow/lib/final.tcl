@@ -48,6 +48,7 @@ if {[info exists long_net_span]} {
 if {[info exists trunk_shield_width]} {
   shield_trunk
 }
+
 global_connect
 check_placement -verbose
 check_supplies
