@@ -395,3 +395,66 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1,414,747 um2, 52%
      - Release 1.2 run, Designed core clock tree
+   * - 43
+     - routed trial: clock gates placed before the reset and scan enable trees, tree leaves within 80 um, trunk at four times the spacing
+     - +0.596 (flow)
+     - 0
+     - +0.071 (flow)
+     - not recorded
+     - 0
+     - not recorded
+     - Quiet trees and the trunk's shields
+   * - 44
+     - 43 with setup repaired to 1.0 ns at global route; sign-off slack, power, clocks and electrical
+     - +1.316 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - Quiet trees and the trunk's shields
+   * - 45
+     - 44 with the trunk at six times the spacing and tree leaves on ``sg13g2_buf_4``
+     - +1.071 (flow)
+     - 0
+     - +0.011 (flow)
+     - not recorded
+     - 0
+     - not recorded
+     - Quiet trees and the trunk's shields
+   * - 46
+     - 43's layout with ground shields drawn beside the trunk, coupling check only
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 (router's check)
+     - not recorded
+     - Quiet trees and the trunk's shields
+   * - 47
+     - shields in the flow, four times the spacing, ``sg13g2_buf_4`` leaves, setup repaired to 1.0 ns; sign-off routing, drc, lvs, antenna, slack and power
+     - +1.329 (sign-off)
+     - 0
+     - -0.004 (sign-off, one scan path)
+     - not recorded
+     - 0
+     - not recorded
+     - Quiet trees and the trunk's shields
+   * - 48
+     - 47 with the setup slack beyond 1.0 ns given back as smaller cells at global route; sign-off slack and power
+     - +0.966 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - Quiet trees and the trunk's shields
+   * - 49
+     - 48 with a hold repair on the extracted block (815 buffers for 23 endpoints, dropped); then 48 with a hold margin of 0.10 ns at global route; sign-off slack, power and RTL comparison
+     - +1.005 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - Quiet trees and the trunk's shields
