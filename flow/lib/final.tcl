@@ -12,8 +12,10 @@ set ::clock_tree_built 1
 open_corners route
 
 # Fill the rows ahead of the router
-# Plain fill cells only, because the kit's decap cells break rule M1.b of its deck.
-filler_placement [kit_list fill_cells.txt]
+# The block's decap cells come first. Placed here, before detailed routing, they
+# keep rule M1.b of the kit's deck, which decap cells placed after routing broke.
+source $block_dir/fill.tcl
+filler_placement [concat $row_decaps [kit_list fill_cells.txt]]
 global_connect
 check_placement -verbose
 check_supplies
