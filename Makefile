@@ -127,10 +127,35 @@ LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.le
 LAYOUT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(MACROS:%=$(KIT)/sg13g2_sram/gds/%.gds)
 
-$(BLOCK_BUILD)/final.gds: $(BLOCK_BUILD)/final.odb flow/lib/gds.py
+$(BLOCK_BUILD)/merged.gds: $(BLOCK_BUILD)/final.odb flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd design=$(BLOCK_BUILD)/final.def -rd output=$@ \
 	  -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd layouts="$(LAYOUT_GDS)" 2>&1 | tee $(LOGS)/gds.log
+
+# Fill on the kit's filler layers in the top cell of the merged GDS
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+FILL_KIT_FILES := $(KIT_TECH)/sg13g2.lyp $(KIT_TECH)/drc/rule_decks/sg13g2_tech_default.json
+$(BLOCK_BUILD)/fill.stamp: $(BLOCK_BUILD)/merged.gds FORCE
+	$(call stamp,$(BLOCK_BUILD)/merged.gds $(BLOCK_BUILD)/final.def flow/lib/fill.py flow/$(DESIGN)/fill.tcl \
+	  $(FILL_KIT_FILES))
+
+$(BLOCK_BUILD)/final.gds: $(BLOCK_BUILD)/fill.stamp
+	$(PYTHON_EXE) flow/lib/fill.py --input $(BLOCK_BUILD)/merged.gds --design $(BLOCK_BUILD)/final.def --output $@ \
+	  --settings flow/$(DESIGN)/fill.tcl --macros "$(MACROS)" \
+	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) 2>&1 | tee $(LOGS)/fill.log
+
+# The fill step must refuse squares and spaces outside the kit's fill rules, and TopMetal2
+FILL_BAD_CASE := tests/cases/fill_bad
+check-fill-bad:
+	@mkdir -p $(BUILD)/checks/fill_bad
+	$(PYTHON_EXE) flow/lib/fill.py --input $(BLOCK_BUILD)/merged.gds --design $(BLOCK_BUILD)/final.def \
+	  --output $(BUILD)/checks/fill_bad/bad.gds --settings $(FILL_BAD_CASE)/fill.tcl --macros "$(MACROS)" \
+	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) > $(BUILD)/checks/fill_bad/fill.log 2>&1; \
+	  status=$$?; cat $(BUILD)/checks/fill_bad/fill.log; \
+	  if [ $$status -eq 0 ]; then echo "check-fill-bad: the fill step took settings that break the kit's rules"; exit 1; fi
+	tclsh tests/cases/reset_domains_bad/expect.tcl $(FILL_BAD_CASE)/expected.txt $(BUILD)/checks/fill_bad/fill.log
+
+.PHONY: check-fill-bad
 
 # Picture of the routed layout
 $(BLOCK_BUILD)/final.png: $(BLOCK_BUILD)/final.odb flow/lib/picture.tcl
