@@ -113,8 +113,7 @@ $(BLOCK_BUILD)/route.odb: $(BLOCK_BUILD)/route.stamp
 
 # Fill, detailed route and the final database, DEF and netlist
 $(BLOCK_BUILD)/final.stamp: $(BLOCK_BUILD)/route.odb $(ESTIMATE_RULES) FORCE
-	$(call stamp,$(BLOCK_BUILD)/route.odb $(STAGE_FILES) flow/lib/final.tcl flow/$(DESIGN)/route.tcl \
-	  flow/$(DESIGN)/fill.tcl)
+	$(call stamp,$(BLOCK_BUILD)/route.odb $(STAGE_FILES) flow/lib/final.tcl flow/$(DESIGN)/route.tcl)
 
 $(BLOCK_BUILD)/final.odb: $(BLOCK_BUILD)/final.stamp
 	@mkdir -p $(LOGS)

@@ -1,12 +1,5 @@
 # Ingoda-DFE fill settings
 
-# Row gaps
-# Decap cells take the row gaps ahead of the plain fill cells. The fill cells
-# carry too little Activ, and the space outside the rows and memories can't
-# hold the rest of the kit's minimum Activ density.
-set row_decaps {sg13g2_decap_8 sg13g2_decap_4}
-
-# Layout fill
 # The free area of each layer is cut along grids of squares, largest first,
 # that stand this far apart. The space is the kit's fill spacing, or wider
 # where a layer would come too near its maximum density.

@@ -17,3 +17,8 @@ set antenna_margin 10
 
 # Extraction rules for timing the routed block
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Decap cells for the row gaps, ahead of the plain fill cells
+# The fill cells carry too little Activ, and the space outside the rows and
+# memories can't hold the rest of the kit's minimum Activ density.
+set row_decaps {sg13g2_decap_8 sg13g2_decap_4}

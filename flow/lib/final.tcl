@@ -14,7 +14,6 @@ open_corners route
 # Fill the rows ahead of the router
 # The block's decap cells come first. Placed here, before detailed routing, they
 # keep rule M1.b of the kit's deck, which decap cells placed after routing broke.
-source $block_dir/fill.tcl
 filler_placement [concat $row_decaps [kit_list fill_cells.txt]]
 global_connect
 check_placement -verbose

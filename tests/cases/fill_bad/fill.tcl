@@ -1,6 +1,5 @@
 # Fill settings that break the kit's fill rules
 
-set row_decaps {sg13g2_decap_8 sg13g2_decap_4}
 set fill_edge_margin 1.5
 set fill_layers {
   Activ     {sizes {5.0 0.5}  space 1.0}
