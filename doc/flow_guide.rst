@@ -62,7 +62,8 @@ You write the files below, with your block's name in place of ``DESIGN``.
        their feeding registers they are clocked, and the repair margins behind the tree.
    * - ``flow/DESIGN/route.tcl``
      - Repair margins on the global routes, the antenna margin, the span over which a signal net keeps the
-       next track free (``long_net_span``, optional), and the extraction rules (``extraction_rules``).
+       next track free (``long_net_span``, optional), the extraction rules (``extraction_rules``), and the
+       decap cells that take the row gaps ahead of the kit's fill cells (``row_decaps``).
    * - ``flow/DESIGN/corners.tcl``
      - ``corner_libs``, the Liberty files of the corners ``slow`` and ``fast``, and ``corner_capacitance``,
        each corner's wire capacitance over the nominal extraction.
@@ -75,8 +76,14 @@ You write the files below, with your block's name in place of ``DESIGN``.
      - A capacitance factor for each routing layer on the kit's extraction rules, which the estimates
        read through the hook. ``make correlation-fit-rules`` rewrites it from a routed run. Layers left
        out take 1.
+   * - ``flow/DESIGN/fill.tcl``
+     - The layout fill: its margin from the die edge and the routing blockages (``fill_edge_margin``),
+       and for each layer the edges of the grid squares that cut its free area and the space between them
+       (``fill_layers``).
    * - ``signoff/DESIGN_extra.toml``
      - Sign-off configuration of the kit's extra DRC rule sets.
+   * - ``signoff/DESIGN_density.toml``
+     - Sign-off configuration of the kit's density rules on the filled GDS.
 
 Stages
 ------
@@ -126,7 +133,11 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
    * - Detailed route
      - ``final``
      - ``route.tcl``, ``layer_rc.tcl``
-     - ``final.odb``, ``.def``, ``.v``, ``final.gds``, ``final.png``
+     - ``final.odb``, ``.def``, ``.v``, ``final.png``
+   * - GDS and fill
+     - ``final``
+     - ``fill.tcl``, the kit's cell and SRAM layouts, layer table and fill rules
+     - ``merged.gds``, ``final.gds``
    * - Hand-off views
      - ``views``
      - ``corners.tcl``, ``route.tcl``, every ``constraints/*.sdc``
@@ -181,8 +192,21 @@ more than ``trunk_tolerance`` before the latest at the slow corner, and not afte
 gets buffers from ``trunk_balance_cells`` at its head. The stage writes each branch's arrivals to
 ``cts_branches.rpt``.
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
-the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, extracts the block,
-and times it at each corner with the capacitance scaled by ``corner_capacitance`` of ``corners.tcl``.
+the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, with the decap
+cells of ``row_decaps`` wherever one fits and the kit's fill cells in the rest, routes in detail, extracts the
+block, and times it at each corner with the capacitance scaled by ``corner_capacitance`` of ``corners.tcl``.
+
+KLayout then writes ``merged.gds`` from the routed DEF with the kit's cell and SRAM layouts, and the fill
+step (``flow/lib/fill.py``) adds fill to its top cell on the kit's filler datatypes and writes ``final.gds``,
+which sign-off and the hand-off views read. Activ and GatPoly fill stays outside every cell and SRAM, so no
+device layer reaches over a cell. Metal1 to Metal5 and TopMetal1 fill keeps the kit's spacing from the drawn
+metal of every net, and Metal1 to Metal4 fill stays off the SRAMs, whose layouts use those layers. No fill
+goes within ``fill_edge_margin`` (or the layer's own spacing, where wider) of the die edge or of the DEF's
+routing blockages, which cover the keep-out, and none goes on TopMetal2. For each layer the step cuts the
+free area along a grid of squares, keeps the pieces at least the kit's minimum width across, and checks
+the result for the kit's width, spacing and largest size before it writes the GDS. It reads the layer
+numbers from the kit's layer table and the rule values from the kit's rule table, and stops on a setting
+outside them; ``make check-fill-bad`` must see it stop. The step takes about four minutes on one thread.
 
 What the library assumes
 ------------------------
