@@ -604,3 +604,46 @@ um of height, so the outline is set by utilization, not by the macros.
 Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
 stripes and vertical TopMetal1 stripes, which are the block's supply pins.
 TopMetal2 belongs to the chip.
+
+Fill
+----
+
+The kit's density rules measure each layer over the whole die, keep-out
+included (2,784,293 um2), and over every window of 800 x 800 um:
+
+===================  ============  ============
+Layer                Die           Window
+===================  ============  ============
+Activ                35 to 55%     25 to 65%
+GatPoly              15% or more   not checked
+Metal1 to Metal5     35 to 60%     25 to 75%
+TopMetal1            25 to 70%     not checked
+TopMetal2            25 to 70%     not checked
+===================  ============  ============
+
+Activ comes mostly from the cells. The routed layout of release 1.2 had
+30.3%. Its row gaps, 1,126,000 um2 or 40% of the die, held the kit's fill
+cells, which carry 24 to 30% Activ. Device layers may be filled only
+outside the cells and SRAMs, and the core margins and SRAM halos leave
+about 87,000 um2 at 1.5 um from them, at most 3.1% of the die against the
+4.7 points missing. The rows therefore take the kit's decap cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``, 49 to 50% Activ) in every gap
+that holds one, and fill cells only in the rest. They are placed before
+detailed routing, which keeps rule M1.b clean. On release 1.2's layout
+that gives 80,049 and 7,978 decap cells (1,074,600 um2), which leak
+66.5 uW at the typical corner (1.20 V, 25 C) by the kit's Liberty, about
+0.15% of the 43.1 mW that release 1.2 draws on the workload, and add
+decoupling between the rails.
+Activ fill outside the cells adds the last 2.3 points.
+
+Metal2 to Metal5 carry 11 to 15% in wires and grid, so they reach 35%
+only with fill. Fill goes wherever the kit's spacing from the drawn metal
+of every net allows, on Metal1 to Metal4 not over the SRAMs, whose layouts
+use those layers, and nowhere in the keep-out. The space between fill
+squares of each layer is chosen so that every layer lands near 40% of
+the die, well inside its maximum. TopMetal2 belongs to the chip, so the
+block draws none and rule TM2.c stays a marker of the block's own layout,
+to be met at the chip.
+
+The figures on release 1.2's layout with fill are in its run record
+(Release 1.2's layout with fill).
