@@ -33,10 +33,16 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	cp $(ECO_BASE).gds $(ECO_DIR)/start.gds
 	FLOW_BUILD=$(ECO_DIR) FLOW_ECO=$(ECO) $(PNR) flow/lib/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
 
-$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb flow/lib/gds.py
+# GDS of the change, filled as the release's is
+$(ECO_DIR)/merged.gds: $(ECO_DIR)/eco.odb flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd design=$(ECO_DIR)/eco.def -rd output=$@ \
 	  -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd layouts="$(LAYOUT_GDS)" 2>&1 | tee $(ECO_DIR)/logs/gds.log
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/merged.gds flow/lib/fill.py flow/$(DESIGN)/fill.tcl
+	$(PYTHON_EXE) flow/lib/fill.py --input $< --design $(ECO_DIR)/eco.def --output $@ \
+	  --settings flow/$(DESIGN)/fill.tcl --macros "$(MACROS)" \
+	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) 2>&1 | tee $(ECO_DIR)/logs/fill.log
 
 $(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb flow/lib/picture.tcl
 	FLOW_DEF=$(ECO_DIR)/eco.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \

@@ -474,7 +474,7 @@ if {$eco_kind eq "all_layer"} {
       }
     }
   }
-  filler_placement [kit_list fill_cells.txt]
+  filler_placement [concat $row_decaps [kit_list fill_cells.txt]]
   global_connect
   check_placement -verbose
 }
