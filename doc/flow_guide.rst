@@ -218,6 +218,10 @@ bit *i* of the input port that ``scan_inputs`` names in ``setup.tcl`` to bit *i*
 ``scan_outputs`` names, and the port that ``scan_mode_port`` names gates each chain end. The block has a
 functional and a scan shift mode, and the corners ``slow`` and ``fast``.
 
+The fill step runs in the Python that ``PYTHON_EXE`` names, which needs the ``klayout`` module and
+``tkinter`` (it reads ``fill.tcl`` with Tcl). It takes the keep-out from the DEF's routing blockages, so a
+block whose keep-out is not blocked on every layer gets fill in it.
+
 The floorplan, scan shift, reset and current density checks in ``checks/``, and ``checks/ci.sh``, which
 ``make signoff``, ``make ci-flow`` and ``make ci`` run, were written for Ingoda-DFE. They hold its chain
 counts, pin edges, reset domains and paths. Give your block checks of its own before you rely on those
