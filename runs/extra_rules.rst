@@ -262,6 +262,60 @@ Sign-off printed:
 Release 1.1's layout is therefore clean in all six extra sets, as release
 1.0's is.
 
+Release 1.2's layout
+--------------------
+
+All six sets ran on the release 1.2 run's GDS (run 42, commit
+``61b9ef8``, whose outline is new) with ``signoff run
+signoff/ingoda_dfe_extra.toml --only drc -j 6`` in a checkout of
+``61b9ef8`` with run 42's build folder, from 04:51 UTC on 21 December 2026,
+beside other runs on the machine (load average 9 to 13 on 15 cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Wall time
+     - Markers
+   * - 0
+     - 1 h 32 min
+     - 0
+   * - 1
+     - 14 min
+     - 0
+   * - 2
+     - 17 min
+     - 0
+   * - 3
+     - 16 min
+     - 0
+   * - 4
+     - 2 h 7 min
+     - 0
+   * - 5
+     - 8 min
+     - 0
+
+Sign-off printed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7862 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Release 1.2's layout is therefore clean in all six extra sets. The kit's
+density rules, run on the same GDS in a configuration of their own
+(``signoff/ingoda_dfe_density.toml``, ``--only drc -j 2``), failed on 13
+rules, because the layout had no fill: the global minimum of Activ
+(AFil.g, 30.3% against 35%), Metal1 to Metal5 (M1.j to M5.j, 11.2 to
+25.4% against 35%) and TopMetal1 (TM1.c, 11.1% against 25%), the 800 um
+window minimum of Metal1 to Metal5 (M1Fil.h in 4 windows, M2Fil.h to
+M5Fil.h in 15 each), and TopMetal2 (TM2.c, 0%), which belongs to the chip.
+Release 1.3 fills the rows with decap cells and adds fill on the filler
+layers (specification, Fill; Release 1.2's layout with fill), which
+leaves TM2.c alone.
+
 Not checked
 -----------
 
