@@ -748,16 +748,15 @@ about 0.12 ns slower at the slow corner. A spare that must be reached over
 that distance and drive back over it costs about 0.25 ns, 3% of the core
 period. The placed design must stay at 52% within 2 points (Floorplan) with
 the spares counted as cells, and without them it stands at 51.9%. A group
-takes 229 um2, and its 35 tied inputs need five tie cells, 36 um2 more.
+takes 254 um2, and its 38 tied inputs need five tie cells, 36 um2 more.
 About 100 groups take one point of the 2,608,000 um2 of core less the
 keep-out, which leaves one point for a later netlist to grow. That number
 over the 2,057,000 um2 of rows outside the SRAMs and their halos gives a
 pitch of about 143 um, rounded up to 150 um.
 
 On this floorplan the grid gives 102 groups (24 grid cells lie inside an
-SRAM, a halo or the keep-out), 1,224 spares of 23,319 um2 and 510 tie cells
-of 3,701 um2. The placed utilization comes to 53.0%, and no register or
-clock gate lies farther than 143.8 um from a group (spare cell trial).
+SRAM, a halo or the keep-out), 1,530 spares of 25,910 um2, and no register
+or clock gate lies farther than 147.0 um from a group (Release 1.3 run).
 
 Every stage from placement to the final database stops with a ``FAIL
 spares`` line when a spare has changed cell, place or orientation, is no

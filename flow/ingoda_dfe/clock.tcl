@@ -59,5 +59,5 @@ set memory_tap_driver sg13g2_buf_16
 # Each is at or above the margin sized from the slack that near-critical
 # endpoints lost between this stage and extraction (see runs).
 set clock_setup_margin 0.52
-set clock_hold_margin 0.10
-set memory_hold_margin 0.13
+set clock_hold_margin 0.14
+set memory_hold_margin 0.14

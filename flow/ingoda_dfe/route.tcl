@@ -4,11 +4,12 @@
 # At or above the margin sized from the slack that near-critical endpoints lost between global route and extraction (see runs)
 # Setup is repaired to 1.0 ns so that sign-off keeps at least release 1.2's
 # slack, and the slack beyond it is then given back as smaller cells. Hold
-# carries 0.10 ns, because the trunk's shields, drawn after routing, load
-# the H levels and move the branches of the gates hung there by up to
-# 0.05 ns at the fast corner, which these estimates can't see.
+# carries 0.13 ns, because the trunk's shields, drawn after routing, load
+# the H levels and move the branches of the gates hung there at the fast
+# corner, which these estimates can't see; release 1.3's first build lost
+# up to 0.12 ns on a scan path between such branches.
 set route_setup_margin 1.0
-set route_hold_margin 0.10
+set route_hold_margin 0.13
 set route_recover_power 100
 set route_cap_margin 25
 set route_slew_margin 20

@@ -133,4 +133,4 @@ set place_density 0.60
 set setup_derate 0.05
 set placed_wns_limit -0.376
 # Sized from the slack that near-critical endpoints lost between placement and extraction (see runs)
-set place_setup_margin 0.36
+set place_setup_margin 0.40
