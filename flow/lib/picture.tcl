@@ -8,10 +8,11 @@ foreach lef $macro_lefs {
 }
 read_def $::env(FLOW_DEF)
 
-# Show cells, macros, pins and the grid without signal wires
+# Show cells, macros, pins and the grid without signal wires, and the spare groups highlighted
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Layers/Metal1" visible false
+select -type Inst -name "spare_*" -highlight 2
 gui::fit
 
 # Save the whole die, since the view needs an area before it is drawn
