@@ -21,6 +21,17 @@ sized 0.31, 0.22 and 0.19 ns at placement, clock tree and global route
 0.11 ns (carried 0.10, 0.08 and 0.13 ns); the hold margins of this release
 were lowered to those carried values, still above every sized one.
 
+The release 1.3 run (run 51, commit ``45a9221``) adds spare cells, the
+trunk's shields and decap cells to the same estimates. It gave 72.0% of
+long nets within 10% and a WNS correlation of 0.123 ns. Its setup margins
+were sized 0.29, 0.20 and 0.22 ns (carried 0.40, 0.52 and 1.00 ns; global
+route repairs to 1.0 ns for this release's setup target) and its hold
+margins 0.15, 0.12 and 0.09 ns at the clock tree, global route and SRAM
+inputs (carried 0.14, 0.13 and 0.14 ns). The hold margin behind the tree
+is short by 10 ps and stands in ``signoff/pending``: the shields are drawn
+after routing, and no estimate sees their load on the trunk (Release 1.3
+run).
+
 Rule-based estimates
 --------------------
 

@@ -271,9 +271,78 @@ four nets as before and on no other, 4 of 5,510:
      - 0
      - ``reset_tree__17260__root_net``
 
+Release 1.3
+-----------
+
 Release 1.3 shields the trunk's upper levels and limits the tree leaves
-(specification, Core clock tree and Reset and scan enable trees; Release
-1.3 run).
+(specification, Trunk wiring and Reset and scan enable trees; Quiet trees
+and the trunk's shields). On its layout (run 51) the check passes on all
+5,907 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Nets
+     - Largest glitch (V)
+     - Smallest margin (V)
+     - Within the allowance
+     - Worst net
+   * - core clock
+     - 3,260
+     - 0.298
+     - 0.269
+     - 0
+     - ``clock_balance_11_net``, held high
+   * - register clock
+     - 23
+     - 0.231
+     - 0.336
+     - 0
+     - ``clknet_0_reg_clk``, held high
+   * - sample clock
+     - 26
+     - 0.139
+     - 0.428
+     - 0
+     - ``_01353_``, held high
+   * - scan enable
+     - 1,546
+     - 0.295
+     - 0.270
+     - 0
+     - ``scan_enable_tree_scan_en_2_9_net``, held high
+   * - core reset
+     - 1,033
+     - 0.257
+     - 0.292
+     - 0
+     - ``reset_tree__02851__2_10_net``, held high
+   * - register reset
+     - 10
+     - 0.268
+     - 0.406
+     - 0
+     - ``net4801``, held high
+   * - sample reset
+     - 9
+     - 0.149
+     - 0.473
+     - 0
+     - ``reset_tree__17260__root_net``, held high
+
+.. code-block:: text
+
+   core_trunk_root_net  held high  0.169 V simulated, threshold 0.567 V, margin 0.398 V
+   core_trunk_h_1_net   held low   0.185 V simulated, threshold 0.558 V, margin 0.373 V
+   coupling: PASS, 5907 nets, table in build/checks/coupling/nets.tsv
+
+The trunk's root and H-level nets now carry 288 to 518 fF to ground and 38 to 85 fF
+of coupling, where release 1.2's root and first H level carried 187 to
+216 fF and 194 to 196 fF. The smallest margins left are on a balancing
+buffer's net, on upper nets of the scan enable tree driven by
+``sg13g2_buf_8`` and on the core reset tree, all at least 5 mV above the
+allowance.
 
 Not judged
 ----------

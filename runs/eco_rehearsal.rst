@@ -2,7 +2,7 @@ ECO rehearsal
 =============
 
 Both kinds of engineering change ran on release 1.3's routed database
-(run 50, the layout of commit ``cf37647``) with ``make eco``, each into a
+(run 51, the layout of commit ``45a9221``) with ``make eco``, each into a
 folder of its own under ``build/ingoda_dfe/eco/``, with the change sets
 of ``flow/ingoda_dfe/eco.tcl`` (Flow guide, Engineering changes). Neither
 changes the function, so each is proved against the release's
@@ -17,15 +17,14 @@ longest signal net to the nearest spare buffer. The stage printed:
 .. code-block:: text
 
    eco: change set spare_buffer, kind metal_only, 1 edits
-   eco: longest net net1389, 6 loads over 1173.3 um
-   eco: spare spare_056_buf_0 (sg13g2_buf_4) taken, 82.7 um from the loads' centre
-   eco: spare_056_buf_0 drives 3 of 6 loads of net1389
+   eco: longest net net1856, 6 loads over 1179.8 um
+   eco: spare spare_022_buf_0 (sg13g2_buf_4) taken, 73.4 um from the loads' centre
+   eco: spare_022_buf_0 drives 3 of 6 loads of net1856
    eco: 3 nets to route again
-   eco: 0 buffers and inverters on tie nets
-   eco: 154359 instances kept their masters and places
+   eco: 154148 instances kept their masters and places
 
 ``make check-metal-only ECO=spare_buffer`` passed: every one of the
-154,359 instances kept its master, location and orientation, and the XOR
+154,148 instances kept its master, location and orientation, and the XOR
 of the GDS against the start found no difference on Activ, GatPoly and
 their filler layers, Cont, pSD, DigiBnd, SRAM, NWell or the outline
 (``checks/eco/README.rst``).
@@ -36,24 +35,37 @@ All-layer change
 ----------------
 
 The change set ``resize`` gives the weakest cell on the slowest functional
-path its next drive. Here that was ``rebuffer2728``, ``sg13g2_buf_1`` to
-``sg13g2_buf_2``, legalized among the locked cells, with its two nets and
+path its next drive. Here that was the register
+``g_lane[0].u_lane.update_3``, ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``,
+legalized among the locked cells (it moved one site), with its nets and
 the fill around it placed and routed again.
 
 ``make check-metal-only ECO=resize`` failed, as it must:
 
 .. code-block:: text
 
-   FAIL metal-only: FILLER_103_925 (sg13g2_decap_4) was removed
-   FAIL metal-only: FILLER_103_926 (sg13g2_fill_2) was added
-   FAIL metal-only: FILLER_103_928 (sg13g2_fill_1) was added
-   FAIL metal-only: rebuffer2728 changed master from sg13g2_buf_1 to sg13g2_buf_2
-   FAIL metal-only: layer Activ.drawing (1/0) differs in 3 polygons within (452.290 401.280) to (455.880 404.310) um
-   FAIL metal-only: layer GatPoly.drawing (5/0) differs in 4 polygons within (452.365 401.100) to (455.840 404.070) um
-   FAIL metal-only: layer Cont.drawing (6/0) differs in 33 polygons within (452.360 401.350) to (455.810 403.810) um
-   FAIL metal-only: 4 cells changed, 3 layers below Metal1 differ
+   FAIL metal-only: FILLER_220_1190 (sg13g2_fill_1) was removed
+   FAIL metal-only: g_lane\[0\].u_lane.update_3$_DFF_PP0_ changed master from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+   FAIL metal-only: g_lane\[0\].u_lane.update_3$_DFF_PP0_ moved from (581760, 842940) to (581280, 842940)
+   FAIL metal-only: layer Activ.drawing (1/0) differs in 36 polygons within (581.440 843.090) to (598.320 846.570) um
+   FAIL metal-only: layer Cont.drawing (6/0) differs in 148 polygons within (581.645 843.400) to (598.250 846.265) um
+   FAIL metal-only: 3 cells changed, 5 layers below Metal1 differ
 
-SIGNOFF_ALL
+Sign-off of the all-layer configuration (``signoff/ingoda_dfe_eco.toml``
+with ``-D eco=resize``, ``--only frozen,slack,equiv,lvs,drc``) passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 226 s
+   PASS  frozen       6 of 6 items passed, 257 s
+   PASS  slack        39 of 39 items passed, 543 s
+   PASS  lvs          11 of 11 items passed, 1432 s
+   PASS  drc          3 of 3 items passed, 1622 s
+   figures: period_ns=7.518 setup_slack_ns=1.0118 hold_slack_ns=0.03303
+
+Its frozen figures were 1 cell resized and moved, none added or removed,
+and 1,418 nets rerouted: incremental detailed routing moved the wires of
+neighbouring nets too, as the all-layer kind allows.
 
 ``make check-metal-only-bad`` fails the check on this result and on a copy
 of the start with one cell moved by a site.

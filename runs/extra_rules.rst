@@ -316,6 +316,57 @@ Release 1.3 fills the rows with decap cells and adds fill on the filler
 layers (specification, Fill; Release 1.2's layout with fill), which
 leaves TM2.c alone.
 
+Release 1.3's layout
+--------------------
+
+All six sets ran on the release 1.3 run's GDS (run 51, commit ``45a9221``)
+in the release checkout from 07:42 UTC on 21 December 2026, and on the
+first build's (run 50, commit ``cf37647``) from 06:47. Both passed with no
+marker in any set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Run 50
+     - Run 51
+     - Markers
+   * - 0
+     - 35 min
+     - 38 min
+     - 0
+   * - 1
+     - 7 min
+     - 7 min
+     - 0
+   * - 2
+     - 20 min
+     - 24 min
+     - 0
+   * - 3
+     - 19 min
+     - 18 min
+     - 0
+   * - 4
+     - 13 min
+     - 15 min
+     - 0
+   * - 5
+     - 13 min
+     - 11 min
+     - 0
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2719 s
+
+Sets 0 and 4 took a quarter and an eighth of their time on release 1.2's
+GDS. The rows' gaps now hold decap cells in place of most fill cells,
+which likely breaks up the merged tie diffusion rows described above; this
+was not measured. The sets hold the fill's own width and spacing rules,
+which the fill therefore meets. The density rules on run 51's GDS fail on
+TM2.c alone (Release 1.3 run).
+
 Not checked
 -----------
 

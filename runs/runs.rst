@@ -458,3 +458,21 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - not recorded
      - Quiet trees and the trunk's shields
+   * - 50
+     - first release 1.3 build, commit ``cf37647``, ``make signoff`` from a clean checkout: SIGNOFF FAIL on the RTL comparison alone (twice); own checks fail on the placement setup margin and the hold margins; 484 hold buffers; the extra rule sets pass, density fails on TM2.c alone
+     - +1.094 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - not recorded
+     - 0
+     - 999,638 um2, 54.7%
+     - Release 1.3 run
+   * - 51
+     - release 1.3: commit ``45a9221``, ``make signoff`` from a clean checkout: SIGNOFF PASS, 29 passed; ``signoff run --release`` on the same layout
+     - +1.068 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - not recorded
+     - 0
+     - 995,434 um2, 54.6%
+     - Release 1.3 run

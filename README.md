@@ -11,63 +11,70 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 | 1.0 | `cae2cdf` | 20 | `make signoff` and `signoff run --release`: SIGNOFF PASS; capacitance correlation 68.6% (open) | first release |
 | 1.1 | `4d76aaa` | 31 | `make signoff`: SIGNOFF FAIL on the RTL comparison alone, then a `tool:` row (Release 1.1 run); own checks pass but the capacitance correlation, 73.7% (open); `signoff run --release`: 28 passed, record 17 of 17, SIGNOFF FAIL on the same RTL comparison | estimates from the kit's extraction rules with fitted layer factors; the coupling check, with the trees' buffers held from repair, long tree branches repeated and the memories' clock taps spaced and strongly driven; scan shift timing models among the hand-off views |
 | 1.2 | `61b9ef8` | 42 | `make signoff`: SIGNOFF PASS, 28 passed; own checks pass but the capacitance correlation, 73.3% (open), and the coupling check, four nets (open); `signoff run --release`: SIGNOFF PASS, 29 passed, record 17 of 17 | clock gates inferred in synthesis; a designed core clock trunk with balanced branches; tie cells by location, kept from repair; outline sized anew for 52% utilization of the gated netlist |
+| 1.3 | `45a9221` | 51 | `make signoff`: SIGNOFF PASS, 29 passed; own checks pass but the capacitance correlation, 72.0% (open), and the hold margin behind the clock tree, 0.14 ns carried against 0.15 ns sized (open); `signoff run --release`: RELEASE_VERDICT | spare cells in the placement; the engineering change stage; a shielded clock trunk and bounded tree leaves, so the coupling check passes on every tree, the sample and register clocks' among them; decap cells and fill for the kit's density rules |
 
-Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release. All three releases build from their commits.
+Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release. All four releases build from their commits.
 
-Release 1.2 is commit `61b9ef8`, rebuilt from a clean checkout with an empty build folder by `make signoff` (run 42, 10 threads): SIGNOFF PASS, 28 checks passed, its RTL comparison among them, so the `tool:` row of release 1.1 is gone. `signoff run --release` on the same layout: SIGNOFF PASS, 29 passed, its record check matching all 17 figures of `runs/signoff.csv`. The project's own checks passed except two: the capacitance correlation, 73.3% of long nets' loads within 10% of extraction against the specification's 90% (`signoff/pending`, as in release 1.1), and the coupling check, on which four of 5,461 tree nets come within the allowance (two nets of the new clock trunk and two of the scan enable tree; Known limitations). The job's completion condition, a rebuild that signs off with every own check passing, is therefore not met. Release 1.1's run is recorded in Release 1.1 run.
+Release 1.3 is commit `45a9221`, rebuilt from a clean checkout with an empty build folder by `make signoff` (run 51, 12 threads): SIGNOFF PASS, 29 checks passed. `signoff run --release` on the same layout: RELEASE_SENTENCE The project's own checks passed except two: the capacitance correlation, 72.0% of long nets' loads within 10% of extraction against the specification's 90% (`signoff/pending`, as before), and the hold margin behind the clock tree, where the largest loss of a near-critical endpoint to extraction, 0.143 ns on one scan path, sizes 0.15 ns against the 0.14 ns carried (`signoff/pending`, Known limitations). The job's completion condition, a rebuild that signs off with every own check passing, is therefore not met. The kit's extra DRC rule sets passed on the release's GDS, and its density rules fail only on TopMetal2, which belongs to the chip. The first build of this release (run 50) failed sign-off's RTL comparison and two margin checks; both are recorded in Release 1.3 run, with releases 1.1 and 1.2 in their own records.
 
 For the chip team, the integration notes (`doc/integration.rst`) describe the hand-off views that `make views` builds, the pins, supplies, clocks, resets, scan and timing budgets. For the next block, the flow guide (`doc/flow_guide.rst`) lists the files that a block writes and what each stage of the flow library does with them. The correlation and margin record is `doc/correlation.rst`. The tools that the build needs and the step each runs are in `tools/README.rst`.
 
 ## Targets and results
 
-All figures are from the release 1.2 run (run 42) unless another run is named. Where a figure moved from release 1.1 (run 31), both are given.
+All figures are from the release 1.3 run (run 51) unless another run is named. Where a figure moved from release 1.2 (run 42), both are given. Release 1.3's own targets were set for this release: setup at least release 1.2's, at most 420 hold buffers, power at most 1% above release 1.2's, and every own check passing but the capacitance correlation.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV and extracted parasitics | 7.518 ns | +0.947 ns worst slack (release 1.1: +0.935) | sign-off |
-| Hold at slow and fast corners, both modes, 50 ps uncertainty | no violation | +0.053 ns worst slack, fast corner (release 1.1: +0.075) | sign-off |
+| Core clock, setup at slow corner with 5% OCV and extracted parasitics | 7.518 ns; this release: at least +0.947 ns | +1.068 ns worst slack (release 1.2: +0.947) | sign-off |
+| Hold at slow and fast corners, both modes, 50 ps uncertainty | no violation | +0.021 ns worst slack, fast corner (release 1.2: +0.053) | sign-off |
 | Scan shift mode at 25 MHz | met | met | sign-off |
-| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass; clock pin slew 102 ps at the typical corner against 150 | sign-off |
+| Port budgets, slew, capacitance, fanout | the specification's limits | sdc, electrical and clocks checks pass; clock pin slew 99 ps at the typical corner against 150 | sign-off |
 | Latency, window's last sample to chip | 60 core cycles at most | 14 | bench run `test=workload` |
 | Capacity, chip spacing | 72 core cycles at most | 72 | bench run `test=capacity` |
-| Outline | 1.6 to 1 with the northeast keep-out, at most 2,914,000 um2, 52% utilization | 2110.56 x 1319.22 um (2,784,293 um2), keep-out 329.8 um, nothing of the block in it (release 1.1: 2159.04 x 1349.46 um) | sign-off goals, own checks |
-| Utilization | 52% on the placed design | 51.9% placed (own check); 52.2% routed (release 1.1: 52.1% on its outline) | own check, sign-off |
-| Size | about 31,000 instances planned | 38,030 synthesized (release 1.1: 50,838); plan corrected | sign-off |
-| Power on the workload | no limit; this release: at least 10% below release 1.1 | 43.1 mW, 34.7% below release 1.1's 66.0 mW | sign-off |
-| Static IR drop | 3% per rail | 0.070% worst, fed at the chip's strap crossings (release 1.1: 0.088%) | sign-off |
+| Outline | 1.6 to 1 with the northeast keep-out, at most 2,914,000 um2, 52% utilization | 2110.56 x 1319.22 um (2,784,293 um2), keep-out 329.8 um, nothing of the block in it; release 1.2's outline kept | sign-off goals, own checks |
+| Utilization | 52% on the placed design; this release: within 2 points with the spares | 53.7% placed with the spares (own check; release 1.2: 51.9%); 54.6% routed by sign-off's measure (52.2%) | own check, sign-off |
+| Size | about 31,000 instances planned | 38,030 synthesized; plan corrected | sign-off |
+| Power on the workload | no limit; this release: at most 1% above release 1.2's 43.1 mW | 44.3 mW, 2.8% above (missed, Known limitations) | sign-off |
+| Static IR drop | 3% per rail | 0.095% worst, fed at the chip's strap crossings (release 1.2: 0.070%) | sign-off |
 | Current density | the kit's DC limits | within them | own check |
-| Capacitance correlation, nets over 100 um | 90% within 10% | 73.3% (open; release 1.1: 73.7%) | own check |
-| WNS correlation, global route against extracted | within 0.376 ns | 0.100 ns (release 1.1: 0.111) | own check |
-| Setup margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met: placement, clock tree and global route carry 0.36, 0.52 and 0.41 ns against 0.31, 0.22 and 0.19 ns sized | own check |
-| Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | met: 0.10, 0.08 and 0.13 ns (SRAM inputs) carried against 0.09, 0.06 and 0.11 ns sized | own check |
-| Hold buffers | this release: at most release 1.1's 415 | 396 | own check |
-| Core clock insertion delay, slow corner | this release: at most 2.2 ns to every register and SRAM clock pin | registers 1.695 to 1.896 ns, SRAMs 1.102 to 1.149 ns (release 1.1: 2.861 to 3.004 and 2.077 to 2.208 ns) | `make clock-baseline`, flow's extraction |
-| Core clock depth | this release: at most 14 levels from the port | 7 to 12 buffers, with the gates at most 13 levels (release 1.1: 22 to 26 buffers) | `make clock-baseline` |
-| Core clock skew with derates, slow corner | this release: at most 200 ps | 380 ps (missed; release 1.1: 437 ps), Designed core clock tree | `make clock-baseline` |
-| DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra DRC rule sets were not run on release 1.2's GDS; density not checked | sign-off |
-| Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through on the routed netlist; every clock gate opened by `scan_en` | own checks |
-| Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; core reset through a tree of buffers held from repair, branches over 300 um repeated | own checks |
+| Capacitance correlation, nets over 100 um | 90% within 10% | 72.0% (open; release 1.2: 73.3%) | own check |
+| WNS correlation, global route against extracted | within 0.376 ns | 0.123 ns (release 1.2: 0.100) | own check |
+| Setup margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met: placement, clock tree and global route carry 0.40, 0.52 and 1.00 ns against 0.29, 0.20 and 0.22 ns sized | own check |
+| Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | clock tree missed: 0.14 ns carried against 0.15 ns sized; global route 0.13 against 0.12 and SRAM inputs 0.14 against 0.09 met (open) | own check |
+| Hold buffers | this release: at most 420 | 732 (missed, Known limitations; release 1.2: 396) | own check |
+| Core clock insertion delay | release 1.2's: at most 2.2 ns | 2.02 ns mean latency at the slow corner by sign-off (release 1.2: 1.75 ns), the shields' load on the trunk; `make clock-baseline` was not run on this release | sign-off |
+| Core clock skew with derates, slow corner | release 1.2's: at most 200 ps | 358 ps by sign-off's skew figure (release 1.2: 260 ps by that figure, 380 ps by `make clock-baseline`); missed as in release 1.2 (Designed core clock tree) | sign-off |
+| DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra rule sets clean on the release's GDS | sign-off, `make check-extra-rules` |
+| Density | the kit's rules, after fill | every rule passes but TM2.c (TopMetal2 0%, which belongs to the chip); release 1.2 failed 13 rules | `signoff/ingoda_dfe_density.toml` |
+| Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through on the routed netlist; every clock gate opened by `scan_en`; 204 spare flip-flops tied off, on no chain | own checks |
+| Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; trees of buffers held from repair | own checks |
 | Equivalence and RTL comparison | equal | pass | sign-off |
 | Bench, coverage, mutants, gate-level | pass | pass | sign-off |
-| Coupling noise on the reset, scan enable and core clock trees | none in the specification | four of 5,461 nets within 20% of the supply of their receivers' threshold (release 1.1: none of 4,375) | own check |
+| Coupling noise on the quiet trees | none in the specification; this release: the check passes on every tree | passes on 5,907 nets; smallest margins 0.269 V core clock, 0.336 V register clock, 0.428 V sample clock, 0.270 V scan enable, 0.292 V core reset, 0.406 V register reset, 0.473 V sample reset, against 0.264 V (Coupling on the quiet trees) | own check |
+| Spare cells | this release: a full group within a stated distance of every register | 1,530 spares in 102 groups of 15, 25,910 um2, 0.33 uW leakage at the typical corner; every register and clock gate within 147.0 um of a group | flow, own check |
+| Engineering changes | the flow's ECO file per block | `make eco` rehearsed on the release's layout: a metal-only change on a spare buffer (whole sign-off run SPARE_ECO) and an all-layer resize (frozen, equiv, slack, lvs and drc pass); the metal-only check passes the first and fails the second | ECO rehearsal |
 
-### Changes from release 1.1
+### Changes from release 1.2
 
-Synthesis now turns register enables into clock gates (`sg13g2_slgcp_1`, test enable on `scan_en`): 1,093 gates for 5,934 register bits, so 7,609 of the 7,864 core registers and 33 of the 37 sample registers lie behind a gate. The registers' power fell from 33.6 to 12.3 mW, and the block's from 66.0 to 43.1 mW (Clock gating in synthesis). The gates took 6.8% off the cell area, so the outline is sized anew for 52% utilization (specification, Floorplan).
+The placement holds 102 groups of spare cells on a 150 um grid, each of two scan flip-flops with reset, a mux2, three nand2, two nor2, an xor2, an a21oi, an o21ai, an a22oi, two inverters and a buffer of drive 4, fixed at legal sites with every input tied low (specification, Spare cells). Every stage stops on a spare that changed, moved or lost its tie, and repair, hold fixing and scan stitching leave them alone. `make eco` applies the block's change sets of `flow/ingoda_dfe/eco.tcl` to the routed database, either on spares alone (metal-only) or with cells added, removed or resized (all-layer), and its sign-off configurations hold the result to the release by their `[frozen]` tables (Flow guide, Engineering changes; ECO rehearsal).
 
-The core clock comes through a trunk designed from the floorplan: strong buffers 650 um apart from the port to the middle of the registers, two four-way H levels on double-width Metal4 and Metal5 to 16 taps, the tree builder below the taps, a buffer behind each small gate and balancing buffers at the branch heads (specification, Core clock tree). Insertion delay fell from about 3.0 to 1.9 ns and depth from 22 to 26 buffers to 7 to 12. Setup slack rose by 12 ps to +0.947 ns and hold buffers fell from 415 to 396; hold slack fell from +0.075 to +0.053 ns with margins carried nearer their sized values. Skew with derates fell only from 437 to 380 ps (Designed core clock tree).
+The core clock trunk's upper levels are routed at four times the minimum spacing, and a ground wire beside each straight run is drawn after routing, tied to the Metal5 ground stripes. The first H level's glitch fell from 0.328 to 0.185 V (specification, Trunk wiring). The clock gates move among their registers before the reset and scan enable trees are built, and each tree leaf spans at most 80 um on a `sg13g2_buf_4` (specification, Reset and scan enable trees). The coupling check now judges the sample and register clock trees too, and passes on every tree (Quiet trees and the trunk's shields). The shields add 0.69 mW to the clock tree and delay its H levels.
 
-Tie cells are placed by location, at most eight pins within 100 um each, and kept from repair: 569 tie cells and no buffer or inverter on a tie net, where release 1.1 had 1,250 tie cells and 487 buffers and inverters (Tie cells by location). The shift mode's functional inputs are bounded as before, and the flow's endpoint check counts an endpoint that such a bound times as constrained, since the enable multiplexers that gave eleven registers and eight gates a clocked path are gone. Wire length fell by 12% to 2,680,080 um.
+Global route repairs setup to 1.0 ns and gives the slack beyond it back as smaller cells, which brings setup to +1.068 ns where release 1.2's global route repaired only to 0.41 ns (Designed core clock tree). The rows' gaps take the kit's decap cells before detailed routing, and the GDS gets fill on the kit's filler layers, so that the density rules pass (specification, Fill; Release 1.2's layout with fill). The stages carry the margins that this release's first build sized (Release 1.3 run).
 
 ## Known limitations
 
-- The capacitance correlation target is missed (73.3% against 90%). The rule-based estimate sees the neighbours of the global routes but not the coupling that detailed routing makes. Keeping the next track free beside long nets brought it to 92.8 and 93.1% on release 1.1's candidates, but its detours broke the placement margin, the coupling allowance and, on one candidate, an SRAM input's slew limit, so it is left unset (Capacitance correlation attempts).
-- The coupling check fails on four of 5,461 nets. On the clock trunk's root and first H level, whose wires run about 1 mm on Metal4 and Metal5 at twice the spacing, the bound on the glitch comes to 0.31 to 0.33 V against thresholds of 0.54 to 0.57 V, so 0.21 to 0.25 V of margin against the 0.264 V allowance; two leaf nets of the scan enable tree, which now also reaches the 1,093 inferred gates, come within it in the same way. Wider spacing or shields on the trunk's upper levels and repeaters on those leaves were not tried.
-- The skew target of this release, 200 ps with derates at the slow corner, is missed: 380 ps. With 5% derates late and early and no credit for the common trunk, two registers 1.9 ns from the port part by 0.19 ns before any real difference between their branches, and a gate stands in front of 97% of the registers. Three trees were tried (Designed core clock tree); the spread that is left, 0.20 ns, lies inside the taps' trees and between branches that end evenly at one corner and not at the other.
-- The kit's extra DRC rule sets run apart from sign-off (`make check-extra-rules`), flat on one thread each; sets 0 and 4 take about 1.5 and 2 hours on this die. They found no marker on the GDS of releases 1.0 and 1.1 and were not run on release 1.2's, whose outline is new (Extra DRC rule sets).
-- The coupling check takes every aggressor as switching at once, without timing windows, does not judge the sample and register clock trees, and does not follow a glitch through the next buffer (Coupling on the quiet trees).
+- The capacitance correlation target is missed (72.0% against 90%). The rule-based estimate sees the neighbours of the global routes but not the coupling that detailed routing makes. Keeping the next track free beside long nets brought it to 92.8 and 93.1% on release 1.1's candidates, but its detours broke the placement margin, the coupling allowance and, on one candidate, an SRAM input's slew limit, so it is left unset (Capacitance correlation attempts).
+- The hold margin behind the clock tree is missed by 10 ps: the largest loss of a near-critical endpoint from the clock tree stage to extraction, 0.143 ns on the scan path into `g_lane[1].u_lane.acc_q_q[7]`, sizes 0.15 ns against the 0.14 ns carried. The trunk's shields are drawn after routing, so no estimate before them sees their load, and scan paths between gates hung on different trunk levels lose hold at the fast corner when they come. Carrying 0.10 ns sized 0.13 ns (run 50); carrying 0.14 ns sized 0.15 ns (run 51), since the margin moves which endpoints are near-critical.
+- At most 420 hold buffers, this release's target, is missed: 732 buffers for the hold margins above (run 51), 484 at 0.10 ns at global route (run 50) and 329 at 0.08 ns, where sign-off's hold failed by 4 ps (run 47). The cause is the same late load of the shields.
+- Power on the workload is 2.8% above release 1.2 against the 1% allowed: 44.3 against 43.1 mW. The clock tree takes 0.69 mW more, the shields' capacitance and the slower edges it gives the taps' trees, setup repair to 1.0 ns 0.36 mW and the hold buffers 0.08 mW; the decap cells leak 0.06 mW and the spares 0.3 uW. Giving the slack beyond 1.0 ns back as smaller cells held a trial without spares or decap cells to 0.5% (run 49); with them both builds of this release came to 2.8% (runs 50 and 51).
+- The skew target of release 1.2, 200 ps with derates at the slow corner, stays missed: with 5% derates late and early and no credit for the common trunk, two registers 2 ns from the port part by 0.2 ns before any real difference between their branches (Designed core clock tree).
+- Sign-off's RTL comparison failed on the first build of this release twice in a row and passed on the release build, with the same RTL and flow but for the margins. When it fails it reads the RTL a second time, optimised, and pairs none of the registers of two-dimensional arrays (3,352 in all). The first build's final netlist was proved equal to the RTL by the project's equivalence check (Release 1.3 run).
+- The fill is drawn in the GDS alone, after the flow's extraction. Timing, the coupling check and sign-off extract the routed DEF without it, so the fill's capacitance, kept the kit's fill spacing from every drawn wire, is not in any timing or noise figure.
+- The coupling check takes every aggressor as switching at once, without timing windows, and does not follow a glitch through the next buffer (Coupling on the quiet trees).
 - The feedback filter settles only under the start-up sequence of the interface specification: if it adapts while the feedforward taps are still training, it learns from wrong decisions. The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on a channel whose strongest path comes three chips late, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95% (Feedback adaptation on the late-path channel).
 - Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass).
+- No functional change has been rehearsed through an RTL patch and `make eco-synth`; the ECO rehearsal keeps the function (ECO rehearsal).
 
 ## RTL freeze
 
@@ -114,4 +121,4 @@ It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,m
 
 Other targets: `make synth` (with clock gates inferred from register enables; `CLOCK_GATING=0` leaves them out), `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS with fill on the kit's filler layers, and picture; `make check-fill-bad` must see the fill step refuse settings outside the kit's fill rules), `make trunk-picture` (the core clock trunk on the routed layout), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-spares`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Engineering changes on the released layout run with `make eco ECO=NAME` (a change set of `flow/ingoda_dfe/eco.tcl` into `build/ingoda_dfe/eco/NAME/`), `make eco-synth ECO=NAME` (synthesis of a copy patched with `eco/NAME.patch`), `make signoff-eco ECO=NAME` and `make check-metal-only ECO=NAME` (cells and layers below Metal1 against the start, `checks/eco/README.rst`, with a `-bad` twin); the flow guide describes them. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
 
-Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits; the coupling check, which bounds or simulates the glitch that neighbours can cause on each net of the reset, scan enable and core clock trees at the fast corner. `make equivalence-synth` proves the synthesized netlist equal to the RTL, with the clock gates that synthesis infers, and stood in for sign-off's RTL comparison while that failed on release 1.1. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
+Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits; the coupling check, which bounds or simulates the glitch that neighbours can cause on each net of the reset, scan enable and clock trees at the fast corner. The kit's density rules run on the filled GDS with `signoff run signoff/ingoda_dfe_density.toml --only drc` (its own folder through `--out`), apart from the main run, like the extra rule sets. `make equivalence-synth` proves the synthesized netlist equal to the RTL, with the clock gates that synthesis infers, and stood in for sign-off's RTL comparison while that failed on release 1.1. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
