@@ -139,7 +139,7 @@ detailed route stages read ``corners.tcl`` and the constraints of both modes.
      - ``route.odb``, ``.def``, ``.v``, ``route.guide``
    * - Detailed route
      - ``final``
-     - ``route.tcl``, ``layer_rc.tcl``
+     - ``route.tcl``, ``layer_rc.tcl``, the shield settings of ``clock.tcl``
      - ``final.odb``, ``.def``, ``.v``, ``final.png``
    * - Engineering change
      - ``eco``
@@ -175,7 +175,8 @@ because the outline is frozen once the RTL is. It stops on a constraint that mat
 timing check, and after the grid on a macro that is loose, outside the core, off the grid or overlapping
 another, on an unconnected supply pin and on a broken grid. Placement stitches the chains by location, one
 group of chains per clock as ``scan_chains`` gives them, rebuilds every net that drives more than ``tree_fanout`` pins named ``reset_pin`` or
-``scan_enable_pin`` as a buffer tree by location (``tree_level_fanouts``, ``tree_level_buffers``,
+``scan_enable_pin`` as a buffer tree by location, after moving every clock gate to the centre of its loads
+(``tree_level_fanouts``, ``tree_level_buffers``, leaves no wider than ``tree_leaf_span``,
 ``tree_root_buffer``, and double spacing on the reset trees from ``reset_spaced_level`` up), puts repeaters
 (``tree_repeater_buffer``) on every branch longer than ``tree_branch_limit``, keeps the trees' nets and buffers
 and the buffered port nets from later repairs, and repairs setup to ``place_setup_margin``. Before the repairs
@@ -209,9 +210,15 @@ more than ``trunk_tolerance`` before the latest at the slow corner, and not afte
 gets buffers from ``trunk_balance_cells`` at its head. The stage writes each branch's arrivals to
 ``cts_branches.rpt``.
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
-the memories' inputs to ``memory_hold_margin``. The detailed route stage fills the rows, with the decap
-cells of ``row_decaps`` wherever one fits and the kit's fill cells in the rest, routes in detail, extracts the
-block, and times it at each corner with the capacitance scaled by ``corner_capacitance`` of ``corners.tcl``.
+the memories' inputs to ``memory_hold_margin``. Global route repairs setup to ``route_setup_margin`` and, where
+``route_recover_power`` is set, gives the slack beyond it back as smaller cells. The detailed route stage fills
+the rows, with the decap cells of ``row_decaps`` wherever one fits and the kit's fill cells in the rest, routes
+in detail, and then, where ``trunk_shield_width`` is set, draws a ground wire of that width ``trunk_shield_gap``
+from each side of every straight run of the trunk's upper nets (``flow/lib/shields.py`` on the routed DEF), cut
+``trunk_shield_spacing`` clear of every other shape and tied to the ``trunk_shield_net`` stripes of Metal5 by
+``trunk_shield_via``. Your ``trunk_spacing`` must leave the room. The stage then extracts the block and times
+it at each corner with the capacitance scaled by ``corner_capacitance`` of ``corners.tcl``. The shields come
+after every repair, so the margins of the stages before must cover their load.
 
 KLayout then writes ``merged.gds`` from the routed DEF with the kit's cell and SRAM layouts, and the fill
 step (``flow/lib/fill.py``) adds fill to its top cell on the kit's filler datatypes and writes ``final.gds``,

@@ -3,7 +3,10 @@ Spare cell trial
 
 Placement now fixes 102 groups of spare cells on a 150 um grid, as the
 specification derives them (Spare cells). This trial checks that the spares
-survive every later stage unchanged, and what they cost.
+survive every later stage unchanged, and what they cost. It ran with
+groups of twelve cells; release 1.3 adds two inverters and a buffer of
+drive 4 to each group, 1,530 spares of 25,910 um2 and 0.33 uW of leakage
+at the typical corner, at 53.7% placed utilization (Release 1.3 run).
 
 Run
 ---
