@@ -63,9 +63,9 @@ foreach net $nets {
   $net setDoNotTouch 1
 }
 puts "damage: spare_005_xor2_0 removed"
-set extra [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] spare_006_inv_0]
+set extra [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] spare_006_inv_7]
 $extra setLocation {*}[[spare spare_006_mux2_0] getLocation]
 $extra setPlacementStatus PLACED
-puts "damage: spare_006_inv_0 added"
+puts "damage: spare_006_inv_7 added"
 
 write_db $::env(FLOW_BAD_ODB)
