@@ -27,7 +27,14 @@ Sign-off
    figures: ... power_mw=44.312 period_ns=7.518 setup_slack_ns=1.0682 hold_slack_ns=0.021394 ...
    SIGNOFF PASS ingoda_dfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-RELEASE_RUN
+``signoff run signoff/ingoda_dfe.toml --release -j 8`` on the same layout,
+with its own output folder:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1862 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ingoda_dfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks in ``make signoff`` gave:
 
@@ -130,6 +137,37 @@ taps' trees 0.56 mW more, fed by slower edges (the root's and first H
 level's slew at the slow corner rose from 0.16 to 0.17 ns to 0.23 to
 0.25 ns). Setup repair to 1.0 ns took the
 other logic 0.36 mW up.
+
+Spare cells
+-----------
+
+Placement fixed 102 groups of 15 spares on the 14 x 9 grid (24 grid cells
+lie in an SRAM, a halo or the keep-out), and every stage reported
+``0 spares changed or gone``. Area from the kit's LEF, leakage from its
+Liberty at the typical corner (1.20 V, 25 C):
+
+==============  =====================  =====  ==========  ============
+Kind            Cell                   Count  Area, um2   Leakage, nW
+==============  =====================  =====  ==========  ============
+``sdfrbpq``     ``sg13g2_sdfrbpq_1``   204    12,954.8    147.0
+``mux2``        ``sg13g2_mux2_1``      102    1,850.7     25.1
+``nand2``       ``sg13g2_nand2_1``     204    1,480.6     16.6
+``nand2x2``     ``sg13g2_nand2_2``     102    1,110.4     16.4
+``nor2``        ``sg13g2_nor2_1``      204    1,480.6     16.9
+``xor2``        ``sg13g2_xor2_1``      102    1,480.6     18.9
+``a21oi``       ``sg13g2_a21oi_1``     102    925.3       11.7
+``o21ai``       ``sg13g2_o21ai_1``     102    925.3       12.9
+``a22oi``       ``sg13g2_a22oi_1``     102    1,110.4     14.2
+``inv``         ``sg13g2_inv_1``       204    1,110.4     12.9
+``buf``         ``sg13g2_buf_4``       102    1,480.6     34.4
+All                                    1,530  25,909.6    326.9
+==============  =====================  =====  ==========  ============
+
+.. code-block:: text
+
+   final: 1530 spares in 102 groups, 25909.6 um2
+   final: farthest of 9099 registers and clock gates from a group is u_sequencer.modulation_q\[1\]$_DFFE_PP0P_, 147.0 um (Manhattan)
+   final: 0 spares changed or gone
 
 Extra rule sets and density
 ---------------------------
