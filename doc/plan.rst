@@ -577,13 +577,13 @@ six times the spacing                  139             239              0.341
 four times, ground shield each side    87              532              0.185
 =====================================  ==============  ===============  ==============
 
-The figures come from the coupling check on trial layouts (Release 1.3
-run). Wider spacing takes off only the same-layer part: at four times the
+The figures come from the coupling check on trial layouts (Quiet trees and
+the trunk's shields). Wider spacing takes off only the same-layer part: at four times the
 minimum the coupling fell by 17% and the glitch by 6%, and at six times
 the route changed and the glitch rose. A ground wire beside the trunk
 turns the same-layer coupling into capacitance to ground, about
 0.105 fF/um for the two, measured by extraction of one 256 um run, so the
-coupled share of the net's charge falls from about a half to a sixth and
+coupled share of the net's charge falls from about a half to a seventh and
 the glitch to 0.19 V. The trunk is therefore routed at four times the
 minimum spacing, which keeps two tracks free on each side, and after
 routing each straight run over 2 um gets a 0.21 um ground wire 0.36 um
@@ -593,10 +593,15 @@ shield is cut wherever another wire or via comes within 0.24 um, and a
 piece that can't be tied is left out.
 
 The rule costs two tracks on each side of the trunk beyond release 1.2's
-one, and about 25 mm of shield wire, 1% of the block's wiring. The shields
-add about 1.3 pF to the trunk, which the clock switches at 133 MHz: about
-0.26 mW at the typical corner, or 0.6% of the block's power, and a few
-tens of picoseconds of trunk delay, which the branch balancing takes up.
+one, and about 25 mm of shield wire, 1% of the block's wiring. The
+estimate before the release run was about 1.3 pF of load and 0.26 mW at
+the typical corner. Release 1.3's run measured more: the shields add 230
+to 280 fF to each of the root and first H level (433 to 665 fF and 402 to
+677 fF), the trunk's mean latency rose from 1.75 to 2.02 ns at the slow
+corner, and the clock tree's power from 12.98 to 13.67 mW, 1.6% of the
+block's, since the taps' trees now take slower edges too (Release 1.3
+run). Because the shields are drawn after routing, the hold margins of
+the stages before must cover the H levels' extra delay.
 The leaves of the reset and scan enable trees are limited in the same
 spirit (Reset and scan enable trees).
 
