@@ -253,7 +253,7 @@ leaving out ports, tie nets, clock nets and nets kept from repair.
      - Effect
    * - ``spare_buffer NET SHARE ?KIND?``
      - both
-     - The nearest free spare buffer (``buf_4`` by default) takes that share of the net's loads, the farthest
+     - The nearest free spare buffer (kind ``buf`` by default) takes that share of the net's loads, the farthest
        from its driver first.
    * - ``spare KIND {PIN NET ...}``
      - both
@@ -271,8 +271,9 @@ leaving out ports, tie nets, clock nets and nets kept from repair.
 
 A ``metal_only`` set changes wires alone. It may only rewire spares and other pins, and the stage stops if any
 cell has changed its master, place or orientation, or if one was added or removed. Spares are found by name
-and master: ``spare_GROUP_KIND_INDEX`` with a master of that kind (``spare_017_nand2_0`` is an
-``sg13g2_nand2_*``), and a spare is free while its inputs are on tie nets and its outputs drive nothing. The
+and master: ``spare_GROUP_KIND_INDEX`` with the master that your ``spares.tcl`` gives that kind in
+``spare_mix`` (``spare_017_nand2_0`` is an ``sg13g2_nand2_1``), and a spare is free while its inputs are on tie
+nets and its outputs drive nothing. The
 stage unties the inputs that an edit names and routes again every net whose pins changed, the tie nets
 included. An ``all_layer`` set may also add, remove and resize cells. The stage then takes the fill out,
 legalizes the new and resized cells with all other cells locked, fills the rows again and routes the nets of
@@ -292,8 +293,9 @@ flow under it. The stage extracts the start and the result and writes their slac
 
 Ingoda-DFE keeps two rehearsals besides ``main``. ``resize`` gives the weakest cell on the slowest
 functional path at the slow corner its next drive. ``spare_buffer`` lets a spare buffer take the far half of
-the loads of the longest signal net with six loads or more. Release 1.2 has no spares, so that rehearsal needs a
-start that has them, given as ``ECO_BASE``.
+the loads of the longest signal net with six loads or more. Both ran on release 1.3's layout (ECO rehearsal).
+The fill step runs on the change's GDS as on the release's, so that the metal-only check compares like with
+like.
 
 Functional changes
 ~~~~~~~~~~~~~~~~~~
