@@ -29,7 +29,27 @@ of the GDS against the start found no difference on Activ, GatPoly and
 their filler layers, Cont, pSD, DigiBnd, SRAM, NWell or the outline
 (``checks/eco/README.rst``).
 
-SIGNOFF_METAL
+The whole sign-off run of the metal-only configuration
+(``make signoff-eco ECO=spare_buffer TOOL_THREADS=3``, which reads
+``signoff/ingoda_dfe_eco_metal.toml`` with the release's synthesized
+netlist as the reference) printed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 427 s
+   PASS  frozen       8 of 8 items passed, 2389 s
+   PASS  lvs          11 of 11 items passed, 2728 s
+   PASS  slack        39 of 39 items passed, 3986 s
+   PASS  drc          3 of 3 items passed, 4384 s
+   PASS  rtl          7 of 7 items passed, 4596 s
+   PASS  routing      6 of 6 items passed, 5578 s
+   PASS  ir           2 of 2 items passed, 5709 s
+   METAL_VERDICT
+
+Its ``[frozen]`` table holds the ports, pins, pin order, outline,
+placement and base layers (the same cells in the same places) to the
+start. Setup came to +1.039 ns and hold to +0.013 ns at the fast corner,
+against the release's +1.068 and +0.021 ns.
 
 All-layer change
 ----------------

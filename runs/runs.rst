@@ -476,3 +476,21 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 995,434 um2, 54.6%
      - Release 1.3 run
+   * - 52
+     - ECO rehearsal, metal-only: a spare buffer takes half of a net's loads on run 51's layout; whole sign-off run of the metal-only configuration
+     - +1.039 (sign-off)
+     - 0
+     - +0.013 (sign-off)
+     - not recorded
+     - 0
+     - unchanged
+     - ECO rehearsal
+   * - 53
+     - ECO rehearsal, all-layer: one register resized on run 51's layout; sign-off frozen, equiv, slack, lvs and drc
+     - +1.012 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - not recorded
+     - 0
+     - 1 cell resized
+     - ECO rehearsal
