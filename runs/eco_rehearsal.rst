@@ -44,7 +44,16 @@ netlist as the reference) printed:
    PASS  rtl          7 of 7 items passed, 4596 s
    PASS  routing      6 of 6 items passed, 5578 s
    PASS  ir           2 of 2 items passed, 5709 s
-   METAL_VERDICT
+   PASS  mutants      2 of 2 items passed, 6283 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ingoda_dfe_eco_metal: run once with --record, and commit it
+   SIGNOFF FAIL ingoda_dfe_eco_metal (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check of the change passed. The record check failed because
+``runs/signoff.csv`` held no figures of the metal-only configuration: a
+change's first sign-off must record them, as ``make signoff`` records the
+release's. ``make signoff-eco`` now runs with ``--record``; the rehearsal
+was not run again with it (a whole run took 1 h 45 min here).
 
 Its ``[frozen]`` table holds the ports, pins, pin order, outline,
 placement and base layers (the same cells in the same places) to the

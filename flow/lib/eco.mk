@@ -68,10 +68,12 @@ eco-synth: $(if $(wildcard $(ECO_PATCH)),$(ECO_SYNTH))
 	@echo "eco-synth: the reference of change $(ECO) is $(ECO_SYNTH)"
 
 # Sign-off of the change, with the configuration of its kind
+# The run records the change's figures in runs/signoff.csv, as make signoff records the release's;
+# without that row a later run's record check has nothing to compare.
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_$(ECO)
 signoff-eco: eco eco-synth
 	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
-	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) --record
 
 # Cells and front-end layers of a metal-only change against its start
 check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py

@@ -52,7 +52,7 @@ All figures are from the release 1.3 run (run 51) unless another run is named. W
 | Bench, coverage, mutants, gate-level | pass | pass | sign-off |
 | Coupling noise on the quiet trees | none in the specification; this release: the check passes on every tree | passes on 5,907 nets; smallest margins 0.269 V core clock, 0.336 V register clock, 0.428 V sample clock, 0.270 V scan enable, 0.292 V core reset, 0.406 V register reset, 0.473 V sample reset, against 0.264 V (Coupling on the quiet trees) | own check |
 | Spare cells | this release: a full group within a stated distance of every register | 1,530 spares in 102 groups of 15, 25,910 um2, 0.33 uW leakage at the typical corner; every register and clock gate within 147.0 um of a group | flow, own check |
-| Engineering changes | the flow's ECO file per block | `make eco` rehearsed on the release's layout: a metal-only change on a spare buffer (whole sign-off run SPARE_ECO) and an all-layer resize (frozen, equiv, slack, lvs and drc pass); the metal-only check passes the first and fails the second | ECO rehearsal |
+| Engineering changes | the flow's ECO file per block | `make eco` rehearsed on the release's layout: a metal-only change on a spare buffer (whole sign-off run: 30 checks passed, the record check failed for want of the change's recorded figures, which `make signoff-eco` now records) and an all-layer resize (frozen, equiv, slack, lvs and drc pass); the metal-only check passes the first and fails the second | ECO rehearsal |
 
 ### Changes from release 1.2
 
