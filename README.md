@@ -13,7 +13,7 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 | 1.2 | `61b9ef8` | 42 | `make signoff`: SIGNOFF PASS, 28 passed; own checks pass but the capacitance correlation, 73.3% (open), and the coupling check, four nets (open); `signoff run --release`: SIGNOFF PASS, 29 passed, record 17 of 17 | clock gates inferred in synthesis; a designed core clock trunk with balanced branches; tie cells by location, kept from repair; outline sized anew for 52% utilization of the gated netlist |
 | 1.3 | `45a9221` | 51 | `make signoff`: SIGNOFF PASS, 29 passed; own checks pass but the capacitance correlation, 72.0% (open), and the hold margin behind the clock tree, 0.14 ns carried against 0.15 ns sized (open); `signoff run --release`: SIGNOFF PASS, 30 passed, record 17 of 17 | spare cells in the placement; the engineering change stage; a shielded clock trunk and bounded tree leaves, so the coupling check passes on every tree, the sample and register clocks' among them; decap cells and fill for the kit's density rules |
 
-Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release; after release 1.3 they also highlight the spare groups in the layout picture and rename one cell in the spare check's bad twin. All four releases build from their commits.
+Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release; after release 1.3 they also highlight the spare groups in the layout picture, rename one cell in the spare check's bad twin, and have `make signoff-eco` record a change's figures. All four releases build from their commits.
 
 Release 1.3 is commit `45a9221`, rebuilt from a clean checkout with an empty build folder by `make signoff` (run 51, 12 threads): SIGNOFF PASS, 29 checks passed. `signoff run --release` on the same layout: SIGNOFF PASS, 30 passed, its record check matching all 17 figures of `runs/signoff.csv`. The project's own checks passed except two: the capacitance correlation, 72.0% of long nets' loads within 10% of extraction against the specification's 90% (`signoff/pending`, as before), and the hold margin behind the clock tree, where the largest loss of a near-critical endpoint to extraction, 0.143 ns on one scan path, sizes 0.15 ns against the 0.14 ns carried (`signoff/pending`, Known limitations). The job's completion condition, a rebuild that signs off with every own check passing, is therefore not met. The kit's extra DRC rule sets passed on the release's GDS, and its density rules fail only on TopMetal2, which belongs to the chip. The first build of this release (run 50) failed sign-off's RTL comparison and two margin checks; both are recorded in Release 1.3 run, with releases 1.1 and 1.2 in their own records.
 
