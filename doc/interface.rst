@@ -130,14 +130,25 @@ Addr     Name              Acc   Contents
 0x03     ``OVERRUNS``      RC    sample overruns, 16 bits, saturating
 0x04     ``ERROR_DROPS``   RC    errors dropped for age or a full queue, 16 bits, saturating
 0x05     ``CHIP_COUNT``    RO    formed-chip count, 16 bits, wraps
+0x06     ``REVISION``      RO    1
 0x10     ``TAP_SELECT``    RW    bits 6:0 feedforward tap ``k`` (0 to 95), bit 7 antenna, reset 0
 0x11     ``TAP_DATA``      RW    selected feedforward tap, I in 15:0, Q in 31:16
 0x20-2F  ``FB_TAP``        RW    feedback tap ``j = addr - 0x20``, I in 15:0, Q in 31:16, reset 0
 =======  ================  ====  ======================================================
 
-RC registers are read-only, and any write clears them. A ``TAP_SELECT``
+A read of an RC register returns its count and clears it, in the same
+core cycle, and any write clears it too. An event in the cycle of the
+clearing read or write is counted in the new value, which is then 1, so no
+event is lost between two reads. A ``TAP_SELECT``
 value of ``k`` above 95 reads and writes nothing, and a ``TAP_DATA`` read
 of it returns zero.
+
+This is release 1.4 of the block. Releases 1.0 to 1.3 differ in two ways.
+A read of ``OVERRUNS`` or ``ERROR_DROPS`` leaves the count as it is, so only
+a write clears it, and an event between the read and that write is lost.
+Address 0x06 is not listed and reads 0. Software can therefore read
+``REVISION`` to tell whether a read clears the counts: it reads 1 from
+release 1.4 on.
 
 ``CONTROL``
 
@@ -233,6 +244,10 @@ Register access with no word arriving        performed at once if no pass is run
                                              an update; a pass waiting for its odd word is
                                              withdrawn after 63 cycles
 Error while the queue is full                dropped and counted in ``ERROR_DROPS``
+Overrun or dropped error in the cycle that   the read returns the count without it, and the
+a read of its counter is performed           count restarts at 1, so the event is read next time
+Overrun or dropped error in the cycle that   the count restarts at 1
+a write to its counter is performed
 ===========================================  ==================================================
 
 Resets
