@@ -54,7 +54,7 @@ netlist is byte for byte that of release 1.0 and of run 25, on both of
 which the comparison passed; sign-off's equivalence check on this run
 proves the final netlist equal to it, 7,988 of 7,988 registers and 1,540 of
 1,540 SRAM inputs; and ``make equivalence-synth`` proves it equal to the RTL
-(``eqcheck_job: equivalent (exit 0) in 25 s``). Why the comparison falls
+(the equivalence check reports it equivalent in 25 s). Why the comparison falls
 back to the reading that pairs nothing on runs 28, 30 and 31 was not found.
 
 ``signoff run --release`` on the same layout passed 28 checks, its record

@@ -77,8 +77,8 @@ on a trial with spares and shields, and not on the trials without spares
 nor on run 51, so its trigger is not known; the spare cell trial's
 netlist, with every spare removed, still failed. The project's equivalence
 check proved run 50's final netlist equal to the RTL
-(``make equivalence-place PLACED_NETLIST=build/ingoda_dfe/final.v``,
-eqcheck: EQUIVALENT in 126 s). Its own checks failed on the placement
+(``make equivalence-place PLACED_NETLIST=build/ingoda_dfe/final.v``, which
+the equivalence check reports equivalent in 126 s). Its own checks failed on the placement
 setup margin (0.36 ns carried, 0.39 ns sized) and the hold margins (0.10 ns
 carried behind the tree and at global route, 0.13 and 0.12 ns sized), and
 it had 484 hold buffers. Run 51 carries 0.40 ns of setup at placement and
