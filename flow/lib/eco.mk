@@ -3,7 +3,8 @@
 ECO ?= main
 ECO_BASE ?= $(BLOCK_BUILD)/final
 ECO_DIR := $(BLOCK_BUILD)/eco/$(ECO)
-ECO_FILES := $(STAGE_FILES) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/route.tcl
+ECO_SPARES ?= $(dir $(ECO_BASE))spares.tsv
+ECO_FILES := $(STAGE_FILES) flow/lib/eco.tcl flow/lib/eco_spares.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/route.tcl
 ECO_KIND = $(shell echo 'source flow/$(DESIGN)/eco.tcl; puts [dict get $$eco_sets($(ECO)) kind]' | tclsh 2>/dev/null)
 ECO_SIGNOFF = signoff/$(DESIGN)_eco$(if $(filter metal_only,$(ECO_KIND)),_metal).toml
 
@@ -12,6 +13,7 @@ ECO_SIGNOFF = signoff/$(DESIGN)_eco$(if $(filter metal_only,$(ECO_KIND)),_metal)
 ECO_PATCH := eco/$(ECO).patch
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_SYNTH ?= $(if $(wildcard $(ECO_PATCH)),$(ECO_SOURCE)/build/synth/$(DESIGN).v,$(SYNTH_NETLIST))
+ECO_DESIGN := $(if $(wildcard $(ECO_PATCH)),$(ECO_SOURCE)/design.signoff.json,design.json)
 
 $(ECO_DIR)/settings.txt: FORCE
 	@mkdir -p $(ECO_DIR)
@@ -21,9 +23,9 @@ $(ECO_DIR)/settings.txt: FORCE
 # The frozen layout is hashed, not made, so that a change never rebuilds the
 # layout that it starts from.
 $(ECO_DIR)/eco.stamp: $(ECO_DIR)/settings.txt FORCE
-	@for file in $(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds; do \
+	@for file in $(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds $(ECO_SPARES); do \
 	  [ -f $$file ] || { echo "eco: no frozen layout $$file, run make final or set ECO_BASE"; exit 1; }; done
-	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds $(ECO_FILES) $(ECO_DIR)/settings.txt)
+	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds $(ECO_SPARES) $(ECO_FILES) $(ECO_DIR)/settings.txt)
 
 # Copy the frozen layout as the start and apply the change set
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
@@ -31,6 +33,7 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	cp $(ECO_BASE).odb $(ECO_DIR)/start.odb
 	cp $(ECO_BASE).def $(ECO_DIR)/start.def
 	cp $(ECO_BASE).gds $(ECO_DIR)/start.gds
+	cp $(ECO_SPARES) $(ECO_DIR)/start_spares.tsv
 	FLOW_BUILD=$(ECO_DIR) FLOW_ECO=$(ECO) $(PNR) flow/lib/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
 
 # GDS of the change, filled as the release's is
@@ -59,11 +62,15 @@ $(ECO_SOURCE)/patched: $(ECO_PATCH)
 	patch -d $(ECO_SOURCE) -p1 --batch < $(ECO_PATCH)
 	touch $@
 
+# The copy's design description, naming its files from the project's root
+$(ECO_SOURCE)/design.signoff.json: $(ECO_SOURCE)/patched flow/lib/eco_design.py
+	python3 -B flow/lib/eco_design.py $(ECO_SOURCE) $@
+
 $(ECO_SOURCE)/build/synth/$(DESIGN).v: $(ECO_SOURCE)/patched
 	$(MAKE) -C $(ECO_SOURCE) synth TOOL_THREADS=$(TOOL_THREADS)
 
 # The release's netlist is only named, never made again, since the release was signed off against it
-eco-synth: $(if $(wildcard $(ECO_PATCH)),$(ECO_SYNTH))
+eco-synth: $(if $(wildcard $(ECO_PATCH)),$(ECO_SYNTH) $(ECO_DESIGN))
 	@[ -f $(ECO_SYNTH) ] || { echo "eco-synth: no netlist $(ECO_SYNTH)"; exit 1; }
 	@echo "eco-synth: the reference of change $(ECO) is $(ECO_SYNTH)"
 
@@ -73,7 +80,8 @@ eco-synth: $(if $(wildcard $(ECO_PATCH)),$(ECO_SYNTH))
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_$(ECO)
 signoff-eco: eco eco-synth
 	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
-	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) --record
+	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) \
+	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) --record
 
 # Cells and front-end layers of a metal-only change against its start
 check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py

@@ -5,6 +5,7 @@ source flow/lib/checks.tcl
 source flow/lib/corners.tcl
 source flow/lib/ties.tcl
 source flow/lib/trees.tcl
+source flow/lib/eco_spares.tcl
 source $block_dir/route.tcl
 source $block_dir/eco.tcl
 
@@ -14,8 +15,8 @@ if {![info exists eco_sets($eco_name)]} {
 }
 set eco_kind [dict get $eco_sets($eco_name) kind]
 set eco_edits [dict get $eco_sets($eco_name) edits]
-set eco_verbs(metal_only) {spare_buffer spare connect disconnect}
-set eco_verbs(all_layer) {resize add remove spare_buffer spare connect disconnect}
+set eco_verbs(metal_only) {expect spare_buffer spare connect disconnect}
+set eco_verbs(all_layer) {expect resize add remove spare_buffer spare connect disconnect}
 if {![info exists eco_verbs($eco_kind)]} {
   error "eco: change set $eco_name is of kind $eco_kind, not metal_only or all_layer"
 }
@@ -294,6 +295,27 @@ proc worst_path_cell {scene} {
 
 # Edits
 
+# Stop unless a net is driven by the named master with the given input nets
+# A change set that names the frozen layout's nets holds them to what its
+# derivation found, so that it never rewires another layout.
+proc eco_expect {net_name master inputs} {
+  set driver [[eco_net $net_name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: $net_name has no driving cell"
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "eco: $net_name is driven by [$inst getName] ([[$inst getMaster] getName]), not $master"
+  }
+  foreach {pin net} $inputs {
+    set found [[eco_iterm $inst $pin] getNet]
+    if {$found eq "NULL" || [string map {\\ ""} [$found getName]] ne $net} {
+      error "eco: [$inst getName]/$pin of $net_name is not on $net"
+    }
+  }
+  puts "eco: $net_name is [$inst getName] ($master) of $inputs, as expected"
+}
+
 proc eco_resize {name master_name} {
   set inst [eco_inst $name]
   set old [[$inst getMaster] getName]
@@ -489,14 +511,61 @@ foreach name $touched {
 }
 global_route -end_incremental
 puts "eco: [llength $touched] nets to route again"
+
+# Mark every other routed net special while the router works
+# The router rips up and reroutes neighbours of the change otherwise (1,405
+# nets, clock trunks among them, for six new connections). It keeps the wires
+# of special nets as fixed metal, and its final check counts them. A copy of
+# each wire as special wiring as well doubled every via into a cut short.
+proc wire_signature {wire} {
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set count 0
+  set sum 0
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    incr count
+    set sum [expr {($sum * 31 + [$shape xMin] + 7 * [$shape yMin] + 13 * [$shape xMax] + 17 * [$shape yMax]) % 1000000007}]
+  }
+  return "$count:$sum"
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $eco_touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $net setSpecial
+  lappend held $net [wire_signature [$net getWire]]
+}
+puts "eco: [expr {[llength $held] / 2}] routed nets held as special nets"
+
 if {[llength $touched] > 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
+
+# Release the held nets and check that their wires stand as they were
+set moved 0
+foreach {net signature} $held {
+  $net clearSpecial
+  if {[$net getWire] eq "NULL" || [wire_signature [$net getWire]] ne $signature} {
+    incr moved
+    puts "eco: FAIL held net [$net getName] changed its wiring"
+  }
+}
+if {$moved > 0} {
+  error "eco: the router changed $moved nets that the change did not touch"
+}
+puts "eco: [expr {[llength $held] / 2}] held nets keep their wiring"
 global_connect
 check_supplies
 report_to eco_antennas.rpt {check_antennas -verbose}
 check_ties eco $tree_fanout
+
+# Take the spares that the change used out of the free ones
+record_eco_spares $build/start_spares.tsv $eco_used_spares
+check_eco_spares eco $spare_mix
 
 # Stop a metal-only change that touched a cell
 # Every instance must keep its master, location and orientation.
