@@ -1,11 +1,14 @@
 # Sign-off of a metal-only engineering change on the frozen layout
 include = ["signoff/ingoda_dfe.limits.toml", "signoff/ingoda_dfe.sources.toml", "signoff/ingoda_dfe.common.toml"]
-design = "design.json"
+name = "ingoda_dfe_eco_metal-$eco"
+design = "$design"
 
-# Change set and reference netlist, which make signoff-eco sets
-# After a functional change the reference is the resynthesized netlist of the changed RTL.
+# Change set, design description and reference netlist, which make signoff-eco sets
+# After a functional change the design description names the patched copy's
+# RTL, model and bench, and the reference is that copy's synthesized netlist.
 [vars]
 eco = "main"
+design = "design.json"
 synth = "build/synth/ingoda_dfe.v"
 
 [files]
