@@ -47,9 +47,11 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/merged.gds flow/lib/fill.py flow/$(DESIGN)/fill.t
 	  --settings flow/$(DESIGN)/fill.tcl --macros "$(MACROS)" \
 	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) 2>&1 | tee $(ECO_DIR)/logs/fill.log
 
-$(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb flow/lib/picture.tcl
-	FLOW_DEF=$(ECO_DIR)/eco.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -gui -exit flow/lib/picture.tcl \
+# Pictures of the die and of the change's area, with the taken spares and their nets
+$(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb flow/lib/eco_picture.tcl
+	FLOW_DEF=$(ECO_DIR)/eco.def FLOW_SPARES=$(ECO_DIR)/spares.tsv FLOW_IMAGE=$@ \
+	  FLOW_DETAIL_IMAGE=$(ECO_DIR)/eco_detail.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -gui -exit flow/lib/eco_picture.tcl \
 	  2>&1 | tee $(ECO_DIR)/logs/picture.log
 
 eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.png
