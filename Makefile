@@ -488,10 +488,17 @@ signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_point
 OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check-correlation check-margins check-hold-margins \
   check-current-density check-coupling
 
+# The engineering change that the current release makes on the rebuilt layout
+RELEASE_ECO := read_clear
+
 signoff: synth final signoff/$(DESIGN).sources.toml
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --record || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) TOOL_THREADS=$(TOOL_THREADS) SCAN_NETLIST=$(VIEWS)/$(DESIGN).v || status=1; \
+	if [ -n "$(RELEASE_ECO)" ]; then \
+	  $(MAKE) signoff-eco ECO=$(RELEASE_ECO) TOOL_THREADS=$(TOOL_THREADS) || status=1; \
+	  $(MAKE) -k eco-checks ECO=$(RELEASE_ECO) TOOL_THREADS=$(TOOL_THREADS) || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: sign-off and own checks passed"; else echo "signoff: something failed, see above"; fi; \
 	exit $$status
 

@@ -85,6 +85,12 @@ signoff-eco: eco eco-synth
 	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) \
 	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) --record
 
+# The release bars on the change's configuration, nothing open, on the same change
+signoff-eco-release: eco eco-synth
+	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco-release: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
+	signoff run $(ECO_SIGNOFF) --release -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) \
+	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)_release
+
 # Cells and front-end layers of a metal-only change against its start
 check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(ECO_DIR)/start --result $(ECO_DIR)/eco \
@@ -117,4 +123,4 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	grep -q "^FAIL metal-only: layer .* differs" $(METAL_ONLY_BAD)/moved.log
 	@echo "check-metal-only-bad: PASS, the check failed on the resized cell and on the moved cell"
 
-.PHONY: eco eco-synth signoff-eco check-metal-only check-metal-only-bad
+.PHONY: eco eco-synth signoff-eco signoff-eco-release check-metal-only check-metal-only-bad

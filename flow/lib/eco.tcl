@@ -459,6 +459,16 @@ read_corner_parasitics $build/start
 report_corner_slack start
 set start_record [placement_record]
 
+# Count the pins on tie nets, among them every free spare's inputs
+proc tie_pin_count {} {
+  set count 0
+  foreach net [tie_nets] {
+    incr count [llength [tie_loads $net]]
+  }
+  return $count
+}
+set start_tie_pins [tie_pin_count]
+
 # Clear the rows for the new and resized cells
 if {$eco_kind eq "all_layer"} {
   remove_fillers
@@ -562,6 +572,9 @@ global_connect
 check_supplies
 report_to eco_antennas.rpt {check_antennas -verbose}
 check_ties eco $tree_fanout
+set end_tie_pins [tie_pin_count]
+report_to eco_ties.rpt [list puts [format "eco: %d pins on tie nets, %d in the start; %d spares taken, whose used inputs left them" \
+  $end_tie_pins $start_tie_pins [llength $eco_used_spares]]]
 
 # Take the spares that the change used out of the free ones
 record_eco_spares $build/start_spares.tsv $eco_used_spares
