@@ -3,10 +3,15 @@ include = ["signoff/ingoda_dfe.limits.toml", "signoff/ingoda_dfe.sources.toml"]
 design = "design.json"
 patience = 2
 
-[files]
-synth = "build/synth/ingoda_dfe.v"
+# Layout to judge, the release's unless make names an engineering change's
+[vars]
 def = "build/ingoda_dfe/final.def"
 gds = "build/ingoda_dfe/final.gds"
+
+[files]
+synth = "build/synth/ingoda_dfe.v"
+def = "$def"
+gds = "$gds"
 
 [decks]
 density = true

@@ -5,10 +5,15 @@ design = "design.json"
 # three hours that each tool gets on a die of this size, so the limit is doubled.
 patience = 2
 
-[files]
-synth = "build/synth/ingoda_dfe.v"
+# Layout to judge, the release's unless make names an engineering change's
+[vars]
 def = "build/ingoda_dfe/final.def"
 gds = "build/ingoda_dfe/final.gds"
+
+[files]
+synth = "build/synth/ingoda_dfe.v"
+def = "$def"
+gds = "$gds"
 
 [decks]
 extra_rules = true

@@ -91,6 +91,15 @@ signoff-eco-release: eco eco-synth
 	signoff run $(ECO_SIGNOFF) --release -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) \
 	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)_release
 
+# The kit's extra rule sets and density rules on the change's GDS, each in its own folder
+eco-extra-rules: $(ECO_DIR)/eco.gds
+	signoff run signoff/$(DESIGN)_extra.toml --only drc -D def=$(ECO_DIR)/eco.def -D gds=$(ECO_DIR)/eco.gds \
+	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)_extra_rules
+
+eco-density: $(ECO_DIR)/eco.gds
+	signoff run signoff/$(DESIGN)_density.toml --only drc -D def=$(ECO_DIR)/eco.def -D gds=$(ECO_DIR)/eco.gds \
+	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)_density
+
 # Cells and front-end layers of a metal-only change against its start
 check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(ECO_DIR)/start --result $(ECO_DIR)/eco \
@@ -123,4 +132,4 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	grep -q "^FAIL metal-only: layer .* differs" $(METAL_ONLY_BAD)/moved.log
 	@echo "check-metal-only-bad: PASS, the check failed on the resized cell and on the moved cell"
 
-.PHONY: eco eco-synth signoff-eco signoff-eco-release check-metal-only check-metal-only-bad
+.PHONY: eco eco-synth signoff-eco signoff-eco-release eco-extra-rules eco-density check-metal-only check-metal-only-bad
