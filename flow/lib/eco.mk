@@ -33,16 +33,35 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	cp $(ECO_BASE).gds $(ECO_DIR)/start.gds
 	FLOW_BUILD=$(ECO_DIR) FLOW_ECO=$(ECO) $(PNR) flow/lib/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
 
-# GDS of the change, filled as the release's is
+# GDS of the change
 $(ECO_DIR)/merged.gds: $(ECO_DIR)/eco.odb flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd design=$(ECO_DIR)/eco.def -rd output=$@ \
 	  -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd layouts="$(LAYOUT_GDS)" 2>&1 | tee $(ECO_DIR)/logs/gds.log
 
+# Keep the start's fill, and draw the metal fill again only where the change moved metal
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/merged.gds flow/lib/fill.py flow/$(DESIGN)/fill.tcl
 	$(PYTHON_EXE) flow/lib/fill.py --input $< --design $(ECO_DIR)/eco.def --output $@ \
 	  --settings flow/$(DESIGN)/fill.tcl --macros "$(MACROS)" \
-	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) 2>&1 | tee $(ECO_DIR)/logs/fill.log
+	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) \
+	  --start $(ECO_DIR)/start.gds --threads $(TOOL_THREADS) 2>&1 | tee $(ECO_DIR)/logs/fill.log
+
+# The change's fill must refuse a start with Activ fill over the cells and one with metal fill off its grid
+ECO_FILL_BAD := $(BUILD)/checks/eco_fill_bad
+check-eco-fill-bad: $(ECO_DIR)/merged.gds tests/cases/eco_fill_bad/damage.py
+	@mkdir -p $(ECO_FILL_BAD)
+	$(PYTHON_EXE) -B tests/cases/eco_fill_bad/damage.py $(ECO_DIR)/start.gds \
+	  $(ECO_FILL_BAD)/over_cells.gds $(ECO_FILL_BAD)/off_grid.gds
+	for case in over_cells off_grid; do \
+	  $(PYTHON_EXE) flow/lib/fill.py --input $(ECO_DIR)/merged.gds --design $(ECO_DIR)/eco.def \
+	    --output $(ECO_FILL_BAD)/$$case.out.gds --settings flow/$(DESIGN)/fill.tcl --macros "$(MACROS)" \
+	    --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) \
+	    --start $(ECO_FILL_BAD)/$$case.gds --threads $(TOOL_THREADS) > $(ECO_FILL_BAD)/$$case.log 2>&1; \
+	  status=$$?; tail -1 $(ECO_FILL_BAD)/$$case.log; \
+	  if [ $$status -eq 0 ]; then echo "check-eco-fill-bad: the fill took the start $$case"; exit 1; fi; done
+	grep -q "^fill: FAIL, Activ: 1 pieces of the start's fill lie outside the free area" $(ECO_FILL_BAD)/over_cells.log
+	grep -q "^fill: FAIL, Metal2: 1 pieces of the start's fill lie off the grid" $(ECO_FILL_BAD)/off_grid.log
+	@echo "check-eco-fill-bad: PASS, the fill refused Activ fill over the cells and metal fill off its grid"
 
 $(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb flow/lib/picture.tcl
 	FLOW_DEF=$(ECO_DIR)/eco.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -107,4 +126,4 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	grep -q "^FAIL metal-only: layer .* differs" $(METAL_ONLY_BAD)/moved.log
 	@echo "check-metal-only-bad: PASS, the check failed on the resized cell and on the moved cell"
 
-.PHONY: eco eco-synth signoff-eco check-metal-only check-metal-only-bad
+.PHONY: eco eco-synth signoff-eco check-eco-fill-bad check-metal-only check-metal-only-bad
