@@ -1,9 +1,11 @@
 # Metal-only change check
 
 import argparse
+import json
 import re
 import sys
 import time
+import tkinter
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
@@ -11,6 +13,7 @@ import klayout.db as db
 REQUIRED = ("Activ", "GatPoly", "Cont")
 INTERCONNECT = re.compile(r"^(Metal\d|TopMetal\d|Via\d|TopVia\d|NAME)$")
 SHOWN = 10
+FILLER = ".filler"
 
 
 def fail(message):
@@ -102,34 +105,57 @@ def read_names(path):
     return names
 
 
+def fill_reach(settings, rules):
+    """Clearance from drawn metal, largest square and fill space of each metal layer."""
+    tcl = tkinter.Tcl()
+    tcl.eval(f"source {{{settings}}}")
+    with open(rules) as handle:
+        rule = json.load(handle)["drc_rules"]
+    reach = {}
+    for name, entry in zip(*[iter(tcl.splitlist(tcl.eval("set fill_layers")))] * 2):
+        values = dict(zip(*[iter(tcl.splitlist(entry))] * 2))
+        clearance = {"TopMetal1": "TM1Fil_c"}.get(name, "MFil_c" if name.startswith("Metal") else None)
+        if clearance:
+            sizes = [float(size) for size in tcl.splitlist(values["sizes"])]
+            reach[name] = float(rule[clearance]) + max(sizes) + float(values["space"])
+    return reach
+
+
 def layer_index(layout, layer, datatype):
     index = layout.find_layer(layer, datatype)
     return index if index is not None else layout.insert_layer(db.LayerInfo(layer, datatype))
 
 
-def xor_layer(start, result, key, threads):
-    start_index = layer_index(start, *key)
-    result_index = layer_index(result, *key)
+def xor_layers(start, start_keys, result, result_keys, threads):
+    """XOR of the union of some layers of the start and of the result, in tiles."""
     difference = db.Region()
     processor = db.TilingProcessor()
-    processor.input("a", start, start.top_cell().cell_index(), start_index)
-    processor.input("b", result, result.top_cell().cell_index(), result_index)
+    terms = {}
+    for side, layout, keys in (("a", start, start_keys), ("b", result, result_keys)):
+        terms[side] = []
+        # A side without the layer is compared as an empty layer of the same number
+        for key in keys or (start_keys or result_keys)[:1]:
+            term = f"{side}{len(terms[side])}"
+            processor.input(term, layout, layout.top_cell().cell_index(), layer_index(layout, *key))
+            terms[side].append(term)
     processor.output("o", difference)
     processor.tile_size(400.0, 400.0)
     processor.threads = threads
-    processor.queue("_output(o, a ^ b)")
-    processor.execute(f"xor {key[0]}/{key[1]}")
+    processor.queue(f"_output(o, ({' + '.join(terms['a'])}) ^ ({' + '.join(terms['b'])}))")
+    processor.execute("xor")
     return difference
 
 
-def compare_layers(start_path, result_path, interconnect, names, threads):
-    start = db.Layout()
-    start.read(start_path)
-    result = db.Layout()
-    result.read(result_path)
-    if abs(start.dbu - result.dbu) > 1e-12:
-        fail(f"database units differ, {start.dbu} and {result.dbu}")
-        return 1
+def flat(layout, key):
+    index = layout.find_layer(*key)
+    return db.Region(layout.top_cell().begin_shapes_rec(index)) if index is not None else db.Region()
+
+
+def microns(box, dbu):
+    return f"({box.left * dbu:.3f} {box.bottom * dbu:.3f}) to ({box.right * dbu:.3f} {box.top * dbu:.3f}) um"
+
+
+def compare_layers(start, result, interconnect, names, threads):
     keys = set()
     for layout in (start, result):
         for index in layout.layer_indexes():
@@ -143,18 +169,72 @@ def compare_layers(start_path, result_path, interconnect, names, threads):
         return 1
     faults = 0
     for key in sorted(keys):
-        label = f"{names.get(key, 'unnamed')} ({key[0]}/{key[1]})"
+        name = names.get(key, "unnamed")
+        label = f"{name} ({key[0]}/{key[1]})"
         begin = time.time()
-        difference = xor_layer(start, result, key, threads)
+        difference = xor_layers(start, [key], result, [key], threads)
         count = difference.count()
+        kind = "base fill" if name.endswith(FILLER) else "layer"
         if count:
-            box = difference.bbox()
-            fail(f"layer {label} differs in {count} polygons within "
-                 f"({box.left * start.dbu:.3f} {box.bottom * start.dbu:.3f}) to "
-                 f"({box.right * start.dbu:.3f} {box.top * start.dbu:.3f}) um")
+            remark = ", so it was drawn again or moved" if kind == "base fill" else ""
+            fail(f"{kind} {label} differs in {count} polygons within {microns(difference.bbox(), start.dbu)}{remark}")
             faults += 1
+        elif kind == "base fill":
+            pieces = flat(start, key).count()
+            print(f"metal-only: base fill {label} unchanged, {pieces} pieces in both ({time.time() - begin:.0f} s)")
         else:
             print(f"metal-only: layer {label} unchanged ({time.time() - begin:.0f} s)")
+    return faults
+
+
+def compare_metal_fill(start, result, interconnect, names, reach, threads):
+    """Metal fill may differ only within reach of drawn metal that the change moved."""
+    layers = {}
+    for layout in (start, result):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer in interconnect:
+                layers.setdefault(info.layer, set()).add(info.datatype)
+    faults = 0
+    for number in sorted(layers):
+        filler = next((key for key, name in names.items() if key[0] == number and name.endswith(FILLER)), None)
+        if filler is None or filler[1] not in layers[number]:
+            continue
+        metal = names[filler][:-len(FILLER)]
+        label = f"{names[filler]} ({filler[0]}/{filler[1]})"
+        begin = time.time()
+        start_fill = flat(start, filler)
+        result_fill = flat(result, filler)
+        difference = xor_layers(start, [filler], result, [filler], threads)
+        if difference.is_empty():
+            print(f"metal-only: metal fill {label} unchanged, {start_fill.count()} pieces "
+                  f"({time.time() - begin:.0f} s)")
+            continue
+
+        # Grow the change of drawn metal by the fill's reach
+        drawn = [(number, datatype) for datatype in sorted(layers[number]) if datatype != filler[1]]
+        start_drawn = [key for key in drawn if start.find_layer(*key) is not None]
+        result_drawn = [key for key in drawn if result.find_layer(*key) is not None]
+        changed = db.Region()
+        if metal in reach and (start_drawn or result_drawn):
+            changed = xor_layers(start, start_drawn, result, result_drawn, threads)
+            changed = changed.sized(int(round(reach[metal] / start.dbu)))
+        old = start_fill.interacting(difference).count()
+        new = result_fill.interacting(difference).count()
+        outside = difference - changed
+        area = changed.area() * start.dbu * start.dbu
+        summary = (f"metal fill {label}: {old} pieces of the start and {new} of the result differ, "
+                   f"within {microns(difference.bbox(), start.dbu)}")
+        if metal not in reach:
+            fail(f"{summary}, and the fill settings give no reach for {metal}")
+            faults += 1
+        elif not outside.is_empty():
+            fail(f"{summary}, {outside.count()} polygons of it outside the {area:.0f} um2 within "
+                 f"{reach[metal]:g} um of the changed drawn metal, within {microns(outside.bbox(), start.dbu)}")
+            faults += 1
+        else:
+            print(f"metal-only: {summary}, all within {reach[metal]:g} um of the changed drawn metal "
+                  f"({area:.0f} um2, {time.time() - begin:.0f} s)")
     return faults
 
 
@@ -164,6 +244,8 @@ def main():
     parser.add_argument("--result", required=True, help="stem of the result's .def and .gds")
     parser.add_argument("--map", required=True, help="the kit's layer map")
     parser.add_argument("--layers", required=True, help="the kit's layer properties (.lyp)")
+    parser.add_argument("--fill-settings", required=True, help="the block's fill settings (fill.tcl)")
+    parser.add_argument("--fill-rules", required=True, help="the kit's rule table (.json)")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -182,14 +264,24 @@ def main():
         if metal1 is None or not names:
             fail(f"{arguments.map} or {arguments.layers} gives no Metal1 or no layer names")
             return 1
-        layer_faults = compare_layers(f"{arguments.start}.gds", f"{arguments.result}.gds", interconnect, names,
-                                      arguments.threads)
-    except (OSError, RuntimeError, ElementTree.ParseError) as error:
+        reach = fill_reach(arguments.fill_settings, arguments.fill_rules)
+        start = db.Layout()
+        start.read(f"{arguments.start}.gds")
+        result = db.Layout()
+        result.read(f"{arguments.result}.gds")
+        if abs(start.dbu - result.dbu) > 1e-12:
+            fail(f"database units differ, {start.dbu} and {result.dbu}")
+            return 1
+        layer_faults = compare_layers(start, result, interconnect, names, arguments.threads)
+        print(f"metal-only: metal fill of {arguments.result}.gds against {arguments.start}.gds")
+        fill_faults = compare_metal_fill(start, result, interconnect, names, reach, arguments.threads)
+    except (OSError, RuntimeError, ValueError, KeyError, tkinter.TclError, ElementTree.ParseError) as error:
         fail(f"can't compare the layers: {error}")
         return 1
 
-    if cell_faults or layer_faults:
-        fail(f"{cell_faults} cells changed, {layer_faults} layers below Metal1 differ")
+    if cell_faults or layer_faults or fill_faults:
+        fail(f"{cell_faults} cells changed, {layer_faults} layers below Metal1 differ, "
+             f"{fill_faults} metal fill layers differ away from the change")
         return 1
     print("metal-only: PASS")
     return 0

@@ -94,21 +94,22 @@ signoff-eco: eco eco-synth
 	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
 	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) --record
 
-# Cells and front-end layers of a metal-only change against its start
+# Cells, front-end layers and fill of a metal-only change against its start
+METAL_ONLY_ARGS = --map $(PLATFORM)/sg13g2.map --layers $(word 1,$(FILL_KIT_FILES)) \
+  --fill-settings flow/$(DESIGN)/fill.tcl --fill-rules $(word 2,$(FILL_KIT_FILES)) --threads $(TOOL_THREADS)
 check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py
-	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(ECO_DIR)/start --result $(ECO_DIR)/eco \
-	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  --threads $(TOOL_THREADS) 2>&1 | tee $(ECO_DIR)/logs/metal_only.log
+	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(ECO_DIR)/start --result $(ECO_DIR)/eco $(METAL_ONLY_ARGS) \
+	  2>&1 | tee $(ECO_DIR)/logs/metal_only.log
 
-# The check must fail on the all-layer rehearsal, made first where it is not current, and on a start with one cell moved
+# The check must fail on the all-layer rehearsal, made first where it is not current, on a start with one
+# cell moved, and on that rehearsal with its base fill moved and drawn again and a metal fill piece moved
 METAL_ONLY_BAD := $(BUILD)/checks/metal_only_bad
 METAL_ONLY_RESIZED := $(BLOCK_BUILD)/eco/resize
-check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage.py
+check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage.py tests/cases/metal_only_bad/fill_damage.py
 	$(MAKE) --no-print-directory eco ECO=resize TOOL_THREADS=$(TOOL_THREADS)
 	@mkdir -p $(METAL_ONLY_BAD)
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(METAL_ONLY_RESIZED)/start --result $(METAL_ONLY_RESIZED)/eco \
-	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  --threads $(TOOL_THREADS) > $(METAL_ONLY_BAD)/resize.log 2>&1; \
+	  $(METAL_ONLY_ARGS) > $(METAL_ONLY_BAD)/resize.log 2>&1; \
 	  status=$$?; cat $(METAL_ONLY_BAD)/resize.log; \
 	  if [ $$status -eq 0 ]; then echo "check-metal-only-bad: the check passed the resized layout"; exit 1; fi
 	grep -q "^FAIL metal-only: .* changed master" $(METAL_ONLY_BAD)/resize.log
@@ -118,12 +119,22 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	  -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd layouts="$(LAYOUT_GDS)" > $(METAL_ONLY_BAD)/gds.log 2>&1
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(METAL_ONLY_RESIZED)/start --result $(METAL_ONLY_BAD)/moved \
-	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  --threads $(TOOL_THREADS) > $(METAL_ONLY_BAD)/moved.log 2>&1; \
+	  $(METAL_ONLY_ARGS) > $(METAL_ONLY_BAD)/moved.log 2>&1; \
 	  status=$$?; cat $(METAL_ONLY_BAD)/moved.log; \
 	  if [ $$status -eq 0 ]; then echo "check-metal-only-bad: the check passed a moved cell"; exit 1; fi
 	grep -q "^FAIL metal-only: .* moved" $(METAL_ONLY_BAD)/moved.log
 	grep -q "^FAIL metal-only: layer .* differs" $(METAL_ONLY_BAD)/moved.log
-	@echo "check-metal-only-bad: PASS, the check failed on the resized cell and on the moved cell"
+	cp $(METAL_ONLY_RESIZED)/eco.def $(METAL_ONLY_BAD)/fill.def
+	$(PYTHON_EXE) -B tests/cases/metal_only_bad/fill_damage.py $(METAL_ONLY_RESIZED)/start.gds \
+	  $(METAL_ONLY_RESIZED)/eco.gds $(METAL_ONLY_BAD)/fill.gds
+	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(METAL_ONLY_RESIZED)/start --result $(METAL_ONLY_BAD)/fill \
+	  $(METAL_ONLY_ARGS) > $(METAL_ONLY_BAD)/fill.log 2>&1; \
+	  status=$$?; cat $(METAL_ONLY_BAD)/fill.log; \
+	  if [ $$status -eq 0 ]; then echo "check-metal-only-bad: the check passed the damaged fill"; exit 1; fi
+	grep -q "^FAIL metal-only: base fill Activ.filler (1/22) differs" $(METAL_ONLY_BAD)/fill.log
+	grep -q "^FAIL metal-only: base fill GatPoly.filler (5/22) differs" $(METAL_ONLY_BAD)/fill.log
+	grep -q "^FAIL metal-only: metal fill Metal2.filler (10/22): .* outside" $(METAL_ONLY_BAD)/fill.log
+	@echo "check-metal-only-bad: PASS, the check failed on the resized cell, the moved cell and the damaged fill"
 
-.PHONY: eco eco-synth signoff-eco check-eco-fill-bad check-metal-only check-metal-only-bad
+.PHONY: eco eco-synth signoff-eco check-eco-fill-bad check-metal-only \
+  check-metal-only-bad
