@@ -94,10 +94,39 @@ signoff-eco: eco eco-synth
 	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
 	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) --record
 
-# Cells, front-end layers and fill of a metal-only change against its start
+# Components and base layers of a layout, recorded in runs/ and compared with the record
+# make digest-record DIGEST_STEM=build/ingoda_dfe/final DIGEST_NAME=release_1_3_start
+# records a release. Every change starts from release 1.3 until a later release is recorded.
+DIGEST_STEM ?= $(ECO_BASE)
+DIGEST_NAME ?= start
+ECO_START_DIGEST ?= runs/release_1_3_start.digest
+DIGEST_ARGS = --map $(PLATFORM)/sg13g2.map --layers $(word 1,$(FILL_KIT_FILES)) --threads $(TOOL_THREADS)
+
+digest-record: checks/eco/digest.py
+	$(PYTHON_EXE) -B checks/eco/digest.py --stem $(DIGEST_STEM) $(DIGEST_ARGS) --write runs/$(DIGEST_NAME).digest
+
+check-eco-start: $(ECO_DIR)/eco.odb checks/eco/digest.py $(ECO_START_DIGEST)
+	$(PYTHON_EXE) -B checks/eco/digest.py --stem $(ECO_DIR)/start $(DIGEST_ARGS) --record $(ECO_START_DIGEST) \
+	  2>&1 | tee $(ECO_DIR)/logs/start_digest.log
+
+# The comparison must fail on a copy of the start with one cell moved and one Activ shape changed
+DIGEST_BAD := $(BUILD)/checks/digest_bad
+check-digest-bad: $(ECO_DIR)/eco.odb checks/eco/digest.py tests/cases/digest_bad/damage.py
+	@mkdir -p $(DIGEST_BAD)
+	$(PYTHON_EXE) -B tests/cases/metal_only_bad/damage.py $(ECO_DIR)/start.def $(DIGEST_BAD)/damaged.def
+	$(PYTHON_EXE) -B tests/cases/digest_bad/damage.py $(ECO_DIR)/start.gds $(DIGEST_BAD)/damaged.gds
+	$(PYTHON_EXE) -B checks/eco/digest.py --stem $(DIGEST_BAD)/damaged $(DIGEST_ARGS) --record $(ECO_START_DIGEST) \
+	  > $(DIGEST_BAD)/compare.log 2>&1; \
+	  status=$$?; cat $(DIGEST_BAD)/compare.log; \
+	  if [ $$status -eq 0 ]; then echo "check-digest-bad: the damaged start matched the record"; exit 1; fi
+	grep -q "^FAIL digest: component list differs" $(DIGEST_BAD)/compare.log
+	grep -q "^FAIL digest: layer Activ.drawing (1/0) differs" $(DIGEST_BAD)/compare.log
+	@echo "check-digest-bad: PASS, the comparison failed on the moved cell and the changed Activ shape"
+
+# Cells, front-end layers and fill of a metal-only change against its start, which must be the recorded one
 METAL_ONLY_ARGS = --map $(PLATFORM)/sg13g2.map --layers $(word 1,$(FILL_KIT_FILES)) \
   --fill-settings flow/$(DESIGN)/fill.tcl --fill-rules $(word 2,$(FILL_KIT_FILES)) --threads $(TOOL_THREADS)
-check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py
+check-metal-only: check-eco-start $(ECO_DIR)/eco.gds checks/eco/metal_only.py
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(ECO_DIR)/start --result $(ECO_DIR)/eco $(METAL_ONLY_ARGS) \
 	  2>&1 | tee $(ECO_DIR)/logs/metal_only.log
 
@@ -136,5 +165,5 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	grep -q "^FAIL metal-only: metal fill Metal2.filler (10/22): .* outside" $(METAL_ONLY_BAD)/fill.log
 	@echo "check-metal-only-bad: PASS, the check failed on the resized cell, the moved cell and the damaged fill"
 
-.PHONY: eco eco-synth signoff-eco check-eco-fill-bad check-metal-only \
+.PHONY: eco eco-synth signoff-eco check-eco-fill-bad digest-record check-eco-start check-digest-bad check-metal-only \
   check-metal-only-bad
