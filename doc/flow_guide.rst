@@ -294,8 +294,9 @@ flow under it. The stage extracts the start and the result and writes their slac
 Ingoda-DFE keeps two rehearsals besides ``main``. ``resize`` gives the weakest cell on the slowest
 functional path at the slow corner its next drive. ``spare_buffer`` lets a spare buffer take the far half of
 the loads of the longest signal net with six loads or more. Both ran on release 1.3's layout (ECO rehearsal).
-The fill step runs on the change's GDS as on the release's, so that the metal-only check compares like with
-like.
+The change's GDS keeps the start's fill. The fill step copies the Activ and GatPoly fill of ``start.gds`` and
+draws the metal fill again only within reach of the metal that the change moved, on the release's grid
+(``checks/eco/README.rst`` gives the reach of each layer).
 
 Functional changes
 ~~~~~~~~~~~~~~~~~~
@@ -316,7 +317,8 @@ No tool computes a functional patch, so you derive it from the changed RTL yours
    the change leaves without a load stay where they are, since a metal-only change removes no cell. An
    ``all_layer`` set uses ``add`` and ``remove`` instead.
 5. Run ``make eco ECO=NAME``, and for a metal-only set ``make check-metal-only ECO=NAME`` (see
-   ``checks/eco/README.rst``), which compares the cells and every layer below Metal1 with the start.
+   ``checks/eco/README.rst``), which first compares the start with release 1.3's recorded digest and then
+   compares the cells, every layer below Metal1 and the metal fill with the start.
 6. Run ``make signoff-eco ECO=NAME``.
 
 ``make signoff-eco`` signs off the change with ``signoff/DESIGN_eco.toml`` for an all-layer set and

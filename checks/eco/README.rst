@@ -2,19 +2,61 @@ Metal-only change check
 =======================
 
 A metal-only change must leave the layout's cells and everything under the interconnect as they were, so that
-only the metal masks are made again. ``metal_only.py`` compares the result of a change with its start, the
-frozen layout that ``make eco`` copies into the change's folder, and fails on any difference below Metal1.
+only the metal masks are made again. Two checks show this. ``digest.py`` shows that the change starts from the
+released layout, by comparing the start with a digest recorded when the release was built. ``metal_only.py``
+then compares the result of the change with that start and fails on any difference below Metal1, and on metal
+fill that differs away from the metal that the change moved.
 
 Running
 -------
 
-Run the change first, then::
+Run the change first, then the check::
 
-    make eco ECO=NAME TOOL_THREADS=4
-    make check-metal-only ECO=NAME TOOL_THREADS=4
+    make eco ECO=NAME TOOL_THREADS=3
+    make check-metal-only ECO=NAME TOOL_THREADS=3
 
-The check reads ``start.def``, ``start.gds``, ``eco.def`` and ``eco.gds`` in ``build/ingoda_dfe/eco/NAME`` and
-writes its log to ``logs/metal_only.log`` there. On Ingoda-DFE it takes about a minute on four threads.
+``make check-metal-only`` runs ``make check-eco-start`` first, which compares ``start.def`` and ``start.gds``
+with ``runs/release_1_3_start.digest``. The check then reads ``start.def``, ``start.gds``, ``eco.def`` and
+``eco.gds`` in ``build/ingoda_dfe/eco/NAME``. The logs are ``logs/start_digest.log`` and
+``logs/metal_only.log`` there. On Ingoda-DFE with three threads the digest takes about two minutes, with about
+8 GB in its largest process, and the check under two minutes.
+
+The change's fill
+-----------------
+
+``make eco`` fills ``eco.gds`` from the start's fill instead of filling it again. The fill step
+(``flow/lib/fill.py`` with ``--start``) copies the Activ and GatPoly fill of ``start.gds`` unchanged, and
+stops if a copied piece no longer lies in the free area of the change's layout. On each metal layer it takes
+the XOR of the drawn metal (every datatype but the filler) of the start and of the change, and grows it by
+the layer's reach:
+
+================  ==================  ===============  ==========  =======
+Layer             Clearance to metal  Largest square   Fill space  Reach
+================  ==================  ===============  ==========  =======
+Metal1 to Metal3  0.42 um             5 um             0.6 um      6.02 um
+Metal4            0.42 um             5 um             1.0 um      6.42 um
+Metal5            0.42 um             5 um             1.5 um      6.92 um
+TopMetal1         3.0 um              10 um            5.0 um      18 um
+================  ==================  ===============  ==========  =======
+
+The clearance comes from the kit's rules ``MFil_c`` and ``TM1Fil_c``, and the squares and space from
+``flow/ingoda_dfe/fill.tcl``. A fill piece is at most the largest square across. A piece that the new metal's
+clearance touches therefore lies wholly within clearance plus largest square of the change. Start pieces wholly
+inside the grown area are removed, and the others are kept. A kept piece reaches into the grown area by at most
+the largest square and stays at least clearance plus fill space away from the changed metal. The grown area is
+then filled again as the release fills a layer, on the same grid (inset from the die's corner by the layer's
+edge margin), and clear of the kept pieces by the fill space. The step stops if a start piece lies off that
+grid or a kept piece comes within the clearance of drawn metal. Kept and new pieces together must pass the
+release's width, space and size checks. For each layer the log gives the changed area and the pieces removed,
+drawn and kept, for example on the ``spare_buffer`` rehearsal::
+
+    fill: [  62.3 s] Metal2: drawn metal changed, 168726 um2 within 6.02 um of it in (352.915,169.395;1991.885,1135.545), 1564 pieces of the start removed
+    fill: [  66.6 s] Metal2: 41962 pieces, 740233 um2, 26.6% of the die
+    fill: [  66.6 s] Metal2: 1569 pieces drawn, 40393 kept from the start
+
+On that rehearsal the step takes about 100 s on three threads. Without ``--start`` it fills the release as
+before. ``make check-eco-fill-bad ECO=NAME`` must see the step stop on a start with an Activ fill square among
+the cells and on one with a Metal2 fill square moved 0.3 um off the grid.
 
 What is compared
 ----------------
@@ -31,7 +73,9 @@ is compared, and each is named from the kit's layer properties (``sg13g2.lyp``).
 Layer               GDS number   Drawn by
 ==================  ===========  ================================================
 Activ               1/0          cells
+Activ.filler        1/22         the fill step
 GatPoly             5/0          cells
+GatPoly.filler      5/22         the fill step
 Cont                6/0          cells (contacts up to Metal1)
 pSD                 14/0         cells
 DigiBnd             16/0         cells (boundary of the digital area)
@@ -42,17 +86,50 @@ prBoundary          189/4        cell outlines and the die
 ==================  ===========  ================================================
 
 A layer that appears in only one of the files is compared against an empty one. The check fails when a layer
-differs anywhere, and prints the number of differing polygons and the box around them.
+differs anywhere, and prints the number of differing polygons and the box around them. The base layers' fill
+gets a line of its own, such as ``base fill Activ.filler (1/22) unchanged, 3435 pieces in both``.
+
+Last, the metal fill of each interconnect layer is compared. Where it differs, the check grows the XOR of the
+layer's drawn metal by the reach in the table above (from the same rules and settings), reports how many fill
+pieces of the start and of the result differ and the box they lie in, and fails if any difference lies outside
+the grown area.
 
 A check that can't run fails: a DEF without a ``COMPONENTS`` section, a component line that can't be read, a
-layer map without Metal1, or a start GDS without Activ, GatPoly and Cont shapes.
+layer map without Metal1, a start GDS without Activ, GatPoly and Cont shapes, or fill settings that can't be
+read.
 
-Checking the checker
---------------------
+The start's digest
+------------------
 
-``make check-metal-only-bad`` runs the check twice and passes only when both runs fail:
+A digest record holds one SHA-256 for the component list of a DEF and one for each GDS layer below Metal1. The
+component list is every component's name, master, placement status, location in um and orientation, one line
+each, sorted, so that the DEF's layout of lines and its unit do not matter. A layer is flattened and merged,
+and its boundary, cut into maximal straight segments in nm, is sorted, so that any GDS of the same masks gives
+the same digest whatever its hierarchy or order of shapes. A flattened copy of release 1.3's GDS with its
+shapes shuffled gives the recorded digests, and so does the ``spare_buffer`` rehearsal's result.
+
+Record a released layout with::
+
+    make digest-record DIGEST_STEM=build/ingoda_dfe/final DIGEST_NAME=release_1_3_start TOOL_THREADS=3
+
+which writes ``runs/release_1_3_start.digest``. Its first line names the generator. Do not edit it by hand. The committed record was taken from release 1.3's release run (run 51). ``make check-eco-start
+ECO=NAME`` compares the change's start with the record that ``ECO_START_DIGEST`` names, and names every layer
+that differs. Set ``ECO_START_DIGEST`` once a later release is recorded.
+
+Checking the checks
+-------------------
+
+``make check-metal-only-bad`` runs the check three times and passes only when each run fails:
 
 * on the all-layer rehearsal, which the target runs first where it is not current (``make eco ECO=resize``), and
-  in which one cell takes a larger drive, so that its master and the layers under it differ, and
+  in which one cell takes a larger drive, so that its master and the layers under it differ,
 * on a copy of that rehearsal's start in which ``tests/cases/metal_only_bad/damage.py`` moves one logic cell by
-  one site, with its GDS written by the flow's own GDS step.
+  one site, with its GDS written by the flow's own GDS step, and
+* on a copy of the rehearsal's result in which ``tests/cases/metal_only_bad/fill_damage.py`` moves one Activ
+  fill piece by 1 um, draws every GatPoly fill piece again 0.1 um smaller on each side and moves the Metal2
+  fill piece farthest from the change by 1 um. The run must fail on both base fill layers and on Metal2 fill
+  outside the grown area.
+
+``make check-digest-bad ECO=NAME`` compares a copy of the change's start with the record, with one logic cell
+moved by a site and one Activ shape of one cell moved by 10 nm (``tests/cases/digest_bad/damage.py``), and
+passes only when the component list and Activ both fail.

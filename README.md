@@ -119,6 +119,6 @@ make ci
 
 It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, the reset domain check, each with its failure on a bad case, the endpoint check's failure on shift constraints without the functional inputs' bound, the tie net check's failure on a damaged layout, the hold margin check's failure on a bad case, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL and the equivalence check's failure on a netlist with one gate's enable inverted, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth` (with clock gates inferred from register enables; `CLOCK_GATING=0` leaves them out), `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS with fill on the kit's filler layers, and picture; `make check-fill-bad` must see the fill step refuse settings outside the kit's fill rules), `make trunk-picture` (the core clock trunk on the routed layout), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-spares`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Engineering changes on the released layout run with `make eco ECO=NAME` (a change set of `flow/ingoda_dfe/eco.tcl` into `build/ingoda_dfe/eco/NAME/`), `make eco-synth ECO=NAME` (synthesis of a copy patched with `eco/NAME.patch`), `make signoff-eco ECO=NAME` and `make check-metal-only ECO=NAME` (cells and layers below Metal1 against the start, `checks/eco/README.rst`, with a `-bad` twin); the flow guide describes them. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
+Other targets: `make synth` (with clock gates inferred from register enables; `CLOCK_GATING=0` leaves them out), `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS with fill on the kit's filler layers, and picture; `make check-fill-bad` must see the fill step refuse settings outside the kit's fill rules), `make trunk-picture` (the core clock trunk on the routed layout), `make views` (for hand-off: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-spares`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Engineering changes on the released layout run with `make eco ECO=NAME` (a change set of `flow/ingoda_dfe/eco.tcl` into `build/ingoda_dfe/eco/NAME/`), `make eco-synth ECO=NAME` (synthesis of a copy patched with `eco/NAME.patch`), `make signoff-eco ECO=NAME` and `make check-metal-only ECO=NAME` (the start against release 1.3's recorded digest, then cells, layers below Metal1 and metal fill against the start, `checks/eco/README.rst`, with a `-bad` twin, as have `check-eco-fill-bad` and `check-digest-bad`; `make digest-record` records a release's digest in `runs/`); the flow guide describes them. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
 
 Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits; the coupling check, which bounds or simulates the glitch that neighbours can cause on each net of the reset, scan enable and clock trees at the fast corner. The kit's density rules run on the filled GDS with `signoff run signoff/ingoda_dfe_density.toml --only drc` (its own folder through `--out`), apart from the main run, like the extra rule sets. `make equivalence-synth` proves the synthesized netlist equal to the RTL, with the clock gates that synthesis infers, and stood in for sign-off's RTL comparison while that failed on release 1.1. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
