@@ -36,16 +36,35 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	cp $(ECO_SPARES) $(ECO_DIR)/start_spares.tsv
 	FLOW_BUILD=$(ECO_DIR) FLOW_ECO=$(ECO) $(PNR) flow/lib/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
 
-# GDS of the change, filled as the release's is
+# GDS of the change
 $(ECO_DIR)/merged.gds: $(ECO_DIR)/eco.odb flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd design=$(ECO_DIR)/eco.def -rd output=$@ \
 	  -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd layouts="$(LAYOUT_GDS)" 2>&1 | tee $(ECO_DIR)/logs/gds.log
 
+# Keep the start's fill, and draw the metal fill again only where the change moved metal
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/merged.gds flow/lib/fill.py flow/$(DESIGN)/fill.tcl
 	$(PYTHON_EXE) flow/lib/fill.py --input $< --design $(ECO_DIR)/eco.def --output $@ \
 	  --settings flow/$(DESIGN)/fill.tcl --macros "$(MACROS)" \
-	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) 2>&1 | tee $(ECO_DIR)/logs/fill.log
+	  --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) \
+	  --start $(ECO_DIR)/start.gds --threads $(TOOL_THREADS) 2>&1 | tee $(ECO_DIR)/logs/fill.log
+
+# The change's fill must refuse a start with Activ fill over the cells and one with metal fill off its grid
+ECO_FILL_BAD := $(BUILD)/checks/eco_fill_bad
+check-eco-fill-bad: $(ECO_DIR)/merged.gds tests/cases/eco_fill_bad/damage.py
+	@mkdir -p $(ECO_FILL_BAD)
+	$(PYTHON_EXE) -B tests/cases/eco_fill_bad/damage.py $(ECO_DIR)/start.gds \
+	  $(ECO_FILL_BAD)/over_cells.gds $(ECO_FILL_BAD)/off_grid.gds
+	for case in over_cells off_grid; do \
+	  $(PYTHON_EXE) flow/lib/fill.py --input $(ECO_DIR)/merged.gds --design $(ECO_DIR)/eco.def \
+	    --output $(ECO_FILL_BAD)/$$case.out.gds --settings flow/$(DESIGN)/fill.tcl --macros "$(MACROS)" \
+	    --layers $(word 1,$(FILL_KIT_FILES)) --rules $(word 2,$(FILL_KIT_FILES)) \
+	    --start $(ECO_FILL_BAD)/$$case.gds --threads $(TOOL_THREADS) > $(ECO_FILL_BAD)/$$case.log 2>&1; \
+	  status=$$?; tail -1 $(ECO_FILL_BAD)/$$case.log; \
+	  if [ $$status -eq 0 ]; then echo "check-eco-fill-bad: the fill took the start $$case"; exit 1; fi; done
+	grep -q "^fill: FAIL, Activ: 1 pieces of the start's fill lie outside the free area" $(ECO_FILL_BAD)/over_cells.log
+	grep -q "^fill: FAIL, Metal2: 1 pieces of the start's fill lie off the grid" $(ECO_FILL_BAD)/off_grid.log
+	@echo "check-eco-fill-bad: PASS, the fill refused Activ fill over the cells and metal fill off its grid"
 
 # Pictures of the die and of the change's area, with the taken spares and their nets
 $(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb flow/lib/eco_picture.tcl
@@ -100,21 +119,51 @@ eco-density: $(ECO_DIR)/eco.gds
 	signoff run signoff/$(DESIGN)_density.toml --only drc -D def=$(ECO_DIR)/eco.def -D gds=$(ECO_DIR)/eco.gds \
 	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)_density
 
-# Cells and front-end layers of a metal-only change against its start
-check-metal-only: $(ECO_DIR)/eco.gds checks/eco/metal_only.py
-	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(ECO_DIR)/start --result $(ECO_DIR)/eco \
-	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  --threads $(TOOL_THREADS) 2>&1 | tee $(ECO_DIR)/logs/metal_only.log
+# Components and base layers of a layout, recorded in runs/ and compared with the record
+# make digest-record DIGEST_STEM=build/ingoda_dfe/final DIGEST_NAME=release_1_3_start
+# records a release. Every change starts from release 1.3 until a later release is recorded.
+DIGEST_STEM ?= $(ECO_BASE)
+DIGEST_NAME ?= start
+ECO_START_DIGEST ?= runs/release_1_3_start.digest
+DIGEST_ARGS = --map $(PLATFORM)/sg13g2.map --layers $(word 1,$(FILL_KIT_FILES)) --threads $(TOOL_THREADS)
 
-# The check must fail on the all-layer rehearsal, made first where it is not current, and on a start with one cell moved
+digest-record: checks/eco/digest.py
+	$(PYTHON_EXE) -B checks/eco/digest.py --stem $(DIGEST_STEM) $(DIGEST_ARGS) --write runs/$(DIGEST_NAME).digest
+
+check-eco-start: $(ECO_DIR)/eco.odb checks/eco/digest.py $(ECO_START_DIGEST)
+	$(PYTHON_EXE) -B checks/eco/digest.py --stem $(ECO_DIR)/start $(DIGEST_ARGS) --record $(ECO_START_DIGEST) \
+	  2>&1 | tee $(ECO_DIR)/logs/start_digest.log
+
+# The comparison must fail on a copy of the start with one cell moved and one Activ shape changed
+DIGEST_BAD := $(BUILD)/checks/digest_bad
+check-digest-bad: $(ECO_DIR)/eco.odb checks/eco/digest.py tests/cases/digest_bad/damage.py
+	@mkdir -p $(DIGEST_BAD)
+	$(PYTHON_EXE) -B tests/cases/metal_only_bad/damage.py $(ECO_DIR)/start.def $(DIGEST_BAD)/damaged.def
+	$(PYTHON_EXE) -B tests/cases/digest_bad/damage.py $(ECO_DIR)/start.gds $(DIGEST_BAD)/damaged.gds
+	$(PYTHON_EXE) -B checks/eco/digest.py --stem $(DIGEST_BAD)/damaged $(DIGEST_ARGS) --record $(ECO_START_DIGEST) \
+	  > $(DIGEST_BAD)/compare.log 2>&1; \
+	  status=$$?; cat $(DIGEST_BAD)/compare.log; \
+	  if [ $$status -eq 0 ]; then echo "check-digest-bad: the damaged start matched the record"; exit 1; fi
+	grep -q "^FAIL digest: component list differs" $(DIGEST_BAD)/compare.log
+	grep -q "^FAIL digest: layer Activ.drawing (1/0) differs" $(DIGEST_BAD)/compare.log
+	@echo "check-digest-bad: PASS, the comparison failed on the moved cell and the changed Activ shape"
+
+# Cells, front-end layers and fill of a metal-only change against its start, which must be the recorded one
+METAL_ONLY_ARGS = --map $(PLATFORM)/sg13g2.map --layers $(word 1,$(FILL_KIT_FILES)) \
+  --fill-settings flow/$(DESIGN)/fill.tcl --fill-rules $(word 2,$(FILL_KIT_FILES)) --threads $(TOOL_THREADS)
+check-metal-only: check-eco-start $(ECO_DIR)/eco.gds checks/eco/metal_only.py
+	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(ECO_DIR)/start --result $(ECO_DIR)/eco $(METAL_ONLY_ARGS) \
+	  2>&1 | tee $(ECO_DIR)/logs/metal_only.log
+
+# The check must fail on the all-layer rehearsal, made first where it is not current, on a start with one
+# cell moved, and on that rehearsal with its base fill moved and drawn again and a metal fill piece moved
 METAL_ONLY_BAD := $(BUILD)/checks/metal_only_bad
 METAL_ONLY_RESIZED := $(BLOCK_BUILD)/eco/resize
-check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage.py
+check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage.py tests/cases/metal_only_bad/fill_damage.py
 	$(MAKE) --no-print-directory eco ECO=resize TOOL_THREADS=$(TOOL_THREADS)
 	@mkdir -p $(METAL_ONLY_BAD)
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(METAL_ONLY_RESIZED)/start --result $(METAL_ONLY_RESIZED)/eco \
-	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  --threads $(TOOL_THREADS) > $(METAL_ONLY_BAD)/resize.log 2>&1; \
+	  $(METAL_ONLY_ARGS) > $(METAL_ONLY_BAD)/resize.log 2>&1; \
 	  status=$$?; cat $(METAL_ONLY_BAD)/resize.log; \
 	  if [ $$status -eq 0 ]; then echo "check-metal-only-bad: the check passed the resized layout"; exit 1; fi
 	grep -q "^FAIL metal-only: .* changed master" $(METAL_ONLY_BAD)/resize.log
@@ -124,12 +173,22 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	  -rd lyt=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd layouts="$(LAYOUT_GDS)" > $(METAL_ONLY_BAD)/gds.log 2>&1
 	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(METAL_ONLY_RESIZED)/start --result $(METAL_ONLY_BAD)/moved \
-	  --map $(PLATFORM)/sg13g2.map --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-	  --threads $(TOOL_THREADS) > $(METAL_ONLY_BAD)/moved.log 2>&1; \
+	  $(METAL_ONLY_ARGS) > $(METAL_ONLY_BAD)/moved.log 2>&1; \
 	  status=$$?; cat $(METAL_ONLY_BAD)/moved.log; \
 	  if [ $$status -eq 0 ]; then echo "check-metal-only-bad: the check passed a moved cell"; exit 1; fi
 	grep -q "^FAIL metal-only: .* moved" $(METAL_ONLY_BAD)/moved.log
 	grep -q "^FAIL metal-only: layer .* differs" $(METAL_ONLY_BAD)/moved.log
-	@echo "check-metal-only-bad: PASS, the check failed on the resized cell and on the moved cell"
+	cp $(METAL_ONLY_RESIZED)/eco.def $(METAL_ONLY_BAD)/fill.def
+	$(PYTHON_EXE) -B tests/cases/metal_only_bad/fill_damage.py $(METAL_ONLY_RESIZED)/start.gds \
+	  $(METAL_ONLY_RESIZED)/eco.gds $(METAL_ONLY_BAD)/fill.gds
+	$(PYTHON_EXE) -B checks/eco/metal_only.py --start $(METAL_ONLY_RESIZED)/start --result $(METAL_ONLY_BAD)/fill \
+	  $(METAL_ONLY_ARGS) > $(METAL_ONLY_BAD)/fill.log 2>&1; \
+	  status=$$?; cat $(METAL_ONLY_BAD)/fill.log; \
+	  if [ $$status -eq 0 ]; then echo "check-metal-only-bad: the check passed the damaged fill"; exit 1; fi
+	grep -q "^FAIL metal-only: base fill Activ.filler (1/22) differs" $(METAL_ONLY_BAD)/fill.log
+	grep -q "^FAIL metal-only: base fill GatPoly.filler (5/22) differs" $(METAL_ONLY_BAD)/fill.log
+	grep -q "^FAIL metal-only: metal fill Metal2.filler (10/22): .* outside" $(METAL_ONLY_BAD)/fill.log
+	@echo "check-metal-only-bad: PASS, the check failed on the resized cell, the moved cell and the damaged fill"
 
-.PHONY: eco eco-synth signoff-eco signoff-eco-release eco-extra-rules eco-density check-metal-only check-metal-only-bad
+.PHONY: eco eco-synth signoff-eco signoff-eco-release eco-extra-rules eco-density check-eco-fill-bad digest-record \
+  check-eco-start check-digest-bad check-metal-only check-metal-only-bad
