@@ -34,6 +34,22 @@ proc covers {box x1 y1 x2 y2} {
   return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
 }
 
+# Run a script on each shape of a routed wire
+# The database gives a wire's shapes only path by path through an iterator, which fills one shape in turn.
+proc each_wire_shape {wire name script} {
+  upvar 1 $name shape
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      uplevel 1 $script
+    }
+  }
+}
+
 # Targets of the floorplan and scan plan
 set target_utilization 0.52
 set target_aspect 1.6
@@ -171,7 +187,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach {shape} [$wire getShapes] {
+    each_wire_shape $wire shape {
       if {[overlaps $shape $kx1 $ky1 $kx2 $ky2]} {
         incr wires
       }
@@ -586,7 +602,7 @@ foreach bterm [signal_ports] {
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    each_wire_shape $wire shape {
       set layer [$shape getTechLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
         lappend high "net [$net getName] on [$layer getName]"
