@@ -201,9 +201,13 @@ $(BLOCK_BUILD)/place.png: $(BLOCK_BUILD)/place.odb flow/lib/picture.tcl
 	  2>&1 | tee $(LOGS)/picture.log
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BLOCK_BUILD)/place.odb
-	FLOW_DEF=$(BLOCK_BUILD)/place.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
-	  checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+# CHECK_LAYOUT names the database and DEF that the layout checks read, without the extension.
+CHECK_LAYOUT ?= $(BLOCK_BUILD)/place
+CHECK_LOGS ?= $(LOGS)
+
+check-floorplan: $(CHECK_LAYOUT).odb
+	FLOW_DEF=$(CHECK_LAYOUT).def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/floorplan_check.tcl 2>&1 | tee $(CHECK_LOGS)/floorplan_check.log
 
 # The same check must fail on a damaged layout
 BAD_CASE := tests/cases/floorplan_bad
@@ -224,10 +228,11 @@ CHECKS_BUILD := $(BUILD)/checks
 
 # CI shifts the placed netlist, and make signoff the routed one without physical cells
 SCAN_NETLIST ?= $(BLOCK_BUILD)/place.v
+SCAN_WORK ?= $(CHECKS_BUILD)/scan_shift
 
 check-scan: $(BLOCK_BUILD)/place.odb $(SCAN_NETLIST)
 	VERILATE="$(VERILATE)" TOOL_THREADS=$(TOOL_THREADS) \
-	  bash checks/scan_shift/run.sh $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_shift
+	  bash checks/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_WORK)
 
 # The scan check must fail on a cut chain and on a flop that can't shift
 check-scan-bad: $(BLOCK_BUILD)/place.odb
@@ -235,10 +240,15 @@ check-scan-bad: $(BLOCK_BUILD)/place.odb
 	  bash tests/cases/scan_shift_bad/run.sh $(BLOCK_BUILD)/place.v $(CHECKS_BUILD)/scan_shift_bad
 
 # No unknown output after reset, in the RTL and the placed netlist
+# RESET_X_SOURCE is the project folder whose RTL is simulated.
+RESET_X_SOURCE ?= .
+RESET_X_NETLIST ?= $(BLOCK_BUILD)/place.v
+RESET_X_WORK ?= $(CHECKS_BUILD)/reset_xcheck
+
 check-reset-x: $(BLOCK_BUILD)/place.odb
 	@status=0; \
-	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh rtl . $(CHECKS_BUILD)/reset_xcheck/rtl || status=1; \
-	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh netlist $(BLOCK_BUILD)/place.v $(CHECKS_BUILD)/reset_xcheck/netlist \
+	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh rtl $(RESET_X_SOURCE) $(RESET_X_WORK)/rtl || status=1; \
+	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh netlist $(RESET_X_NETLIST) $(RESET_X_WORK)/netlist \
 	  || status=1; \
 	if [ $$status -eq 0 ]; then echo "check-reset-x: PASS"; else echo "check-reset-x: FAIL"; fi; \
 	exit $$status
@@ -251,9 +261,9 @@ check-reset-x-bad:
 	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash tests/cases/reset_xcheck_bad/run.sh $(CHECKS_BUILD)/reset_xcheck_bad
 
 # Only its own domain's reset clears a register, apart from synchronizer first stages
-check-reset-domains: $(BLOCK_BUILD)/place.odb
-	FLOW_DEF=$(BLOCK_BUILD)/place.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
-	  checks/reset_domains.tcl 2>&1 | tee $(LOGS)/reset_domains.log
+check-reset-domains: $(CHECK_LAYOUT).odb
+	FLOW_DEF=$(CHECK_LAYOUT).def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/reset_domains.tcl 2>&1 | tee $(CHECK_LOGS)/reset_domains.log
 
 # The reset domain check must fail on a register cleared by another domain's reset
 RESET_BAD_CASE := tests/cases/reset_domains_bad
@@ -269,8 +279,8 @@ check-reset-domains-bad: $(BLOCK_BUILD)/place.odb
 	tclsh $(RESET_BAD_CASE)/expect.tcl $(RESET_BAD_CASE)/expected.txt $(LOGS)/reset_domains_bad.log
 
 # No buffer or inverter on a tie net, and no tie cell over the fanout limit
-check-ties: $(BLOCK_BUILD)/place.odb
-	FLOW_ODB=$< FLOW_CHECK_NAME=check $(PNR) checks/ties.tcl 2>&1 | tee $(LOGS)/ties_check.log
+check-ties: $(CHECK_LAYOUT).odb
+	FLOW_ODB=$< FLOW_CHECK_NAME=check $(PNR) checks/ties.tcl 2>&1 | tee $(CHECK_LOGS)/ties_check.log
 
 # The tie check must fail on a buffered tie net, an overloaded tie cell and a net open to repair
 TIES_BAD_CASE := tests/cases/ties_bad

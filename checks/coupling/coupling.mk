@@ -1,6 +1,7 @@
 # Coupling noise on the reset, scan enable and clock trees
 
 COUPLING_FROM ?= $(BLOCK_BUILD)
+COUPLING_DEF ?= $(COUPLING_FROM)/final.def
 COUPLING_WORK ?= $(BUILD)/checks/coupling
 COUPLING_BAD := tests/cases/coupling_bad
 COUPLING_THRESHOLDS := checks/coupling/thresholds.tsv
@@ -30,7 +31,7 @@ coupling_extract = FLOW_BUILD=$(COUPLING_FROM) FLOW_TECH_DIR=$(COUPLING_FROM)/te
   COUPLING_WORK=$(2) COUPLING_DEF=$(1) COUPLING_EXTRACT_HOOK=$(COUPLING_EXTRACTION) $(PNR) checks/coupling/extract.tcl
 
 # Extract the routed block with every coupling, trace the trees and time the block at the fast corner
-$(COUPLING_WORK)/trees.tsv: $(COUPLING_FROM)/final.def checks/coupling/extract.tcl $(COUPLING_EXTRACTION) $(CORNER_FILES) \
+$(COUPLING_WORK)/trees.tsv: $(COUPLING_DEF) checks/coupling/extract.tcl $(COUPLING_EXTRACTION) $(CORNER_FILES) \
   $(KIT_LISTS)/dont_use.txt
 	@mkdir -p $(COUPLING_WORK)
 	$(call coupling_extract,$<,$(COUPLING_WORK)) > $(COUPLING_WORK)/extract.log 2>&1 \
@@ -60,7 +61,7 @@ check-coupling-bad: $(COUPLING_WORK)/trees.tsv $(COUPLING_THRESHOLDS) $(COUPLING
 	-$(call coupling_noise,$(COUPLING_WORK)/trees.tsv,$(COUPLING_WORK)/fast.spef,$(COUPLING_THRESHOLDS),$(COUPLING_WORK)/bad/good) \
 	  --bound-only > $(COUPLING_WORK)/bad/good.log 2>&1
 	python3 -B $(COUPLING_BAD)/damage.py --work $(COUPLING_WORK) --thresholds $(COUPLING_THRESHOLDS) \
-	  --table $(COUPLING_WORK)/bad/good/nets.tsv --def $(COUPLING_FROM)/final.def --out $(COUPLING_WORK)/bad
+	  --table $(COUPLING_WORK)/bad/good/nets.tsv --def $(COUPLING_DEF) --out $(COUPLING_WORK)/bad
 	@status=0; \
 	for case in $(COUPLING_BAD_CASES); do \
 	  bad=$(COUPLING_WORK)/bad/$$case; \
