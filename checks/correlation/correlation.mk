@@ -1,6 +1,10 @@
 # Parasitic correlation and setup margins
 
 CORRELATION_FROM ?= $(BLOCK_BUILD)
+# Routed database and DEF that are extracted, without the extension
+CORRELATION_FINAL ?= $(CORRELATION_FROM)/final
+# DEF that a change started from, whose added nets have no global route
+CORRELATION_START ?=
 CORRELATION_WORK ?= $(BUILD)/correlation
 CORRELATION_LAYER_RC ?= flow/$(DESIGN)/layer_rc.tcl
 CORRELATION_STAGES := place cts route
@@ -11,12 +15,12 @@ CORRELATION_BAD := tests/cases/correlation_bad
 
 # Stage databases are read from CORRELATION_FROM, so a copied run can be measured too
 correlation_env = FLOW_BUILD=$(CORRELATION_FROM) FLOW_TECH_DIR=$(CORRELATION_FROM)/technology FLOW_THREADS=$(TOOL_THREADS) \
-  CORRELATION_WORK=$(1)
+  CORRELATION_WORK=$(1) CORRELATION_FINAL=$(CORRELATION_FINAL)
 
 # Extract the routed block at the slow corner and time it
-$(CORRELATION_WORK)/extracted.spef: $(CORRELATION_FROM)/final.odb checks/correlation/extract.tcl $(CORRELATION_TOOLS)
+$(CORRELATION_WORK)/extracted.spef: $(CORRELATION_FINAL).odb checks/correlation/extract.tcl $(CORRELATION_TOOLS)
 	@mkdir -p $(CORRELATION_WORK)
-	$(call correlation_env,$(CORRELATION_WORK)) CORRELATION_DEF=$(CORRELATION_FROM)/final.def \
+	$(call correlation_env,$(CORRELATION_WORK)) CORRELATION_DEF=$(CORRELATION_FINAL).def \
 	  openroad -no_init -no_splash -exit -threads $(TOOL_THREADS) checks/correlation/extract.tcl \
 	  2>&1 | tee $(CORRELATION_WORK)/extract.log
 
@@ -27,9 +31,9 @@ $(CORRELATION_WORK)/route_lengths.tsv: $(CORRELATION_FROM)/route.odb checks/corr
 
 # Table each net's routed and global-route lengths by layer against its extraction
 $(CORRELATION_WORK)/nets.csv: $(CORRELATION_WORK)/extracted.spef $(CORRELATION_WORK)/route_lengths.tsv $(CORRELATION_PYTHON)
-	python3 -B checks/correlation/fit.py table --def $(CORRELATION_FROM)/final.def --spef $< \
+	python3 -B checks/correlation/fit.py table --def $(CORRELATION_FINAL).def --spef $< \
 	  --lef $(CORRELATION_LEFS) --lengths $(CORRELATION_WORK)/route_lengths.tsv \
-	  --loads $(CORRELATION_WORK)/extracted_loads.tsv --table $@
+	  --loads $(CORRELATION_WORK)/extracted_loads.tsv --table $@ $(if $(CORRELATION_START),--start-def $(CORRELATION_START))
 
 # Fit the layer values and write them for the flow
 correlation-fit: $(CORRELATION_WORK)/nets.csv
@@ -121,7 +125,8 @@ HOLD_SCENES := func_slow func_fast shift_slow shift_fast
 HOLD_TABLES := $(foreach stage,$(HOLD_STAGES),$(foreach scene,$(HOLD_SCENES),$(CORRELATION_WORK)/$(stage)_$(scene).tsv))
 
 define hold_table
-$(CORRELATION_WORK)/$(1)_$(2)_$(3).tsv: $(CORRELATION_FROM)/$(if $(filter extracted,$(1)),final,$(1)).odb $(CORRELATION_WORK)/extracted.spef \
+$(CORRELATION_WORK)/$(1)_$(2)_$(3).tsv: $(if $(filter extracted,$(1)),$(CORRELATION_FINAL),$(CORRELATION_FROM)/$(1)).odb \
+  $(CORRELATION_WORK)/extracted.spef \
   checks/correlation/hold.tcl $(CORRELATION_LAYER_RC) $(ESTIMATE_RULES)
 	$$(call correlation_env,$(CORRELATION_WORK)) CORRELATION_STAGE=$(1) CORRELATION_MODE=$(2) CORRELATION_CORNER=$(3) \
 	  CORRELATION_LAYER_RC=$(CORRELATION_LAYER_RC) $$(PNR) checks/correlation/hold.tcl > $(CORRELATION_WORK)/hold_$(1)_$(2)_$(3).log 2>&1 \
@@ -138,7 +143,7 @@ CARRIED_HOLD_MARGINS = cts=$(call hold_margin,clock,clock) route=$(call hold_mar
 check-hold-margins: $(HOLD_TABLES)
 	python3 -B checks/correlation/hold_margins.py --work $(CORRELATION_WORK) --carried $(CARRIED_HOLD_MARGINS) \
 	  2>&1 | tee $(CORRELATION_WORK)/hold_margins.rpt
-	$(call correlation_env,$(CORRELATION_WORK)) HOLD_STAGE=final $(PNR) checks/correlation/hold_buffers.tcl 2>&1 \
+	$(call correlation_env,$(CORRELATION_WORK)) HOLD_DATABASE=$(CORRELATION_FINAL).odb $(PNR) checks/correlation/hold_buffers.tcl 2>&1 \
 	  | grep "^hold_buffers:" | tee -a $(CORRELATION_WORK)/hold_margins.rpt
 
 # The hold margin check must fail where an endpoint that met its margin fails after extraction

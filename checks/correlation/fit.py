@@ -22,6 +22,8 @@ def write_table(args):
     clocks = set(parasitics.clock_nets(args.def_file))
     estimated = parasitics.route_lengths(args.lengths)
     loads = parasitics.net_loads(args.loads)
+    start = parasitics.net_names(args.start_def) if args.start_def else None
+    added = []
     with open(args.table, "w", newline="") as handle:
         out = csv.writer(handle)
         out.writerow(["net", "kind", *parasitics.METALS, *parasitics.CUTS, "capacitance_pf", "resistance_ohm",
@@ -29,6 +31,10 @@ def write_table(args):
         count = 0
         for net, (lengths, cuts) in sorted(routes.items()):
             if net not in extracted or sum(lengths.values()) == 0:
+                continue
+            # A net that a change added to the routed layout has no global route of its own
+            if net not in estimated and start is not None and net not in start:
+                added.append(net)
                 continue
             if net not in estimated or net not in loads:
                 raise SystemExit(f"FAIL fit: routed net {net} has no global route or no pin load")
@@ -40,6 +46,8 @@ def write_table(args):
                           *(f"{estimated[net].get(m, 0.0):.3f}" for m in parasitics.METALS),
                           f"{loads[net][0]:.6g}"])
             count += 1
+    if added:
+        print(f"fit: {len(added)} routed nets that {args.start_def} lacks left out: {', '.join(added)}")
     print(f"fit: {count} routed nets of {len(routes)} tabled in {args.table}")
 
 
@@ -285,6 +293,7 @@ def main():
     table.add_argument("--lengths", required=True, help="global-route lengths by layer")
     table.add_argument("--loads", required=True, help="pin and wire capacitance by net from the extracted timing")
     table.add_argument("--table", required=True)
+    table.add_argument("--start-def", help="DEF that a change started from; routed nets that it lacks are left out")
     values = steps.add_parser("fit")
     values.add_argument("--table", required=True)
     values.add_argument("--first-order", required=True)

@@ -15,7 +15,7 @@ foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 if {$stage eq "extracted"} {
-  read_db $build/final.odb
+  read_db $::env(CORRELATION_FINAL).odb
 } else {
   read_db $build/$stage.odb
 }

@@ -1,9 +1,9 @@
 # Hold buffers by class
 
 source flow/lib/start.tcl
-set stage $::env(HOLD_STAGE)
+set database $::env(HOLD_DATABASE)
 read_libraries
-read_db $build/$stage.odb
+read_db $database
 set block [ord::get_db_block]
 
 # Follow a net through buffers to the pins that it serves
@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
   set key [join $classes +]
   dict incr counts $key
 }
-puts "hold_buffers: $total hold buffers in $stage"
+puts "hold_buffers: $total hold buffers in [file rootname [file tail $database]]"
 foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "hold_buffers: %6d %s" $count $key]
 }

@@ -118,6 +118,14 @@ def clock_nets(path):
     return [plain(name) for name in re.findall(r"^\s*-\s+(\S+)[^;]*?\+ USE CLOCK", nets, re.M)]
 
 
+def net_names(path):
+    """Every net of the DEF."""
+    with open(path) as handle:
+        text = handle.read()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)[1]
+    return {plain(name) for name in re.findall(r"^\s*-\s+(\S+)", nets, re.M)}
+
+
 def route_lengths(path):
     """Length in um on each metal as the global-route estimate sees it, by net."""
     with open(path) as handle:
