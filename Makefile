@@ -319,7 +319,11 @@ route: $(BLOCK_BUILD)/route.odb
 final: $(BLOCK_BUILD)/final.gds $(BLOCK_BUILD)/final.png
 
 # Hand-off views of the routed block
-VIEWS := $(BLOCK_BUILD)/views
+# VIEW_SOURCE names the database and GDS that the views are written from, without the extension. Views of
+# another layout, such as an engineering change's, go beside it with their logs, and their checks apart.
+VIEW_SOURCE ?= $(BLOCK_BUILD)/final
+VIEWS ?= $(dir $(VIEW_SOURCE))views
+VIEW_LOGS ?= $(dir $(VIEW_SOURCE))logs
 VIEW_CORNERS := slow typ fast
 SHIFT_VIEW_CORNERS := slow fast
 TYP_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -327,28 +331,32 @@ TYP_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_
 VIEW_LIBS_slow := $(filter %.lib,$(KIT_FILES))
 VIEW_LIBS_typ := $(TYP_KIT_FILES)
 VIEW_LIBS_fast := $(FAST_KIT_FILES)
-VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER_FILES) flow/$(DESIGN)/route.tcl \
+VIEW_FILES := $(VIEW_SOURCE).odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER_FILES) flow/$(DESIGN)/route.tcl \
   flow/$(DESIGN)/views.tcl $(CONSTRAINT_FILES) $(TYP_KIT_FILES)
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 MODEL_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 SHIFT_MODEL_VIEWS := $(SHIFT_VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_shift_%.lib)
-VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_CHECKS ?= $(if $(filter $(BLOCK_BUILD)/final,$(VIEW_SOURCE)),$(BUILD)/checks/views,$(dir $(VIEW_SOURCE))view_checks)
 VIEW_TOLERANCE := 0.05
 
 # Abstract, netlists, parasitics of each corner and constraints of each mode
+view_env = FLOW_VIEW_SOURCE=$(VIEW_SOURCE).odb FLOW_VIEWS=$(VIEWS)
+
 $(LAYOUT_VIEWS) &: $(VIEW_FILES) flow/lib/views.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
-	$(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views.log
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(view_env) $(PNR) flow/lib/views.tcl 2>&1 | tee $(VIEW_LOGS)/views.log
 
 # Timing model of one mode and corner, alone in its session
 $(MODEL_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
-	FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+	$(view_env) FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 \
+	  | tee $(VIEW_LOGS)/timing_model_$*.log
 
 $(SHIFT_MODEL_VIEWS): $(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
-	FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_shift_$*.log
+	$(view_env) FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 \
+	  | tee $(VIEW_LOGS)/timing_model_shift_$*.log
 
 # GDS with the kit's cell and SRAM layouts merged in
-$(VIEWS)/$(DESIGN).gds: $(BLOCK_BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_SOURCE).gds
 	cp $< $@
 
 views: $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(SHIFT_MODEL_VIEWS) $(VIEWS)/$(DESIGN).gds

@@ -7,11 +7,11 @@ source $block_dir/views.tcl
 # Load this corner alone
 # With several corners loaded, the fast model takes the slow clock-to-output and hides hold misses at the chip.
 set corner $::env(FLOW_VIEW_CORNER)
-set views $build/views
+set views $::env(FLOW_VIEWS)
 foreach lib [dict get $view_libs $corner] {
   read_liberty $lib
 }
-read_db $build/final.odb
+read_db $::env(FLOW_VIEW_SOURCE)
 read_spef $views/${design}_$corner.spef
 
 # Pick the mode's constraints and model name

@@ -5,10 +5,10 @@ source flow/lib/corners.tcl
 source $block_dir/route.tcl
 source $block_dir/views.tcl
 
-set views $build/views
+set views $::env(FLOW_VIEWS)
 file mkdir $views
 read_libraries
-read_db $build/final.odb
+read_db $::env(FLOW_VIEW_SOURCE)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
