@@ -116,3 +116,6 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	@echo "check-metal-only-bad: PASS, the check failed on the resized cell and on the moved cell"
 
 .PHONY: eco eco-synth signoff-eco check-metal-only check-metal-only-bad
+
+# Own checks and hand-off views of a change
+include checks/eco/checks.mk
