@@ -125,5 +125,42 @@ check-eco-spares-bad:
 	  if [ $$status -eq 0 ]; then echo "check-eco-spares-bad: the check passed a wrong record"; exit 1; fi
 	tclsh tests/cases/reset_domains_bad/expect.tcl tests/cases/eco_spares_bad/expected.txt $(ECO_CHECKS)/spares_bad/check.log
 
-.PHONY: eco-checks check-eco-summary-bad check-eco-floorplan-bad check-eco-spares-bad
-.PHONY: $(ECO_CHECK_NAMES:%=eco-check-%)
+# Hand-off views of the change, written from its database beside it, and their checks
+eco-view-views:
+	$(eco_make) $(ECO_VIEW_SETTINGS) views
+
+eco-view-lef eco-view-gds eco-view-sdc eco-view-timing: eco-view-%:
+	$(eco_make) $(ECO_VIEW_SETTINGS) check-views-$*
+
+# The change's abstract must equal the release's, each written by the same step from its own database
+# The release's is written into the work folder, so that the release's views stay as they were handed off.
+ECO_RELEASE_VIEWS := $(ECO_CHECKS)/release_views
+eco-view-lef-equal:
+	@mkdir -p $(ECO_CHECKS)/logs
+	$(eco_make) $(ECO_VIEW_SETTINGS) $(ECO_VIEWS)/$(DESIGN).lef
+	$(eco_make) VIEWS=$(ECO_RELEASE_VIEWS) VIEW_LOGS=$(ECO_CHECKS)/logs $(ECO_RELEASE_VIEWS)/$(DESIGN).lef
+	python3 -B checks/eco/lef_equal.py --reference $(ECO_RELEASE_VIEWS)/$(DESIGN).lef --result $(ECO_VIEWS)/$(DESIGN).lef \
+	  --design $(DESIGN) 2>&1 | tee $(ECO_CHECKS)/logs/lef_equal.log
+
+# The comparison must pass a banner of its own and fail on a pin moved by 0.01 um
+check-eco-lef-equal-bad:
+	@mkdir -p $(ECO_CHECKS)/lef_equal_bad
+	python3 -B tests/cases/lef_equal_bad/damage.py $(ECO_VIEWS)/$(DESIGN).lef $(ECO_CHECKS)/lef_equal_bad/banner.lef \
+	  $(ECO_CHECKS)/lef_equal_bad/moved.lef
+	python3 -B checks/eco/lef_equal.py --reference $(ECO_VIEWS)/$(DESIGN).lef --result $(ECO_CHECKS)/lef_equal_bad/banner.lef \
+	  --design $(DESIGN) | tail -n 2
+	python3 -B checks/eco/lef_equal.py --reference $(ECO_VIEWS)/$(DESIGN).lef --result $(ECO_CHECKS)/lef_equal_bad/moved.lef \
+	  --design $(DESIGN) > $(ECO_CHECKS)/lef_equal_bad/moved.log 2>&1; \
+	  status=$$?; cat $(ECO_CHECKS)/lef_equal_bad/moved.log; \
+	  if [ $$status -eq 0 ]; then echo "check-eco-lef-equal-bad: the comparison passed a moved pin"; exit 1; fi
+	tclsh tests/cases/reset_domains_bad/expect.tcl tests/cases/lef_equal_bad/expected.txt $(ECO_CHECKS)/lef_equal_bad/moved.log
+
+ECO_VIEW_NAMES := views lef gds sdc timing lef-equal
+
+eco-views:
+	$(call eco_steps,$(ECO_CHECKS)/view_steps,$(ECO_VIEW_NAMES),eco-views,eco-view-)
+	@echo "eco-views: change $(ECO), views in $(ECO_VIEWS), logs in $(ECO_CHECKS)/view_steps"
+	python3 -B checks/eco/summary.py --work $(ECO_CHECKS)/view_steps --checks $(ECO_VIEW_NAMES) --name eco-views
+
+.PHONY: eco-checks eco-views check-eco-summary-bad check-eco-floorplan-bad check-eco-spares-bad check-eco-lef-equal-bad
+.PHONY: $(ECO_CHECK_NAMES:%=eco-check-%) $(ECO_VIEW_NAMES:%=eco-view-%)
