@@ -56,3 +56,106 @@ Checking the checker
   in which one cell takes a larger drive, so that its master and the layers under it differ, and
 * on a copy of that rehearsal's start in which ``tests/cases/metal_only_bad/damage.py`` moves one logic cell by
   one site, with its GDS written by the flow's own GDS step.
+
+Own checks and views of a change
+================================
+
+A release is signed off together with the project's own checks, and a change to it must pass them again.
+``make eco-checks`` runs each of release 1.3's own checks on the change's result, and ``make eco-views``
+writes the hand-off views from the change's database and checks them. Both read the result of ``make eco``
+and never make it again, nor any stage of the release.
+
+Running
+-------
+
+Make the change, its patched copy and the sign-off run that gives the supply currents first::
+
+    make eco ECO=NAME TOOL_THREADS=4
+    make eco-synth ECO=NAME TOOL_THREADS=4
+    make signoff-eco ECO=NAME TOOL_THREADS=4
+    make eco-checks ECO=NAME TOOL_THREADS=4
+    make eco-views ECO=NAME TOOL_THREADS=4
+
+Only the IR and power groups of sign-off are needed for the current density check, and you can run them
+alone with ``signoff run`` and ``--only ir,power`` into ``build/signoff/eco_NAME``. Each check runs in a make
+of its own, and its log and exit status go to ``build/checks/eco_NAME``. Each verdict is printed as the
+check ends, and the run ends with a summary of all of them. On release 1.4's change a first run of
+``make eco-checks`` took 12 minutes on three threads, the change's layout views included, and ``make
+eco-views`` then took 5 minutes on four.
+
+What each check reads
+---------------------
+
+=====================  =========================================================================
+Check                  Input on the change
+=====================  =========================================================================
+``floorplan``          ``eco.def``
+``scan``               the change's netlist without physical cells, from its views
+``reset-x``            the patched copy's RTL in ``source/`` and ``eco.v``
+``reset-domains``      ``eco.def``
+``ties``               ``eco.odb``
+``spares``             ``eco.odb`` and the change's ``spares.tsv``, which marks the spares taken
+``current-density``    ``eco.def`` and ``build/signoff/eco_NAME/ir``
+``coupling``           ``eco.def``
+``correlation``        the extraction of ``eco.def`` against the release's global route
+``margins``            the extraction of ``eco.def`` against the release's stage estimates
+``hold-margins``       the extraction of ``eco.odb`` against the release's stage estimates
+=====================  =========================================================================
+
+The release's targets take their inputs from variables, which keep the release's files as defaults:
+``CHECK_LAYOUT`` and ``CHECK_LOGS`` for the floorplan, reset domain and tie checks, ``SCAN_WORK``,
+``RESET_X_SOURCE``, ``RESET_X_NETLIST`` and ``RESET_X_WORK``, ``COUPLING_DEF``, and ``CORRELATION_FINAL``
+and ``CORRELATION_START`` for the correlation records. The spare check after a change is
+``checks/eco/spares.tcl``, which holds the free spares to their ties and the taken ones to their use.
+
+Nets that the change added have no global route in the release. The correlation table leaves out every
+routed net that ``start.def`` lacks and names them, and any other net without a global route still fails.
+
+Verdicts
+--------
+
+A check passes when it exits with 0 and has printed its result lines. Two checks may fail on the items that
+release 1.3 lists in ``signoff/pending`` alone, and are then reported as ``PENDING``: the correlation on the
+capacitance share, and the hold margins on the margin behind the clock tree. Any other failure line in
+them, or a key that the pending list no longer holds, fails the run.
+
+The floorplan check's utilization judges the placed cells against the outline. On the routed layout it also
+counts the fill, decap, clock tree and repair cells of the later stages (97.4% on release 1.3's own
+``final.def``), and a metal-only change keeps every cell, so this item is shown and not judged. The check
+is then reported as ``PARTIAL`` when every other item passes.
+
+Views
+-----
+
+``make views`` writes the views from ``VIEW_SOURCE``, a database and GDS without the extension, which is
+``build/ingoda_dfe/final`` by default. The views of another source go into a ``views`` folder beside it,
+their logs into the ``logs`` folder there, and their checks into its ``view_checks`` folder unless you set
+``VIEW_CHECKS``. ``make eco-views`` sets these for the change, with its checks in
+``build/checks/eco_NAME/views``, and runs ``check-views-lef``, ``-gds``, ``-sdc`` and ``-timing`` on them.
+
+The change must not alter the abstract that the chip places. ``eco-views`` writes release 1.3's abstract
+again from ``final.odb`` into ``build/checks/eco_NAME/release_views`` with the same step, and
+``checks/eco/lef_equal.py`` compares the two line by line. Only comment lines are left out, since they carry
+the writer's banner. A difference is printed with its pin or section and both lines.
+
+Checking the checks
+-------------------
+
+Each of these must see its check fail:
+
+==============================  ====================================================================
+Target                          Bad input
+==============================  ====================================================================
+``check-eco-summary-bad``       a listed check that fails on another item too, a floorplan check
+                                that fails on a chain beside its utilization, and a check that did
+                                not run
+``check-eco-floorplan-bad``     the change's DEF with a signal wire in the keep-out and one on
+                                TopMetal1
+``check-eco-spares-bad``        the change's spare record with a taken spare set free and a free
+                                spare set taken
+``check-eco-lef-equal-bad``     the change's abstract with one pin moved up by 0.01 um, after the
+                                same abstract with another banner has passed
+==============================  ====================================================================
+
+The floorplan check's items on signal wires judge nothing on a placed layout, which has no wires, so their
+bad input is the routed one.
