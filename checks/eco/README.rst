@@ -79,9 +79,9 @@ Make the change, its patched copy and the sign-off run that gives the supply cur
 Only the IR and power groups of sign-off are needed for the current density check, and you can run them
 alone with ``signoff run`` and ``--only ir,power`` into ``build/signoff/eco_NAME``. Each check runs in a make
 of its own, and its log and exit status go to ``build/checks/eco_NAME``. Each verdict is printed as the
-check ends, and the run ends with a summary of all of them. On release 1.4's change a first run of
-``make eco-checks`` took 12 minutes on three threads, the change's layout views included, and ``make
-eco-views`` then took 5 minutes on four.
+check ends, and the run ends with a summary of all of them. On release 1.4's change, with empty work
+folders and four threads, ``make eco-checks`` took 6 minutes (the change's layout views included) and ``make
+eco-views`` 5 minutes.
 
 What each check reads
 ---------------------
