@@ -201,9 +201,13 @@ $(BLOCK_BUILD)/place.png: $(BLOCK_BUILD)/place.odb flow/lib/picture.tcl
 	  2>&1 | tee $(LOGS)/picture.log
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BLOCK_BUILD)/place.odb
-	FLOW_DEF=$(BLOCK_BUILD)/place.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
-	  checks/floorplan_check.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+# CHECK_LAYOUT names the database and DEF that the layout checks read, without the extension.
+CHECK_LAYOUT ?= $(BLOCK_BUILD)/place
+CHECK_LOGS ?= $(LOGS)
+
+check-floorplan: $(CHECK_LAYOUT).odb
+	FLOW_DEF=$(CHECK_LAYOUT).def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/floorplan_check.tcl 2>&1 | tee $(CHECK_LOGS)/floorplan_check.log
 
 # The same check must fail on a damaged layout
 BAD_CASE := tests/cases/floorplan_bad
@@ -224,10 +228,11 @@ CHECKS_BUILD := $(BUILD)/checks
 
 # CI shifts the placed netlist, and make signoff the routed one without physical cells
 SCAN_NETLIST ?= $(BLOCK_BUILD)/place.v
+SCAN_WORK ?= $(CHECKS_BUILD)/scan_shift
 
 check-scan: $(BLOCK_BUILD)/place.odb $(SCAN_NETLIST)
 	VERILATE="$(VERILATE)" TOOL_THREADS=$(TOOL_THREADS) \
-	  bash checks/scan_shift/run.sh $(SCAN_NETLIST) $(CHECKS_BUILD)/scan_shift
+	  bash checks/scan_shift/run.sh $(SCAN_NETLIST) $(SCAN_WORK)
 
 # The scan check must fail on a cut chain and on a flop that can't shift
 check-scan-bad: $(BLOCK_BUILD)/place.odb
@@ -235,10 +240,15 @@ check-scan-bad: $(BLOCK_BUILD)/place.odb
 	  bash tests/cases/scan_shift_bad/run.sh $(BLOCK_BUILD)/place.v $(CHECKS_BUILD)/scan_shift_bad
 
 # No unknown output after reset, in the RTL and the placed netlist
+# RESET_X_SOURCE is the project folder whose RTL is simulated.
+RESET_X_SOURCE ?= .
+RESET_X_NETLIST ?= $(BLOCK_BUILD)/place.v
+RESET_X_WORK ?= $(CHECKS_BUILD)/reset_xcheck
+
 check-reset-x: $(BLOCK_BUILD)/place.odb
 	@status=0; \
-	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh rtl . $(CHECKS_BUILD)/reset_xcheck/rtl || status=1; \
-	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh netlist $(BLOCK_BUILD)/place.v $(CHECKS_BUILD)/reset_xcheck/netlist \
+	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh rtl $(RESET_X_SOURCE) $(RESET_X_WORK)/rtl || status=1; \
+	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash checks/reset_xcheck/run.sh netlist $(RESET_X_NETLIST) $(RESET_X_WORK)/netlist \
 	  || status=1; \
 	if [ $$status -eq 0 ]; then echo "check-reset-x: PASS"; else echo "check-reset-x: FAIL"; fi; \
 	exit $$status
@@ -251,9 +261,9 @@ check-reset-x-bad:
 	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash tests/cases/reset_xcheck_bad/run.sh $(CHECKS_BUILD)/reset_xcheck_bad
 
 # Only its own domain's reset clears a register, apart from synchronizer first stages
-check-reset-domains: $(BLOCK_BUILD)/place.odb
-	FLOW_DEF=$(BLOCK_BUILD)/place.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
-	  checks/reset_domains.tcl 2>&1 | tee $(LOGS)/reset_domains.log
+check-reset-domains: $(CHECK_LAYOUT).odb
+	FLOW_DEF=$(CHECK_LAYOUT).def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/reset_domains.tcl 2>&1 | tee $(CHECK_LOGS)/reset_domains.log
 
 # The reset domain check must fail on a register cleared by another domain's reset
 RESET_BAD_CASE := tests/cases/reset_domains_bad
@@ -269,8 +279,8 @@ check-reset-domains-bad: $(BLOCK_BUILD)/place.odb
 	tclsh $(RESET_BAD_CASE)/expect.tcl $(RESET_BAD_CASE)/expected.txt $(LOGS)/reset_domains_bad.log
 
 # No buffer or inverter on a tie net, and no tie cell over the fanout limit
-check-ties: $(BLOCK_BUILD)/place.odb
-	FLOW_ODB=$< FLOW_CHECK_NAME=check $(PNR) checks/ties.tcl 2>&1 | tee $(LOGS)/ties_check.log
+check-ties: $(CHECK_LAYOUT).odb
+	FLOW_ODB=$< FLOW_CHECK_NAME=check $(PNR) checks/ties.tcl 2>&1 | tee $(CHECK_LOGS)/ties_check.log
 
 # The tie check must fail on a buffered tie net, an overloaded tie cell and a net open to repair
 TIES_BAD_CASE := tests/cases/ties_bad
@@ -309,7 +319,11 @@ route: $(BLOCK_BUILD)/route.odb
 final: $(BLOCK_BUILD)/final.gds $(BLOCK_BUILD)/final.png
 
 # Hand-off views of the routed block
-VIEWS := $(BLOCK_BUILD)/views
+# VIEW_SOURCE names the database and GDS that the views are written from, without the extension. Views of
+# another layout, such as an engineering change's, go beside it with their logs, and their checks apart.
+VIEW_SOURCE ?= $(BLOCK_BUILD)/final
+VIEWS ?= $(dir $(VIEW_SOURCE))views
+VIEW_LOGS ?= $(dir $(VIEW_SOURCE))logs
 VIEW_CORNERS := slow typ fast
 SHIFT_VIEW_CORNERS := slow fast
 TYP_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -317,28 +331,32 @@ TYP_KIT_FILES := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_
 VIEW_LIBS_slow := $(filter %.lib,$(KIT_FILES))
 VIEW_LIBS_typ := $(TYP_KIT_FILES)
 VIEW_LIBS_fast := $(FAST_KIT_FILES)
-VIEW_FILES := $(BLOCK_BUILD)/final.odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER_FILES) flow/$(DESIGN)/route.tcl \
+VIEW_FILES := $(VIEW_SOURCE).odb $(FLOW_SETUP) flow/lib/start.tcl $(CORNER_FILES) flow/$(DESIGN)/route.tcl \
   flow/$(DESIGN)/views.tcl $(CONSTRAINT_FILES) $(TYP_KIT_FILES)
 LAYOUT_VIEWS := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.spef))
 MODEL_VIEWS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 SHIFT_MODEL_VIEWS := $(SHIFT_VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_shift_%.lib)
-VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_CHECKS ?= $(if $(filter $(BLOCK_BUILD)/final,$(VIEW_SOURCE)),$(BUILD)/checks/views,$(dir $(VIEW_SOURCE))view_checks)
 VIEW_TOLERANCE := 0.05
 
 # Abstract, netlists, parasitics of each corner and constraints of each mode
+view_env = FLOW_VIEW_SOURCE=$(VIEW_SOURCE).odb FLOW_VIEWS=$(VIEWS)
+
 $(LAYOUT_VIEWS) &: $(VIEW_FILES) flow/lib/views.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
-	$(PNR) flow/lib/views.tcl 2>&1 | tee $(LOGS)/views.log
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(view_env) $(PNR) flow/lib/views.tcl 2>&1 | tee $(VIEW_LOGS)/views.log
 
 # Timing model of one mode and corner, alone in its session
 $(MODEL_VIEWS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
-	FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+	$(view_env) FLOW_VIEW_MODE=func FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 \
+	  | tee $(VIEW_LOGS)/timing_model_$*.log
 
 $(SHIFT_MODEL_VIEWS): $(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_FILES) flow/lib/timing_model.tcl
-	FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_shift_$*.log
+	$(view_env) FLOW_VIEW_MODE=shift FLOW_VIEW_CORNER=$* $(PNR) flow/lib/timing_model.tcl 2>&1 \
+	  | tee $(VIEW_LOGS)/timing_model_shift_$*.log
 
 # GDS with the kit's cell and SRAM layouts merged in
-$(VIEWS)/$(DESIGN).gds: $(BLOCK_BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_SOURCE).gds
 	cp $< $@
 
 views: $(LAYOUT_VIEWS) $(MODEL_VIEWS) $(SHIFT_MODEL_VIEWS) $(VIEWS)/$(DESIGN).gds

@@ -192,3 +192,6 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 
 .PHONY: eco eco-synth signoff-eco signoff-eco-release eco-extra-rules eco-density check-eco-fill-bad digest-record \
   check-eco-start check-digest-bad check-metal-only check-metal-only-bad
+
+# Own checks and hand-off views of a change
+include checks/eco/checks.mk
