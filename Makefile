@@ -3,6 +3,10 @@
 DESIGN := ingoda_dfe
 TOOL_THREADS ?= 6
 
+# The engineering change that the current release makes on the rebuilt layout
+# Its result is the release's layout, from which the hand-off views are written.
+RELEASE_ECO := read_clear
+
 all: place
 
 include flow/lib/design.mk
@@ -321,7 +325,7 @@ final: $(BLOCK_BUILD)/final.gds $(BLOCK_BUILD)/final.png
 # Hand-off views of the routed block
 # VIEW_SOURCE names the database and GDS that the views are written from, without the extension. Views of
 # another layout, such as an engineering change's, go beside it with their logs, and their checks apart.
-VIEW_SOURCE ?= $(BLOCK_BUILD)/final
+VIEW_SOURCE ?= $(if $(RELEASE_ECO),$(BLOCK_BUILD)/eco/$(RELEASE_ECO)/eco,$(BLOCK_BUILD)/final)
 VIEWS ?= $(dir $(VIEW_SOURCE))views
 VIEW_LOGS ?= $(dir $(VIEW_SOURCE))logs
 VIEW_CORNERS := slow typ fast
@@ -506,13 +510,11 @@ signoff/$(DESIGN).sources.toml: $(BLOCK_BUILD)/final.def checks/power/feed_point
 OWN_CHECKS := check-floorplan check-scan check-reset-x check-reset-domains check-correlation check-margins check-hold-margins \
   check-current-density check-coupling
 
-# The engineering change that the current release makes on the rebuilt layout
-RELEASE_ECO := read_clear
-
 signoff: synth final signoff/$(DESIGN).sources.toml
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --record || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) TOOL_THREADS=$(TOOL_THREADS) SCAN_NETLIST=$(VIEWS)/$(DESIGN).v || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) TOOL_THREADS=$(TOOL_THREADS) VIEW_SOURCE=$(BLOCK_BUILD)/final \
+	  SCAN_NETLIST=$(BLOCK_BUILD)/views/$(DESIGN).v || status=1; \
 	if [ -n "$(RELEASE_ECO)" ]; then \
 	  $(MAKE) signoff-eco ECO=$(RELEASE_ECO) TOOL_THREADS=$(TOOL_THREADS) || status=1; \
 	  $(MAKE) -k eco-checks ECO=$(RELEASE_ECO) TOOL_THREADS=$(TOOL_THREADS) || status=1; \

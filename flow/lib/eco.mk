@@ -1,6 +1,6 @@
 # Engineering changes on the frozen layout
 
-ECO ?= main
+ECO ?= $(if $(RELEASE_ECO),$(RELEASE_ECO),main)
 ECO_BASE ?= $(BLOCK_BUILD)/final
 ECO_DIR := $(BLOCK_BUILD)/eco/$(ECO)
 ECO_SPARES ?= $(dir $(ECO_BASE))spares.tsv
