@@ -251,6 +251,9 @@ leaving out ports, tie nets, clock nets and nets kept from repair.
    * - Edit
      - Kinds
      - Effect
+   * - ``expect NET MASTER {PIN NET ...}``
+     - both
+     - The stage stops unless the net is driven by a cell of that master whose pins are on those nets.
    * - ``spare_buffer NET SHARE ?KIND?``
      - both
      - The nearest free spare buffer (kind ``buf`` by default) takes that share of the net's loads, the farthest
@@ -291,47 +294,67 @@ Run a set with::
 flow under it. The stage extracts the start and the result and writes their slack at each mode and corner to
 ``reports/start_summary.rpt`` and ``reports/eco_summary.rpt`` in the same folder.
 
-Ingoda-DFE keeps two rehearsals besides ``main``. ``resize`` gives the weakest cell on the slowest
-functional path at the slow corner its next drive. ``spare_buffer`` lets a spare buffer take the far half of
-the loads of the longest signal net with six loads or more. Both ran on release 1.3's layout (ECO rehearsal).
-The change's GDS keeps the start's fill. The fill step copies the Activ and GatPoly fill of ``start.gds`` and
-draws the metal fill again only within reach of the metal that the change moved, on the release's grid
-(``checks/eco/README.rst`` gives the reach of each layer).
+While the router works on the touched nets, the stage marks every other routed net special, so that the
+router keeps its wires as fixed metal, and checks afterwards that each of those wires is the same shape for
+shape. Without that, the router tore up and rerouted the neighbours of the change: six new connections moved
+1,405 other nets, clock trunks among them, over a quarter of the die. The change's GDS keeps the start's fill.
+The fill step copies the Activ and GatPoly fill of ``start.gds`` and draws the metal fill again only within
+reach of the metal that the change moved, on the release's grid (``checks/eco/README.rst`` gives the reach of
+each layer). The spares that a change takes are marked ``taken`` in the change's copy of ``spares.tsv``. The
+stage's spare check then counts them apart from the free ones, by kind against the mix, holds the free ones
+to their ties and open outputs, and gives the distance from each taken spare's pins to the farthest pin of
+each of its nets. The tie report gives the pins on tie nets before and after.
+
+Ingoda-DFE keeps two rehearsals and one change besides ``main``. ``resize`` gives the weakest cell on the
+slowest functional path at the slow corner its next drive. ``spare_buffer`` lets a spare buffer take the far
+half of the loads of the longest signal net with six loads or more. Both ran on release 1.3's layout (ECO
+rehearsal). ``read_clear`` is release 1.4, a functional change made on spares alone (Release 1.4 run).
 
 Functional changes
 ~~~~~~~~~~~~~~~~~~
 
-No tool computes a functional patch, so you derive it from the changed RTL yourself:
+No tool computes a functional patch, so you derive it from the changed RTL yourself. Release 1.4 was made
+this way:
 
-1. Make the change to the RTL, and to the testbench where it shows the change, in a working copy, and keep
-   the difference as ``eco/NAME.patch`` (``git diff > eco/NAME.patch``). The released RTL itself stays as it
-   is.
+1. Make the change to the RTL, the reference model and the testbench in a working copy, and keep the
+   difference as ``eco/NAME.patch`` (``git diff > eco/NAME.patch``). The released RTL, model and testbench
+   stay as they are, so that make still rebuilds the release.
 2. Run ``make eco-synth ECO=NAME``. make copies the project to ``build/DESIGN/eco/NAME/source``, applies the
    patch there and synthesizes the copy. Its netlist, ``source/build/synth/DESIGN.v``, is the reference of
-   the change.
-3. Compare that netlist with the release's synthesized netlist, register by register. Register names match
-   between the two, but gate and net names do not. The changed cone is the fan-in of every register whose
-   next state differs.
-4. Write the cone into a change set. In a ``metal_only`` set, each new gate becomes a ``spare`` edit of its
-   kind with its nets, and ``connect`` edits move the registers' inputs onto the cone's outputs. Gates that
-   the change leaves without a load stay where they are, since a metal-only change removes no cell. An
-   ``all_layer`` set uses ``add`` and ``remove`` instead.
+   the change, and ``source/design.signoff.json`` names the copy's RTL, model and testbench from the
+   project's root for sign-off.
+3. Find the changed logic from the difference between the two RTLs. Each changed expression has a
+   counterpart among the release's nets: trace it back from the registers whose next state changes, whose
+   names match between the RTL and the netlist, and note the function of every net that you will join.
+4. Write the patch into a change set. In a ``metal_only`` set, each new gate becomes a ``spare`` edit of its
+   kind with its nets, and ``connect`` edits move pins onto the new nets. Put an ``expect NET MASTER {PIN
+   NET ...}`` edit ahead of them for every release net that the patch joins, so that the stage stops on any
+   layout whose nets are not the ones that you traced. Connect the loads before the spare that drives them,
+   so that the spare is found near its loads too. Gates that the change leaves without a load stay where they
+   are, since a metal-only change removes no cell. An ``all_layer`` set uses ``add`` and ``remove`` instead.
 5. Run ``make eco ECO=NAME``, and for a metal-only set ``make check-metal-only ECO=NAME`` (see
    ``checks/eco/README.rst``), which first compares the start with release 1.3's recorded digest and then
    compares the cells, every layer below Metal1 and the metal fill with the start.
-6. Run ``make signoff-eco ECO=NAME``.
+6. Run ``make signoff-eco ECO=NAME``, ``make eco-checks ECO=NAME`` (the release's own checks on the result),
+   ``make eco-views ECO=NAME``, ``make eco-extra-rules ECO=NAME`` and ``make eco-density ECO=NAME``, and for
+   the release ``make signoff-eco-release ECO=NAME``.
 
 ``make signoff-eco`` signs off the change with ``signoff/DESIGN_eco.toml`` for an all-layer set and
-``signoff/DESIGN_eco_metal.toml`` for a metal-only one, into ``build/signoff/eco_NAME``. Both include the
-block's limits, supply feed points and ``signoff/DESIGN.common.toml``, which holds the memories, modes, scan,
-crossings and deck settings that ``signoff/DESIGN.toml`` reads too, so a change is judged by the same limits
-as the release. make passes the set's folder and the reference as the variables ``eco`` and ``synth``. With a
-patch, ``files.synth`` is the resynthesized netlist and the equivalence check proves the changed layout
-against the changed RTL. Without one it is the release's netlist. The ``[frozen]`` table compares the
-result with its start. Both kinds keep the ports, pins, pin order, outline and the supply straps on TopMetal1
-and TopVia1, and a metal-only change keeps the placement and the base layers too. Note that sign-off's RTL
-comparison and testbench read the RTL files of the design description, which are still the released ones,
-so after a functional change it is the equivalence check that proves the new function.
+``signoff/DESIGN_eco_metal.toml`` for a metal-only one, into ``build/signoff/eco_NAME``, under the name
+``DESIGN_eco_metal-NAME`` (or ``DESIGN_eco-NAME``), whose row it records in ``runs/signoff.csv``. Both
+include the block's limits, supply feed points and ``signoff/DESIGN.common.toml``, which holds the memories,
+modes, scan, crossings and deck settings that ``signoff/DESIGN.toml`` reads too, so a change is judged by the
+same limits as the release. make passes the set's folder, the design description and the reference as the
+variables ``eco``, ``design`` and ``synth``. With a patch, the design description is the patched copy's, so
+the testbench, coverage, mutants and gate-level runs use the changed RTL, model and testbench, sign-off's
+RTL comparison reads the changed RTL, and ``files.synth`` is the resynthesized netlist, against which the
+equivalence check proves the changed layout. Without a patch they are the release's. The ``[frozen]`` table
+compares the result with its start. Both kinds keep the ports, pins, pin order, outline and the supply straps
+on TopMetal1 and TopVia1, and a metal-only change keeps the placement and the base layers too.
+
+The block's ``Makefile`` names the change that the current release makes as ``RELEASE_ECO``. ``make
+signoff`` then signs off the rebuilt release, runs its own checks, and signs off the change and runs the own
+checks on it, and ``make views`` writes the hand-off views from the change's database.
 
 What the library assumes
 ------------------------
