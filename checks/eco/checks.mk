@@ -167,3 +167,6 @@ eco-views:
 
 .PHONY: eco-checks eco-views check-eco-summary-bad check-eco-floorplan-bad check-eco-spares-bad check-eco-lef-equal-bad
 .PHONY: $(ECO_CHECK_NAMES:%=eco-check-%) $(ECO_VIEW_NAMES:%=eco-view-%)
+
+# Formal check of the event counters
+include checks/eco/counters/counters.mk
