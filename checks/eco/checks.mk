@@ -16,6 +16,9 @@ eco_make = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_READ_ONLY)) ECO=$(
 eco-check-metal-only:
 	$(eco_make) check-metal-only
 
+eco-check-counters:
+	$(eco_make) check-eco-counters
+
 eco-check-floorplan:
 	@mkdir -p $(ECO_CHECKS)/logs
 	$(eco_make) check-floorplan CHECK_LAYOUT=$(ECO_DIR)/eco CHECK_LOGS=$(ECO_CHECKS)/logs
@@ -65,7 +68,7 @@ eco-check-hold-margins:
 # Run every check and judge them together
 # The two checks that release 1.3 lists in signoff/pending may fail on their listed item alone,
 # and are reported as such. Any other failure line in them fails the run.
-ECO_CHECK_NAMES := metal-only floorplan scan reset-x reset-domains ties spares current-density coupling correlation margins hold-margins
+ECO_CHECK_NAMES := metal-only counters floorplan scan reset-x reset-domains ties spares current-density coupling correlation margins hold-margins
 ECO_PENDING := "correlation|correlation_capacitance|FAIL correlation: capacitance:" \
   "hold-margins|hold_margins|FAIL hold margins: cts carries"
 

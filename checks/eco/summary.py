@@ -9,6 +9,7 @@ from pathlib import Path
 # Lines that each check prints once it has judged its input
 RESULT_LINES = {
     "metal-only": [r"^digest: .*(PASS|FAIL)", r"^metal-only: (PASS|FAIL)|^FAIL metal-only: \d+ cells changed"],
+    "counters": [r"^counters: (PASS|FAIL) prove", r"^counters: (PASS|FAIL) cover"],
     "floorplan": [r"^floorplan check: "],
     "scan": [r"^trace: (PASS|FAIL)", r"^scan_shift: (PASS|FAIL)"],
     "reset-x": [r"^reset_xcheck: rtl: (PASS|FAIL)", r"^reset_xcheck: netlist: (PASS|FAIL)"],
