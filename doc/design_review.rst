@@ -280,3 +280,137 @@ Specification
      - minor
      - The feedback taps adapt only while both are set.
      - Bench run ``test=registers``.
+
+Release 1.4 change
+------------------
+
+The change of release 1.4, a read that clears ``OVERRUNS`` and ``ERROR_DROPS``
+and the ``REVISION`` register, was worked through the same way: its failing
+cases against the changed interface specification, each with the test that
+covers it in the change's bench (``eco/read_clear.patch``) or in the formal
+check of the counters (``make check-eco-counters``). The bench runs the
+change's test ``clearing_reads`` after ``registers`` in the run
+``test=registers,then=clearing_reads``. The change and its bench were then
+read independently against the changed interface specification alone, with
+faulty copies of the RTL run through the bench, and the faults found are C11
+to C15. The faulty copies that the bench passed are each refuted by the
+formal check (its proof fails on every one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Software reads a count and then writes to clear it. An overrun
+       between the read and the write is lost, and nothing shows that it
+       happened (releases 1.0 to 1.3).
+     - serious
+     - A read returns the count and clears it in the cycle in which it is
+       performed. ``REVISION`` reads 1 so that software can tell.
+     - ``clearing_reads``: every overrun of a sweep is returned by exactly
+       one read. On release 1.3's RTL every run fails.
+   * - C2
+     - An overrun in the pass before a pending read is performed is lost, or
+       is returned by that read and again by the next one.
+     - serious
+     - The read returns the count held in the cycle it is performed.
+     - ``clearing_reads`` sweep, 12 overruns before the read.
+   * - C3
+     - An overrun just after a read is performed is lost, so the next read
+       returns 0.
+     - serious
+     - The count restarts from the events after the read.
+     - ``clearing_reads`` sweep, 13 overruns after the read, each read next
+       time as exactly 1.
+   * - C4
+     - An event in the cycle in which a clearing read or write is performed
+       restarts the count at 0, or is counted twice. At the block's ports
+       the case can't arise: an access is performed only between passes,
+       and an overrun only while a pass holds its words (24 core cycles
+       apart at the least over all bench runs), so no bench can reach it.
+     - serious
+     - The event is counted in the new value, as for a clearing write.
+     - ``make check-eco-counters``: proved by induction at the sequencer's
+       ports for both counters, the coincident read and write reached by
+       cover; refutes a unit that loses the event.
+   * - C5
+     - A write no longer clears, or an overrun after the write is lost.
+     - serious
+     - A write clears as before.
+     - ``clearing_reads``, writes in idle and in traffic.
+   * - C6
+     - A read or write of another address clears a count, with a decode
+       that is too coarse.
+     - serious
+     - The clear decodes the whole address.
+     - ``clearing_reads``, reads and writes of other addresses between two
+       counter reads.
+   * - C7
+     - ``REVISION`` is missing, at another address, or writable.
+     - minor
+     - Read-only at 0x06, reads 1.
+     - ``registers`` and ``clearing_reads``, and the register comparison
+       with the model in every run.
+   * - C8
+     - An unlisted address beside 0x06 reads other than 0.
+     - minor
+     - The read data decodes 0x06 alone.
+     - ``clearing_reads``: 0x07, 0x0B, 0x0E, 0x0F, 0x13, 0x16, 0x46 and 0x86
+       read 0 after reset and in traffic.
+   * - C9
+     - Counts left unread survive a core reset.
+     - minor
+     - The core reset clears them, as before.
+     - ``clearing_reads``, core reset part.
+   * - C10
+     - ``ERROR_DROPS`` loses a drop at a clearing read. No error can be
+       dropped at the ports in ordinary traffic, so no bench counts one.
+     - minor
+     - As for ``OVERRUNS``.
+     - ``make check-eco-counters`` alone; the bench checks only that it
+       reads 0.
+   * - C11
+     - A read of ``OVERRUNS`` is performed, so the count is cleared, and a
+       register-domain reset then abandons the transfer. The read is
+       repeated after the reset and returns 0, or the next read returns
+       only the later events, so the cleared count is lost, while the
+       specification promised that no event is lost between two reads.
+     - serious
+     - The specification now says so (Resets, ``reg_rst_n`` alone, and
+       Registers). The RTL keeps the rule of release 1.3 that an access
+       handed to the core always completes.
+     - Not covered by a bench run: ``reg_reset`` abandons only ``CONTROL``
+       and ``ID`` transfers (Known limitations).
+   * - C12
+     - The bench never drops an error, so a design in which only a write
+       clears ``ERROR_DROPS``, or in which it always reads 0, passes it.
+     - serious
+     - None in the RTL, which is right. No error can be dropped at the
+       ports in ordinary traffic.
+     - ``make check-eco-counters``, whose proof fails on both.
+   * - C13
+     - No bench run places an event in the cycle of a clearing read, so a
+       design that clears to 0 there passes the bench.
+     - serious
+     - As C4.
+     - ``make check-eco-counters``, whose proof fails on it.
+   * - C14
+     - A read of a saturated count is never reached (65,535 overruns), so a
+       design that leaves 0xFFFF after the read passes the bench.
+     - minor
+     - None in the RTL.
+     - ``make check-eco-counters``, whose proof fails on it.
+   * - C15
+     - The row for an event in the cycle of a clearing read can't be told
+       at the ports from an event one cycle earlier, so a design that
+       returns the event in the read and restarts at 0 passes the bench.
+     - minor
+     - The specification states what the ports show: every event is
+       returned by exactly one completed read.
+     - The cycle split by ``make check-eco-counters``, whose proof fails on
+       it.

@@ -138,8 +138,9 @@ Addr     Name              Acc   Contents
 
 A read of an RC register returns its count and clears it, in the same
 core cycle, and any write clears it too. An event in the cycle of the
-clearing read or write is counted in the new value, which is then 1, so no
-event is lost between two reads. A ``TAP_SELECT``
+clearing read or write is counted in the new value, which is then 1. Every
+event is therefore returned by exactly one completed read, unless a write, a
+core reset or a read that a register-domain reset abandons clears it first. A ``TAP_SELECT``
 value of ``k`` above 95 reads and writes nothing, and a ``TAP_DATA`` read
 of it returns zero.
 
@@ -291,8 +292,10 @@ behind it is in reset or initializing.
   cycles later, and then drops its view of the request and any
   acknowledge it was holding. The held request fields are not cleared by
   the reset, so the core never reads fields that are changing. An abandoned
-  write may or may not have been performed. ``reg_req`` is not sampled
-  until the reset has been released.
+  write may or may not have been performed. From release 1.4 the same holds
+  for a read of ``OVERRUNS`` or ``ERROR_DROPS``: if it was performed, the
+  count was cleared and its value is lost with the acknowledge. ``reg_req``
+  is not sampled until the reset has been released.
 
 Reset timing
 ------------
