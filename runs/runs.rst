@@ -494,3 +494,30 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 1 cell resized
      - ECO rehearsal
+   * - 54
+     - release 1.4's change ``read_clear`` on run 51's layout, in development: first with the router free (1,405 other nets rerouted), then with every other net held; sign-off in parts
+     - +1.045 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - not recorded
+     - 0
+     - unchanged, three spares taken
+     - Release 1.4 run
+   * - 55
+     - commit ``43d7185``, ``make signoff`` from a clean checkout: release 1.3's layout rebuilt as run 51 and signed off (29 passed), the change on it signed off (SIGNOFF PASS, 30 passed); its build folder was lost before its ``signoff run --release`` had finished
+     - +1.045 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - not recorded
+     - 0
+     - 995,434 um2, three spares taken
+     - Release 1.4 run
+   * - 56
+     - release 1.4: commit ``e0a888e``, ``make signoff`` from a clean checkout: release 1.3's layout rebuilt with run 51's figures and signed off (29 passed), the change on it signed off (SIGNOFF PASS, 30 passed), own checks with the counters' formal check; ``signoff run --release`` on the change
+     - +1.045 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - not recorded
+     - 0
+     - 995,434 um2, three spares taken
+     - Release 1.4 run
