@@ -3,8 +3,8 @@ Ingoda-DFE design review
 
 The plan was reviewed against the requirements before design work, in
 three independent reads: ordinary operation, limits with errors and mode
-changes, and the budgets. Each row below is a fault that a reviewer showed
-with a failing case. The specification was then reviewed the same way, and
+changes, and the budgets. Each row below is a fault shown with a failing
+case. The specification was then reviewed the same way, and
 its rows follow the plan's.
 
 Plan
