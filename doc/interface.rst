@@ -274,8 +274,9 @@ behind it is in reset or initializing.
   until ``reg_req`` falls, and the access is not repeated.
 
 ``sample_rst_n`` alone
-  Resets the sample domain and clears its held word and change flag. The
-  core's view of this reset comes through a synchronizer whose first stage
+  Resets the sample domain and clears its change flag. The held word is
+  not cleared, so it never changes while the core takes it, and the next
+  word captured replaces it. The core's view of this reset comes through a synchronizer whose first stage
   the reset clears at once: it is set on the first or second core clock
   edge after the reset, lasts at least three core cycles however short the
   reset, and ends on the fourth core clock edge after the release. While it
