@@ -12,7 +12,7 @@ set clock_buffer_distance 300
 
 # Core clock trunk
 # A chain of strong buffers carries the clock from the port to the middle of
-# the registers, and an H-tree of four-way branches spreads it to 64
+# the registers, and an H-tree of four-way branches spreads it to 16
 # taps. The tree builder works below the taps only.
 set clock_trunks {core_clk core_trunk}
 set trunk_buffer sg13g2_buf_16

@@ -90,6 +90,63 @@ proc report_memory_paths {stage} {
   }
 }
 
+# Input pins of the memories, clocks left out
+proc memory_inputs {} {
+  set inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+        lappend inputs $pin
+      }
+    }
+  }
+  return $inputs
+}
+
+# Hold uncertainty that the clocks give the memories' inputs in the functional mode
+# Read from the hold checks as required time less clock arrival, hold time
+# and pessimism removal, while no pin carries an uncertainty of its own.
+proc memory_clock_hold_uncertainty {} {
+  set found {}
+  foreach corner [dict keys $::corner_libs] {
+    foreach path [find_timing_paths -path_delay min -to [memory_inputs] -scenes func_$corner -group_path_count 1] {
+      set value [expr {[$path data_required_time] - [$path target_clk_arrival] - [$path margin] - [$path check_crpr]}]
+      lappend found [sta::time_sta_ui $value]
+    }
+  }
+  if {[llength $found] == 0} {
+    error "no hold check reaches a memory input"
+  }
+  return [tcl::mathfunc::max {*}$found]
+}
+
+# Give the memories' clock pins their hold margin as uncertainty while hold is repaired
+# A pin's uncertainty replaces the clock's, so the pins take the clock's own
+# uncertainty plus the memories' margin over the repair margin.
+proc set_memory_hold_uncertainty {stage sinks memory_margin repair_margin} {
+  set clock_uncertainty [memory_clock_hold_uncertainty]
+  set uncertainty [format %.3f [expr {$clock_uncertainty + $memory_margin - $repair_margin}]]
+  set line [format "memory hold: %s repair margin %.3f ns, memory margin %.3f ns, clock hold uncertainty %.3f ns, pin hold uncertainty %.3f ns" \
+    $stage $repair_margin $memory_margin $clock_uncertainty $uncertainty]
+  report_to ${stage}_memory_hold.rpt [list puts $line]
+  set_clock_uncertainty -hold $uncertainty $sinks
+}
+
+# Report the worst hold slack at the memories' inputs against the constraints alone
+proc report_memory_hold_slack {stage} {
+  foreach corner [dict keys $::corner_libs] {
+    set worst {}
+    foreach path [find_timing_paths -path_delay min -to [memory_inputs] -scenes func_$corner -group_path_count 1] {
+      lappend worst [sta::time_sta_ui [$path slack]]
+    }
+    set line [format "memory hold: %s func_%s worst memory input slack %.3f ns" $stage $corner [tcl::mathfunc::min {*}$worst]]
+    report_to ${stage}_memory_hold.rpt [list puts $line]
+  }
+}
+
 # Copy a parasitics file with its capacitance unit scaled for a corner
 proc scale_spef {source target factor} {
   set in [open $source]

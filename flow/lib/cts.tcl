@@ -274,12 +274,12 @@ foreach {inst entry} $memory_taps {
 report_corner_slack cts_built
 
 # Repair setup, then hold, in both modes at both corners
-# The memories' clock pins carry the extra hold margin as uncertainty while it runs.
 repair_timing -setup -setup_margin $clock_setup_margin
 set memory_sinks [lmap entry [concat {*}[dict values $memory_clocks]] {sta_pin [lindex $entry 0]}]
-set_clock_uncertainty -hold [expr {$memory_hold_margin - $clock_hold_margin}] $memory_sinks
+set_memory_hold_uncertainty cts $memory_sinks $memory_hold_margin $clock_hold_margin
 repair_timing -hold -hold_margin $clock_hold_margin
 unset_clock_uncertainty -hold $memory_sinks
+report_memory_hold_slack cts
 
 # Legalize
 detailed_placement

@@ -30,26 +30,25 @@ report_corner_slack route_first
 # Repair what the routes show
 # Load and slew keep a margin, because sign-off's extraction reads more load
 # than these estimates, up to 78 fF on memory outputs that were under 64 here.
-# The memories' clock pins carry their extra hold margin as uncertainty while
-# hold is repaired.
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 if {[sta::worst_slack -max] < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
-if {[sta::worst_slack -min] < $route_hold_margin} {
-  set memory_sinks {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach name $memory_clock_pins {
-      if {[[$inst getMaster] isBlock] && [$inst findITerm $name] ne "NULL"} {
-        lappend memory_sinks [sta::find_pin [$inst getName]/$name]
-      }
+set memory_sinks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach name $memory_clock_pins {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $name] ne "NULL"} {
+      lappend memory_sinks [sta::find_pin [$inst getName]/$name]
     }
   }
-  set_clock_uncertainty -hold [expr {$memory_hold_margin - $route_hold_margin}] $memory_sinks
-  repair_timing -hold -hold_margin $route_hold_margin
-  unset_clock_uncertainty -hold $memory_sinks
 }
+set_memory_hold_uncertainty route $memory_sinks $memory_hold_margin $route_hold_margin
+if {[sta::worst_slack -min] < $route_hold_margin} {
+  repair_timing -hold -hold_margin $route_hold_margin
+}
+unset_clock_uncertainty -hold $memory_sinks
+report_memory_hold_slack route
 
 # Give the setup slack beyond the margin back as smaller cells
 if {[info exists route_recover_power]} {
