@@ -139,19 +139,31 @@ $(foreach stage,$(HOLD_STAGES),$(foreach mode,func shift,$(foreach corner,slow f
 hold_margin = $(shell awk '$$1 == "set" && $$2 == "$(1)_hold_margin" {print $$3}' flow/$(DESIGN)/$(2).tcl)
 CARRIED_HOLD_MARGINS = cts=$(call hold_margin,clock,clock) route=$(call hold_margin,route,route) memory=$(call hold_margin,memory,clock)
 
+# Memory inputs' margins as each stage applied them
+APPLIED_HOLD_MARGINS = cts=$(CORRELATION_FROM)/reports/cts_memory_hold.rpt route=$(CORRELATION_FROM)/reports/route_memory_hold.rpt
+
 # Hold slack lost by stage, the margins sized from it, and hold buffers by class
 check-hold-margins: $(HOLD_TABLES)
 	python3 -B checks/correlation/hold_margins.py --work $(CORRELATION_WORK) --carried $(CARRIED_HOLD_MARGINS) \
-	  2>&1 | tee $(CORRELATION_WORK)/hold_margins.rpt
+	  --applied $(APPLIED_HOLD_MARGINS) 2>&1 | tee $(CORRELATION_WORK)/hold_margins.rpt
 	$(call correlation_env,$(CORRELATION_WORK)) HOLD_DATABASE=$(CORRELATION_FINAL).odb $(PNR) checks/correlation/hold_buffers.tcl 2>&1 \
 	  | grep "^hold_buffers:" | tee -a $(CORRELATION_WORK)/hold_margins.rpt
 
-# The hold margin check must fail where an endpoint that met its margin fails after extraction
+# The hold margin check must fail where an endpoint that met its margin fails after extraction, and where
+# the memories' pin uncertainty replaced the clock's instead of adding to it
+HOLD_BAD := tests/cases/hold_margins_bad
 check-hold-margins-bad:
 	@mkdir -p $(CORRELATION_WORK)/bad
-	python3 -B checks/correlation/hold_margins.py --work tests/cases/hold_margins_bad --carried cts=0.13 route=0.10 memory=0.16 \
+	python3 -B checks/correlation/hold_margins.py --work $(HOLD_BAD) --carried cts=0.13 route=0.10 memory=0.16 \
+	  --applied cts=$(HOLD_BAD)/cts_memory_hold.rpt route=$(HOLD_BAD)/route_memory_hold.rpt \
 	  > $(CORRELATION_WORK)/bad/hold_margins.log 2>&1; \
 	  status=$$?; cat $(CORRELATION_WORK)/bad/hold_margins.log; \
 	  bash $(CORRELATION_BAD)/expect.sh $$status $(CORRELATION_WORK)/bad/hold_margins.log "FAIL hold margins: core/u_b/SCD met"
+	python3 -B checks/correlation/hold_margins.py --work $(HOLD_BAD)/replaced --carried cts=0.14 route=0.13 memory=0.14 \
+	  --applied cts=$(HOLD_BAD)/replaced/cts_memory_hold.rpt route=$(HOLD_BAD)/replaced/route_memory_hold.rpt \
+	  > $(CORRELATION_WORK)/bad/hold_margins_replaced.log 2>&1; \
+	  status=$$?; cat $(CORRELATION_WORK)/bad/hold_margins_replaced.log; \
+	  bash $(CORRELATION_BAD)/expect.sh $$status $(CORRELATION_WORK)/bad/hold_margins_replaced.log \
+	    "FAIL hold margins: memory inputs at cts carry 0.090 ns over the constraints, not the setting's 0.140 ns"
 
 .PHONY: check-hold-margins check-hold-margins-bad
