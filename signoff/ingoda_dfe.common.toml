@@ -35,7 +35,7 @@ reason = "scan flops replace plain ones after the floorplan and are stitched aft
 scheme = "reset"
 from = ["core_rst_n", "sample_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset port is asserted asynchronously and released through the reset synchronizer of its own domain; the sample reset also clears the first stage of the core's view of it (u_sample_view) and nothing else in the core"
+reason = "each reset port is asserted asynchronously and released through the reset synchronizer of its own domain; in the sample domain the sample reset clears only its synchronizer and the change flag, never the held word that the core takes, and in the core only the first stage of the core's view of it (u_sample_view)"
 
 [[crossing]]
 scheme = "other"
@@ -58,7 +58,7 @@ reason = "the sample change flag crosses into the core through u_sample_input.u_
 [[crossing]]
 scheme = "qualified"
 from = ["u_sample_input.held_word_q"]
-reason = "the sample word is held while its change flag crosses, and the core takes it only after the synchronized flag has moved"
+reason = "the sample word is held while its change flag crosses and has no reset, and the core takes it only after the synchronized flag has moved"
 
 [[crossing]]
 scheme = "synchroniser"
