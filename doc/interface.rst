@@ -21,7 +21,7 @@ Port                 Dir  Width  Clock         Function
 ``slot_strobe``      in   1      core_clk      marks the next word taken as received chip 0
 ``slot_pn_offset``   in   9      core_clk      PN phase of chip 0 in units of 64 chips
 ``slot_modulation``  in   2      core_clk      0 QPSK, 1 8-PSK, 2 16-QAM, 3 no decisions
-``reg_clk``          in   1                    register clock, 61.44 MHz
+``reg_clk``          in   1                    register clock, up to 61.44 MHz
 ``reg_rst_n``        in   1      async         register domain reset, active low
 ``reg_req``          in   1      reg_clk       request, four-phase
 ``reg_write``        in   1      reg_clk       1 for a write
@@ -45,8 +45,12 @@ A word is delivered by holding ``sample_valid`` high for one sample clock
 cycle with the word on ``sample_data``. At the chip rate this happens on
 one sample clock in four, and a word must be at least four sample clocks
 after the previous one. The sample clock may run up to 14.7456 MHz, which
-offers a chip every 72 core cycles. The sample domain captures the word and holds it
+offers a chip every 72 core cycles for the capacity figure. Above about
+10.4 MHz (words less than 51 core cycles apart) a stream that stops in
+mid-chip and resumes while a withdrawn pass starts again can end in an
+overrun (Register port). The sample domain captures the word and holds it
 while a change flag crosses into the core, and the core then takes it.
+``sample_clk`` may stop between words.
 The sample domain captures no word while the core is in reset or
 initializing, or while ``sample_rst_n`` is asserted, and such a word is
 lost. While the core is not ready it follows the crossing's change flag
@@ -111,7 +115,14 @@ never waits on a stopped sample stream. At the chip rate every chip leaves
 such a gap, so an access takes under one chip period plus the crossings.
 With no pass running, as before the first chip, ``reg_ack`` rises within
 11 rising edges of ``reg_clk`` after ``reg_req``, and with the stream
-stopped in mid-chip within 64. A write performed with formed-chip count ``N`` takes effect
+stopped in mid-chip within 64. For every legal stream it rises within 11
+edges plus 140 core cycles, which is 76 edges at 61.44 MHz. That is the
+case of an access that reaches the core just after a pass has started: it
+waits up to 47 cycles to slot 47, up to 63 cycles there for the odd word, 25
+cycles for the update slots, and 5 more for a tap access while the
+write-backs land, and the feedback update ends within that time.
+``reg_clk`` may stop between transfers once ``reg_ack`` is low.
+A write performed with formed-chip count ``N`` takes effect
 from the pass of chip ``N`` on, and a read returns the state after the
 pass of chip ``N - 1``.
 

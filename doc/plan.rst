@@ -133,12 +133,19 @@ the chip's odd word.
   its arrival there, is withdrawn as soon as a register access is
   pending: the access is performed, and the pass
   starts again from slot 0 with the same even word, so no chip is lost
-  when the sample stream stops in mid-chip.
+  when the sample stream stops in mid-chip, while words come at least 51
+  core cycles apart (a sample clock up to about 10.4 MHz). The restarted
+  pass issues slot 47 no earlier than 49 cycles after the withdrawal and
+  keeps the chip's two words queued until then, so the next chip's even
+  word must be taken at least 50 cycles after the odd word, and the
+  crossing can take a word one cycle early or late. At a faster clock, a
+  stream that resumes while the restarted pass runs can end in an overrun.
 * A sample-domain reset or an overrun ends a pass that has not issued slot
   47 unformed, empties the word queue, and loses the chip phase.
 * After a core reset or a loss of the chip phase, words are dropped until
   a strobe-marked word is taken. The first ``D`` chips formed after it have
-  no slot yet: they count as MAC chips with PN value (+1, +1).
+  no slot yet: they count as MAC chips with PN value (+1, +1). A loss of
+  the chip phase also ends the count towards position 0.
 
 Bursts
 ------
@@ -418,6 +425,8 @@ cycles at slot 47. When chips come every 72 cycles the passes run back to
 back, and a word that arrives while a pass is still running waits in a
 two-word queue. A word that finds that queue full is an overrun: it is
 dropped and counted, and the chip phase is lost until the next strobe.
+A chip's two words stay in the queue until its pass issues slot 47, so a
+word that arrives before then, while both are queued, is an overrun.
 
 The capacity goal is a mean spacing of at most 72 core cycles between
 equalized chips when a chip is offered every 72 core cycles. The bench
