@@ -210,7 +210,11 @@ more than ``trunk_tolerance`` before the latest at the slow corner, and not afte
 gets buffers from ``trunk_balance_cells`` at its head. The stage writes each branch's arrivals to
 ``cts_branches.rpt``.
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
-the memories' inputs to ``memory_hold_margin``. Global route repairs setup to ``route_setup_margin`` and, where
+the memories' inputs to ``memory_hold_margin``. Set it at or above both stage margins. The memories' clock pins
+take the clock's own hold uncertainty, read from their hold checks, plus the memory margin less the stage's
+margin, because an uncertainty set on a pin replaces the clock's. Each stage writes the values it applied and
+the memory inputs' worst hold slack to ``STAGE_memory_hold.rpt``, and ``make check-hold-margins`` judges the
+margin from them. Global route repairs setup to ``route_setup_margin`` and, where
 ``route_recover_power`` is set, gives the slack beyond it back as smaller cells. The detailed route stage fills
 the rows, with the decap cells of ``row_decaps`` wherever one fits and the kit's fill cells in the rest, routes
 in detail, and then, where ``trunk_shield_width`` is set, draws a ground wire of that width ``trunk_shield_gap``
@@ -305,10 +309,11 @@ stage's spare check then counts them apart from the free ones, by kind against t
 to their ties and open outputs, and gives the distance from each taken spare's pins to the farthest pin of
 each of its nets. The tie report gives the pins on tie nets before and after.
 
-Ingoda-DFE keeps two rehearsals and one change besides ``main``. ``resize`` gives the weakest cell on the
+Ingoda-DFE keeps two rehearsals besides ``main``. ``resize`` gives the weakest cell on the
 slowest functional path at the slow corner its next drive. ``spare_buffer`` lets a spare buffer take the far
 half of the loads of the longest signal net with six loads or more. Both ran on release 1.3's layout (ECO
-rehearsal). ``read_clear`` is release 1.4, a functional change made on spares alone (Release 1.4 run).
+rehearsal). Release 1.4 was a functional change made on spares alone (Release 1.4 run); its change set and
+patch were dropped once release 1.5 was laid out from the RTL that holds it.
 
 Functional changes
 ~~~~~~~~~~~~~~~~~~
