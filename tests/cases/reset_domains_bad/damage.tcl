@@ -27,4 +27,13 @@ $pin disconnect
 $pin connect $core_clear
 puts "damage: [$victim getName] now cleared by [$core_clear getName]"
 
+# Clear one bit of the held sample word from the sample reset, as release 1.4 did
+set flag [find_register $block {u_sample_input.change_q*}]
+set sample_clear [[$flag findITerm RESET_B] getNet]
+set word_bit [find_register $block {u_sample_input.held_word_q*}]
+set pin [$word_bit findITerm RESET_B]
+$pin disconnect
+$pin connect $sample_clear
+puts "damage: [$word_bit getName] now cleared by [$sample_clear getName]"
+
 write_def $::env(FLOW_BAD_DEF)
