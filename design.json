@@ -74,7 +74,7 @@
       "+test=pn_offsets",
       "+test=saturation +then=late_path_feedback",
       "+test=strobes +then=strobe_discard",
-      "+test=registers +then=clearing_reads"
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

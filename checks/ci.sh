@@ -46,7 +46,7 @@ step scan_bad make check-scan-bad TOOL_THREADS="$threads"
 step reset_x make check-reset-x TOOL_THREADS="$threads"
 step reset_x_bad make check-reset-x-bad TOOL_THREADS="$threads"
 
-# Only its own domain's reset clears a register or the data it captures, and the check's failure on both
+# Only its own domain's reset clears a register, and the check's failure on a foreign clear
 step reset_domains make check-reset-domains TOOL_THREADS="$threads"
 step reset_domains_bad make check-reset-domains-bad TOOL_THREADS="$threads"
 
@@ -56,13 +56,8 @@ step ties_bad make check-ties-bad TOOL_THREADS="$threads"
 # The spare check must fail on moved, resized, turned, rewired, removed and added spares
 step spares_bad make check-spares-bad TOOL_THREADS="$threads"
 
-# The hold margin check must fail on an endpoint that met its margin and misses hold after extraction,
-# and on memory pins whose uncertainty replaced the clock's
+# The hold margin check must fail on an endpoint that met its margin and misses hold after extraction
 step hold_margins_bad make check-hold-margins-bad
-
-# The event counters proved at the sequencer's ports, and the proof's failure on two faulty units
-step counters make check-counters
-step counters_bad make check-counters-bad
 
 # The clock baseline's power split must fail on a table it can't account for
 step clock_baseline_bad make clock-baseline-bad

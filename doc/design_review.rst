@@ -287,8 +287,8 @@ Release 1.4 change
 The change of release 1.4, a read that clears ``OVERRUNS`` and ``ERROR_DROPS``
 and the ``REVISION`` register, was worked through the same way: its failing
 cases against the changed interface specification, each with the test that
-covers it in the bench or in the formal
-check of the counters (``make check-counters``). The bench runs the
+covers it in the change's bench (``eco/read_clear.patch``) or in the formal
+check of the counters (``make check-eco-counters``). The bench runs the
 change's test ``clearing_reads`` after ``registers`` in the run
 ``test=registers,then=clearing_reads``. The change and its bench were then
 read independently against the changed interface specification alone, with
@@ -335,7 +335,7 @@ formal check (its proof fails on every one).
        apart at the least over all bench runs), so no bench can reach it.
      - serious
      - The event is counted in the new value, as for a clearing write.
-     - ``make check-counters``: proved by induction at the sequencer's
+     - ``make check-eco-counters``: proved by induction at the sequencer's
        ports for both counters, the coincident read and write reached by
        cover; refutes a unit that loses the event.
    * - C5
@@ -372,7 +372,7 @@ formal check (its proof fails on every one).
        dropped at the ports in ordinary traffic, so no bench counts one.
      - minor
      - As for ``OVERRUNS``.
-     - ``make check-counters`` alone; the bench checks only that it
+     - ``make check-eco-counters`` alone; the bench checks only that it
        reads 0.
    * - C11
      - A read of ``OVERRUNS`` is performed, so the count is cleared, and a
@@ -392,19 +392,19 @@ formal check (its proof fails on every one).
      - serious
      - None in the RTL, which is right. No error can be dropped at the
        ports in ordinary traffic.
-     - ``make check-counters``, whose proof fails on both.
+     - ``make check-eco-counters``, whose proof fails on both.
    * - C13
      - No bench run places an event in the cycle of a clearing read, so a
        design that clears to 0 there passes the bench.
      - serious
      - As C4.
-     - ``make check-counters``, whose proof fails on it.
+     - ``make check-eco-counters``, whose proof fails on it.
    * - C14
      - A read of a saturated count is never reached (65,535 overruns), so a
        design that leaves 0xFFFF after the read passes the bench.
      - minor
      - None in the RTL.
-     - ``make check-counters``, whose proof fails on it.
+     - ``make check-eco-counters``, whose proof fails on it.
    * - C15
      - The row for an event in the cycle of a clearing read can't be told
        at the ports from an event one cycle earlier, so a design that
@@ -412,5 +412,5 @@ formal check (its proof fails on every one).
      - minor
      - The specification states what the ports show: every event is
        returned by exactly one completed read.
-     - The cycle split by ``make check-counters``, whose proof fails on
+     - The cycle split by ``make check-eco-counters``, whose proof fails on
        it.

@@ -43,12 +43,10 @@ package ingoda_dfe_model_pkg;
   localparam bit [7:0] ADDR_OVERRUNS = 8'h03;
   localparam bit [7:0] ADDR_ERROR_DROPS = 8'h04;
   localparam bit [7:0] ADDR_CHIP_COUNT = 8'h05;
-  localparam bit [7:0] ADDR_REVISION = 8'h06;
   localparam bit [7:0] ADDR_TAP_SELECT = 8'h10;
   localparam bit [7:0] ADDR_TAP_DATA = 8'h11;
   localparam bit [7:0] ADDR_FB_TAP = 8'h20;
   localparam bit [31:0] ID_VALUE = 32'h4944_4645;
-  localparam bit [31:0] REVISION_VALUE = 32'd1;
   localparam bit [10:0] CONTROL_RESET = 11'h723;
   localparam int FF_ADAPT_BIT = 8;
   localparam int FB_ADAPT_BIT = 9;
@@ -446,7 +444,6 @@ package ingoda_dfe_model_pkg;
         ADDR_OVERRUNS: return overruns;
         ADDR_ERROR_DROPS: return error_drops;
         ADDR_CHIP_COUNT: return formed & 32'hffff;
-        ADDR_REVISION: return REVISION_VALUE;
         ADDR_TAP_SELECT: return {24'h0, tap_select};
         ADDR_TAP_DATA: begin
           k = int'(tap_select[6:0]);
@@ -456,15 +453,6 @@ package ingoda_dfe_model_pkg;
         end
         default: return 32'h0;
       endcase
-    endfunction
-
-    // A read of a counter returns it and clears it.
-    function bit [31:0] read_access(bit [7:0] addr);
-      bit [31:0] value;
-      value = read_register(addr);
-      if (addr == ADDR_OVERRUNS) overruns = 0;
-      if (addr == ADDR_ERROR_DROPS) error_drops = 0;
-      return value;
     endfunction
 
     function int formed_count();

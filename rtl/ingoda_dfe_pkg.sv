@@ -57,12 +57,10 @@ package ingoda_dfe_pkg;
   parameter logic [7:0] ADDR_OVERRUNS = 8'h03;
   parameter logic [7:0] ADDR_ERROR_DROPS = 8'h04;
   parameter logic [7:0] ADDR_CHIP_COUNT = 8'h05;
-  parameter logic [7:0] ADDR_REVISION = 8'h06;
   parameter logic [7:0] ADDR_TAP_SELECT = 8'h10;
   parameter logic [7:0] ADDR_TAP_DATA = 8'h11;
   parameter logic [7:0] ADDR_FB_TAP = 8'h20;
   parameter logic [31:0] ID_VALUE = 32'h4944_4645;
-  parameter logic [31:0] REVISION_VALUE = 32'd1;
   parameter logic [31:0] CONTROL_RESET = 32'h0000_0723;
 
   // control register fields

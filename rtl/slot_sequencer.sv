@@ -605,8 +605,8 @@ module slot_sequencer
   assign access_allowed = ready_q & (phase_q == PHASE_IDLE) & fb_idle & (~access_to_taps | (settle_q == '0));
   assign perform_access = access_pending & access_allowed & (access_wait_q == '0);
   assign write_registers = perform_access & access_write;
-  assign clear_overruns = perform_access & (access_addr == ADDR_OVERRUNS);
-  assign clear_error_drops = perform_access & (access_addr == ADDR_ERROR_DROPS);
+  assign clear_overruns = write_registers & (access_addr == ADDR_OVERRUNS);
+  assign clear_error_drops = write_registers & (access_addr == ADDR_ERROR_DROPS);
 
   always_comb begin
     unique case (access_addr)
@@ -616,7 +616,6 @@ module slot_sequencer
       ADDR_OVERRUNS: register_value = {16'd0, overruns_q};
       ADDR_ERROR_DROPS: register_value = {16'd0, error_drops_q};
       ADDR_CHIP_COUNT: register_value = {16'd0, chip_count_q};
-      ADDR_REVISION: register_value = REVISION_VALUE;
       ADDR_TAP_SELECT: register_value = {24'd0, tap_select_q};
       default: register_value = '0;
     endcase
@@ -638,7 +637,7 @@ module slot_sequencer
     end
   end
 
-  // count events, keeping one that meets a clearing read or write
+  // count events, keeping one that meets a clearing write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overruns_q <= '0;

@@ -21,12 +21,10 @@ package ingoda_dfe_tb_pkg;
   localparam bit [7:0] ADDR_OVERRUNS = 8'h03;
   localparam bit [7:0] ADDR_ERROR_DROPS = 8'h04;
   localparam bit [7:0] ADDR_CHIP_COUNT = 8'h05;
-  localparam bit [7:0] ADDR_REVISION = 8'h06;
   localparam bit [7:0] ADDR_TAP_SELECT = 8'h10;
   localparam bit [7:0] ADDR_TAP_DATA = 8'h11;
   localparam bit [7:0] ADDR_FB_TAP = 8'h20;
   localparam bit [31:0] ID_VALUE = 32'h4944_4645;
-  localparam bit [31:0] REVISION_VALUE = 32'd1;
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0723;
 
   // one sample word and what it carries
@@ -458,10 +456,6 @@ package ingoda_dfe_tb_pkg;
     longint latency_last;
     int latency_count;
 
-    // counts read from OVERRUNS and ERROR_DROPS since the model last cleared them
-    int overruns_read;
-    int drops_read;
-
     // outputs against transmitted chips
     int out_i[$];
     int out_q[$];
@@ -482,8 +476,6 @@ package ingoda_dfe_tb_pkg;
       progress_step = 200;
       latency_max = 0;
       latency_count = 0;
-      overruns_read = 0;
-      drops_read = 0;
     endfunction
 
     function void fail(string message);
@@ -614,42 +606,9 @@ package ingoda_dfe_tb_pkg;
     function void core_reset();
       check_all_out("at the core reset");
       model.core_reset();
-      overruns_read = 0;
-      drops_read = 0;
       tap_writes.delete();
       last_write_count = 0;
       chips_since_reset = 0;
-    endfunction
-
-    // A read of a counter clears it in the core, but the model can take the read only once it has every word
-    // that the core had taken, so the bench adds up what it reads until then.
-    function void counter_read(bit [7:0] addr, bit [31:0] value);
-      if (addr == ADDR_OVERRUNS) overruns_read += int'(value);
-      if (addr == ADDR_ERROR_DROPS) drops_read += int'(value);
-    endfunction
-
-    // A write clears the counter in the core, and in the model at its chip, whatever was read before.
-    function void counter_written(bit [7:0] addr);
-      if (addr == ADDR_OVERRUNS) overruns_read = 0;
-      if (addr == ADDR_ERROR_DROPS) drops_read = 0;
-    endfunction
-
-    // check, with the model up to date, that the counts read since it last cleared the counter add up to its events
-    function void check_counter(bit [7:0] addr, string where);
-      int total;
-      int events;
-      total = addr == ADDR_OVERRUNS ? overruns_read : drops_read;
-      events = int'(model.read_access(addr));
-      if (total != events)
-        fail($sformatf("%s: register %02h gave %0d in its reads since it was last compared, model %0d", where, addr,
-                       total, events));
-      counter_written(addr);
-    endfunction
-
-    // clear the model's count along with the core's, which is not known
-    function void forget_counter(bit [7:0] addr);
-      void'(model.read_access(addr));
-      counter_written(addr);
     endfunction
 
     // a write that the core performed with formed-chip count count

@@ -17,7 +17,7 @@ eco-check-metal-only:
 	$(eco_make) check-metal-only
 
 eco-check-counters:
-	$(eco_make) check-counters COUNTERS_RTL=$(if $(wildcard $(ECO_PATCH)),$(ECO_SOURCE)/rtl,rtl) COUNTERS_WORK=$(ECO_CHECKS)/counters
+	$(eco_make) check-eco-counters
 
 eco-check-floorplan:
 	@mkdir -p $(ECO_CHECKS)/logs
@@ -170,3 +170,6 @@ eco-views:
 
 .PHONY: eco-checks eco-views check-eco-summary-bad check-eco-floorplan-bad check-eco-spares-bad check-eco-lef-equal-bad
 .PHONY: $(ECO_CHECK_NAMES:%=eco-check-%) $(ECO_VIEW_NAMES:%=eco-view-%)
+
+# Formal check of the event counters
+include checks/eco/counters/counters.mk

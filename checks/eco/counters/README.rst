@@ -11,20 +11,21 @@ cycle, including the one in which an access is performed.
 Running
 -------
 
-Run the check and its failing cases::
+Make the change's copy of the RTL first, then run the check and its failing cases::
 
-    make check-counters
-    make check-counters-bad
+    make eco-synth ECO=read_clear
+    make check-eco-counters ECO=read_clear
+    make check-eco-counters-bad ECO=read_clear
 
-The check reads ``rtl/``. To check another folder holding ``slot_sequencer.sv`` and ``ingoda_dfe_pkg.sv``, set
-``COUNTERS_RTL`` to it, as ``make eco-checks`` does with a change's patched copy. The work folders and the
-solver's logs are in ``build/checks/counters``. You need yosys with ``read_slang``, sby and yices.
+The check reads ``rtl/`` of the copy in ``build/ingoda_dfe/eco/NAME/source``. To check another folder holding
+``slot_sequencer.sv`` and ``ingoda_dfe_pkg.sv``, set ``ECO_COUNTERS_RTL`` to it. The work folders and the
+solver's logs are in ``build/checks/eco_NAME/counters``. You need yosys with ``read_slang``, sby and yices.
 
 ============================  ======================================  ====================
 Target                        Runs                                    Time
 ============================  ======================================  ====================
-``check-counters``            the proof, then the cover run           1 s and 27 s
-``check-counters-bad``        reads that keep, the lost event         14 s and 15 s
+``check-eco-counters``        the proof, then the cover run           1 s and 27 s
+``check-eco-counters-bad``    release 1.3's unit, the lost event      14 s and 15 s
 ============================  ======================================  ====================
 
 Every run stops at 280 s. A run passes only on the solver's own verdict, so a time-out, an error or an
@@ -80,15 +81,14 @@ Cover                           Step   Reached
 Failing cases
 -------------
 
-``check-counters-bad`` runs a bounded check to step 261 on two units that break the rule, and passes only if
+``check-eco-counters-bad`` runs a bounded check to step 261 on two units that break the rule, and passes only if
 the reads of both counts fail with a counterexample. Steps before 259 are not checked there, because they hold
 no failure and are slow to clear.
 
-* The unit with ``tests/cases/counters_bad/read_keeps.patch``, whose reads leave the counts, as in releases 1.0
-  to 1.3. In one run the solver gave 119 overruns during
+* Release 1.3's unit from ``rtl/``, whose reads leave the counts. In one run the solver gave 119 overruns during
   initialization, a read returning 119 at step 258, an overrun at step 259, and a read returning 120 at step 261,
   where 1 was owed.
-* The unit with ``tests/cases/counters_bad/lost_event.patch``, which restarts a cleared count at 0
+* The change's unit with ``tests/cases/eco_counters_bad/lost_event.patch``, which restarts a cleared count at 0
   and so loses the event of the clearing cycle. In one run a write of ``OVERRUNS`` met an overrun at step 257,
   another overrun followed at step 259, and the read at step 261 returned 1 where 2 were owed.
 
