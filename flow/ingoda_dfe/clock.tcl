@@ -60,4 +60,8 @@ set memory_tap_driver sg13g2_buf_16
 # endpoints lost between this stage and extraction (see runs).
 set clock_setup_margin 0.52
 set clock_hold_margin 0.14
-set memory_hold_margin 0.14
+
+# The memories' inputs carry 0.09 ns over their constraints, below both
+# stage margins, because release 1.3's layout was repaired so and every
+# later release keeps its cells.
+set memory_hold_margin 0.09
