@@ -54,3 +54,57 @@ set eco_sets(read_clear) {
     {spare nand2 {A _02142_ B _17291_ Y eco_address_6_n}}
   }
 }
+
+# Release 1.5: the held sample word loses its reset
+# Each leaf of the sample reset tree that clears held word bits is first held
+# to the tree. Its held word loads move to a net of their own, which a spare
+# inverter with its input on its tie-low net holds at 1, eight pins to a net
+# as the kit's fanout limit allows. The fifth leaf's one bit joins the fourth
+# leaf's net, which keeps the change flag on the tree.
+set eco_sets(held_word) {
+  kind metal_only
+  after read_clear
+  edits {
+    {expect reset_tree__17260__1_0_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
+    {expect reset_tree__17260__1_1_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
+    {expect reset_tree__17260__1_2_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
+    {expect reset_tree__17260__1_3_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
+    {expect reset_tree__17260__1_4_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
+    {connect {u_sample_input.held_word_q\[11\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {connect {u_sample_input.held_word_q\[7\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {connect {u_sample_input.held_word_q\[9\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {connect {u_sample_input.held_word_q\[6\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {connect {u_sample_input.held_word_q\[10\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {connect {u_sample_input.held_word_q\[8\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {connect {u_sample_input.held_word_q\[25\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {connect {u_sample_input.held_word_q\[27\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
+    {spare inv {Y eco_held_word_high_0}}
+    {connect {u_sample_input.held_word_q\[17\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {connect {u_sample_input.held_word_q\[26\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {connect {u_sample_input.held_word_q\[4\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {connect {u_sample_input.held_word_q\[24\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {connect {u_sample_input.held_word_q\[1\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {connect {u_sample_input.held_word_q\[23\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {connect {u_sample_input.held_word_q\[3\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {connect {u_sample_input.held_word_q\[2\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
+    {spare inv {Y eco_held_word_high_1}}
+    {connect {u_sample_input.held_word_q\[15\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[13\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[0\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[16\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[22\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[12\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[19\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[30\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {spare inv {Y eco_held_word_high_2}}
+    {connect {u_sample_input.held_word_q\[28\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[14\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[29\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[31\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[5\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[18\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[20\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[21\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {spare inv {Y eco_held_word_high_3}}
+  }
+}

@@ -1,7 +1,10 @@
 # Engineering changes on the frozen layout
 
 ECO ?= $(if $(RELEASE_ECO),$(RELEASE_ECO),main)
-ECO_BASE ?= $(BLOCK_BUILD)/final
+
+# A change set that follows another starts from that change's result
+ECO_AFTER := $(shell echo 'source flow/$(DESIGN)/eco.tcl; if {[info exists eco_sets($(ECO))] && [dict exists $$eco_sets($(ECO)) after]} {puts [dict get $$eco_sets($(ECO)) after]}' | tclsh 2>/dev/null)
+ECO_BASE ?= $(if $(ECO_AFTER),$(BLOCK_BUILD)/eco/$(ECO_AFTER)/eco,$(BLOCK_BUILD)/final)
 ECO_DIR := $(BLOCK_BUILD)/eco/$(ECO)
 ECO_SPARES ?= $(dir $(ECO_BASE))spares.tsv
 ECO_FILES := $(STAGE_FILES) flow/lib/eco.tcl flow/lib/eco_spares.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/route.tcl
@@ -10,10 +13,11 @@ ECO_SIGNOFF = signoff/$(DESIGN)_eco$(if $(filter metal_only,$(ECO_KIND)),_metal)
 
 # Resynthesized netlist of the changed RTL, the reference of the equivalence check
 # Without a patch in eco/ the change keeps the function, and the release's netlist stands.
-ECO_PATCH := eco/$(ECO).patch
+# A change that follows another applies that change's patch first.
+ECO_PATCHES := $(wildcard $(foreach name,$(ECO_AFTER) $(ECO),eco/$(name).patch))
 ECO_SOURCE := $(ECO_DIR)/source
-ECO_SYNTH ?= $(if $(wildcard $(ECO_PATCH)),$(ECO_SOURCE)/build/synth/$(DESIGN).v,$(SYNTH_NETLIST))
-ECO_DESIGN := $(if $(wildcard $(ECO_PATCH)),$(ECO_SOURCE)/design.signoff.json,design.json)
+ECO_SYNTH ?= $(if $(ECO_PATCHES),$(ECO_SOURCE)/build/synth/$(DESIGN).v,$(SYNTH_NETLIST))
+ECO_DESIGN := $(if $(ECO_PATCHES),$(ECO_SOURCE)/design.signoff.json,design.json)
 
 $(ECO_DIR)/settings.txt: FORCE
 	@mkdir -p $(ECO_DIR)
@@ -22,10 +26,14 @@ $(ECO_DIR)/settings.txt: FORCE
 # Stamp the change set, the frozen layout and the stage's files
 # The frozen layout is hashed, not made, so that a change never rebuilds the
 # layout that it starts from.
-$(ECO_DIR)/eco.stamp: $(ECO_DIR)/settings.txt FORCE
+$(ECO_DIR)/eco.stamp: $(ECO_DIR)/settings.txt $(if $(ECO_AFTER),eco-after) FORCE
 	@for file in $(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds $(ECO_SPARES); do \
 	  [ -f $$file ] || { echo "eco: no frozen layout $$file, run make final or set ECO_BASE"; exit 1; }; done
 	$(call stamp,$(ECO_BASE).odb $(ECO_BASE).def $(ECO_BASE).gds $(ECO_SPARES) $(ECO_FILES) $(ECO_DIR)/settings.txt)
+
+# Make the change that this one follows
+eco-after:
+	$(MAKE) --no-print-directory eco ECO=$(ECO_AFTER) TOOL_THREADS=$(TOOL_THREADS)
 
 # Copy the frozen layout as the start and apply the change set
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
@@ -76,11 +84,11 @@ $(ECO_DIR)/eco.png: $(ECO_DIR)/eco.odb flow/lib/eco_picture.tcl
 eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.png
 
 # Project copy with the change's RTL and test patch, and its synthesis
-$(ECO_SOURCE)/patched: $(ECO_PATCH)
+$(ECO_SOURCE)/patched: $(ECO_PATCHES)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_SOURCE)
-	patch -d $(ECO_SOURCE) -p1 --batch < $(ECO_PATCH)
+	for file in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --batch < $$file || exit 1; done
 	touch $@
 
 # The copy's design description, naming its files from the project's root
@@ -91,7 +99,7 @@ $(ECO_SOURCE)/build/synth/$(DESIGN).v: $(ECO_SOURCE)/patched
 	$(MAKE) -C $(ECO_SOURCE) synth TOOL_THREADS=$(TOOL_THREADS)
 
 # The release's netlist is only named, never made again, since the release was signed off against it
-eco-synth: $(if $(wildcard $(ECO_PATCH)),$(ECO_SYNTH) $(ECO_DESIGN))
+eco-synth: $(if $(ECO_PATCHES),$(ECO_SYNTH) $(ECO_DESIGN))
 	@[ -f $(ECO_SYNTH) ] || { echo "eco-synth: no netlist $(ECO_SYNTH)"; exit 1; }
 	@echo "eco-synth: the reference of change $(ECO) is $(ECO_SYNTH)"
 
@@ -190,7 +198,7 @@ check-metal-only-bad: checks/eco/metal_only.py tests/cases/metal_only_bad/damage
 	grep -q "^FAIL metal-only: metal fill Metal2.filler (10/22): .* outside" $(METAL_ONLY_BAD)/fill.log
 	@echo "check-metal-only-bad: PASS, the check failed on the resized cell, the moved cell and the damaged fill"
 
-.PHONY: eco eco-synth signoff-eco signoff-eco-release eco-extra-rules eco-density check-eco-fill-bad digest-record \
+.PHONY: eco eco-after eco-synth signoff-eco signoff-eco-release eco-extra-rules eco-density check-eco-fill-bad digest-record \
   check-eco-start check-digest-bad check-metal-only check-metal-only-bad
 
 # Own checks and hand-off views of a change
