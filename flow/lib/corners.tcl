@@ -128,7 +128,7 @@ proc memory_clock_hold_uncertainty {} {
 # uncertainty plus the memories' margin over the repair margin.
 proc set_memory_hold_uncertainty {stage sinks memory_margin repair_margin} {
   set clock_uncertainty [memory_clock_hold_uncertainty]
-  set uncertainty [format %.3f [expr {$clock_uncertainty + $memory_margin - $repair_margin}]]
+  set uncertainty [format %.3f [expr {round(1000.0 * ($clock_uncertainty + $memory_margin - $repair_margin)) / 1000.0}]]
   set line [format "memory hold: %s repair margin %.3f ns, memory margin %.3f ns, clock hold uncertainty %.3f ns, pin hold uncertainty %.3f ns" \
     $stage $repair_margin $memory_margin $clock_uncertainty $uncertainty]
   report_to ${stage}_memory_hold.rpt [list puts $line]
