@@ -5,7 +5,7 @@ TOOL_THREADS ?= 6
 
 # The engineering change that the current release makes on the rebuilt layout
 # Its result is the release's layout, from which the hand-off views are written.
-RELEASE_ECO := read_clear
+RELEASE_ECO := held_word
 
 all: place
 
@@ -269,11 +269,33 @@ check-reset-domains: $(CHECK_LAYOUT).odb
 	FLOW_DEF=$(CHECK_LAYOUT).def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
 	  checks/reset_domains.tcl 2>&1 | tee $(CHECK_LOGS)/reset_domains.log
 
-# The reset domain check must fail on a register cleared by another domain's reset
+# The release's change, synthesized from the frozen RTL with its patches
+RELEASE_NETLIST := $(BLOCK_BUILD)/eco/$(RELEASE_ECO)/source/build/synth/$(DESIGN).v
+
+# The check on the change's netlist, which holds the RTL that the release signs off
+check-reset-domains-change:
+	$(MAKE) --no-print-directory eco-synth ECO=$(RELEASE_ECO) TOOL_THREADS=$(TOOL_THREADS)
+	@mkdir -p $(LOGS)
+	FLOW_DEF= FLOW_CHECK_NETLIST=$(RELEASE_NETLIST) openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/reset_domains.tcl 2>&1 | tee $(LOGS)/reset_domains_change.log
+
+# The frozen RTL of release 1.3 holds the sample word that the core takes on the sample reset, and the
+# check must name it there
+RESET_FROZEN_CASE := tests/cases/reset_domains_frozen
+check-reset-domains-frozen: $(BLOCK_BUILD)/place.odb
+	FLOW_DEF=$(BLOCK_BUILD)/place.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
+	  checks/reset_domains.tcl > $(LOGS)/reset_domains_frozen.log 2>&1; \
+	  status=$$?; grep -E "^FAIL|^reset_domains" $(LOGS)/reset_domains_frozen.log; \
+	  if [ $$status -eq 0 ]; then echo "check-reset-domains-frozen: the check passed the frozen RTL's layout"; exit 1; fi
+	tclsh tests/cases/reset_domains_bad/expect.tcl $(RESET_FROZEN_CASE)/expected.txt $(LOGS)/reset_domains_frozen.log
+
+# The reset domain check must fail on the change's netlist with a register cleared by another domain's
+# reset and a held word bit cleared by the sample reset again
 RESET_BAD_CASE := tests/cases/reset_domains_bad
-check-reset-domains-bad: $(BLOCK_BUILD)/place.odb
-	mkdir -p $(BLOCK_BUILD)/bad
-	FLOW_DEF=$(BLOCK_BUILD)/place.def FLOW_BAD_DEF=$(BLOCK_BUILD)/bad/reset_domains.def \
+check-reset-domains-bad:
+	$(MAKE) --no-print-directory eco-synth ECO=$(RELEASE_ECO) TOOL_THREADS=$(TOOL_THREADS)
+	mkdir -p $(BLOCK_BUILD)/bad $(LOGS)
+	FLOW_DEF= FLOW_CHECK_NETLIST=$(RELEASE_NETLIST) FLOW_BAD_DEF=$(BLOCK_BUILD)/bad/reset_domains.def \
 	  openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit $(RESET_BAD_CASE)/damage.tcl \
 	  2>&1 | tee $(LOGS)/reset_domains_damage.log
 	FLOW_DEF=$(BLOCK_BUILD)/bad/reset_domains.def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \

@@ -6,7 +6,16 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $::env(FLOW_DEF)
+# Read a layout, or a netlist where no layout is given
+if {[info exists ::env(FLOW_DEF)] && $::env(FLOW_DEF) ne ""} {
+  read_def $::env(FLOW_DEF)
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_verilog $::env(FLOW_CHECK_NETLIST)
+  link_design $design
+}
 
 set block [ord::get_db_block]
 set failures 0

@@ -1,4 +1,4 @@
-# Damaged copy of the placed layout for the reset domain check
+# Damaged copy of a layout or netlist for the reset domain check
 
 source $::env(FLOW_SETUP)
 read_lef $tech_lef
@@ -6,7 +6,15 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $::env(FLOW_DEF)
+if {[info exists ::env(FLOW_DEF)] && $::env(FLOW_DEF) ne ""} {
+  read_def $::env(FLOW_DEF)
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_verilog $::env(FLOW_CHECK_NETLIST)
+  link_design $design
+}
 set block [ord::get_db_block]
 
 proc find_register {block pattern} {
