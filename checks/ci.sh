@@ -46,8 +46,10 @@ step scan_bad make check-scan-bad TOOL_THREADS="$threads"
 step reset_x make check-reset-x TOOL_THREADS="$threads"
 step reset_x_bad make check-reset-x-bad TOOL_THREADS="$threads"
 
-# Only its own domain's reset clears a register, and the check's failure on a foreign clear
-step reset_domains make check-reset-domains TOOL_THREADS="$threads"
+# Only its own domain's reset clears a register or the data it captures: the check names the held word on
+# the frozen RTL, passes the release's change and fails on a foreign clear and a cleared held word bit
+step reset_domains_frozen make check-reset-domains-frozen TOOL_THREADS="$threads"
+step reset_domains_change make check-reset-domains-change TOOL_THREADS="$threads"
 step reset_domains_bad make check-reset-domains-bad TOOL_THREADS="$threads"
 
 # The tie net check must fail on a buffered tie net and an overloaded tie cell
@@ -56,7 +58,8 @@ step ties_bad make check-ties-bad TOOL_THREADS="$threads"
 # The spare check must fail on moved, resized, turned, rewired, removed and added spares
 step spares_bad make check-spares-bad TOOL_THREADS="$threads"
 
-# The hold margin check must fail on an endpoint that met its margin and misses hold after extraction
+# The hold margin check must fail on an endpoint that met its margin and misses hold after extraction,
+# and on memory pins whose uncertainty replaced the clock's
 step hold_margins_bad make check-hold-margins-bad
 
 # The clock baseline's power split must fail on a table it can't account for
