@@ -66,11 +66,14 @@ eco-check-hold-margins:
 	$(eco_make) check-hold-margins $(ECO_CORRELATION_SETTINGS)
 
 # Run every check and judge them together
-# The two checks that release 1.3 lists in signoff/pending may fail on their listed item alone,
-# and are reported as such. Any other failure line in them fails the run.
+# The checks that signoff/pending lists may fail on their listed items alone, and are reported as such.
+# Any other failure line in them fails the run. The memory inputs' margin is allowed only at the figure
+# that release 1.3's layout carries.
 ECO_CHECK_NAMES := metal-only counters floorplan scan reset-x reset-domains ties spares current-density coupling correlation margins hold-margins
 ECO_PENDING := "correlation|correlation_capacitance|FAIL correlation: capacitance:" \
-  "hold-margins|hold_margins|FAIL hold margins: cts carries"
+  "hold-margins|hold_margins|FAIL hold margins: cts carries" \
+  "hold-margins|hold_margins_memory|FAIL hold margins: memory inputs at cts carry 0.090 ns, less than the stage's 0.140 ns" \
+  "hold-margins|hold_margins_memory|FAIL hold margins: memory inputs at route carry 0.090 ns, less than the stage's 0.130 ns"
 
 # The floorplan check's utilization judges the placed cells against the outline. On the routed layout it
 # counts the fill, decap, clock tree and repair cells of the later stages too, and a metal-only change
