@@ -414,3 +414,45 @@ formal check (its proof fails on every one).
        returned by exactly one completed read.
      - The cycle split by ``make check-eco-counters``, whose proof fails on
        it.
+
+Release 1.5 change
+------------------
+
+Release 1.5 mends two faults of release 1.4 that no simulation shows, each
+with a check that fails on release 1.4 and passes on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``sample_rst_n`` falls while the core takes the odd word at slot
+       47. The sample reset clears ``held_word_q`` through its tree within
+       the core's setup and hold window, while the core's view of the reset
+       comes through a path that nothing orders against it, so the chip is
+       formed from a word of mixed bits and enters the window history and
+       the tap update.
+     - serious
+     - The held word has no reset, and the reset clears only the change
+       flag (``eco/held_word.patch``, made on the layout by the change set
+       ``held_word``).
+     - ``make check-reset-domains-frozen`` and ``check-reset-domains``: the
+       reset domain check names the pair ``held_word_q`` to
+       ``entry_data_q`` on release 1.4 and passes on the change.
+   * - D2
+     - The SRAMs' extra hold margin is set as an uncertainty on their clock
+       pins, which replaces the clock's 0.05 ns uncertainty, so the SRAM
+       inputs carry 0.05 ns less than the stage margin while the record
+       states the setting.
+     - minor
+     - The flow adds the clock's uncertainty, read from the SRAMs' hold
+       checks, and writes what it applied. The released layout keeps
+       release 1.3's cells, and the block states the 0.09 ns that it
+       carries (pending).
+     - ``make check-hold-margins``, which judges the applied margin, and its
+       failing case with a replaced uncertainty.
