@@ -60,7 +60,8 @@ set eco_sets(read_clear) {
 # to the tree. Its held word loads move to a net of their own, which a spare
 # inverter with its input on its tie-low net holds at 1, eight pins to a net
 # as the kit's fanout limit allows. The fifth leaf's one bit joins the fourth
-# leaf's net, which keeps the change flag on the tree.
+# leaf's net, which keeps the change flag on the tree. The nets take their
+# spares from east to west, so that each gets one of the four nearest.
 set eco_sets(held_word) {
   kind metal_only
   after read_clear
@@ -70,6 +71,24 @@ set eco_sets(held_word) {
     {expect reset_tree__17260__1_2_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
     {expect reset_tree__17260__1_3_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
     {expect reset_tree__17260__1_4_net sg13g2_buf_4 {A reset_tree__17260__root_net}}
+    {connect {u_sample_input.held_word_q\[28\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[14\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[29\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[31\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[5\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[18\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[20\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {connect {u_sample_input.held_word_q\[21\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
+    {spare inv {Y eco_held_word_high_3}}
+    {connect {u_sample_input.held_word_q\[15\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[13\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[0\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[16\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[22\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[12\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[19\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {connect {u_sample_input.held_word_q\[30\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
+    {spare inv {Y eco_held_word_high_2}}
     {connect {u_sample_input.held_word_q\[11\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
     {connect {u_sample_input.held_word_q\[7\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
     {connect {u_sample_input.held_word_q\[9\]$_DFFE_PP0P_} RESET_B eco_held_word_high_0}
@@ -88,23 +107,5 @@ set eco_sets(held_word) {
     {connect {u_sample_input.held_word_q\[3\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
     {connect {u_sample_input.held_word_q\[2\]$_DFFE_PP0P_} RESET_B eco_held_word_high_1}
     {spare inv {Y eco_held_word_high_1}}
-    {connect {u_sample_input.held_word_q\[15\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {connect {u_sample_input.held_word_q\[13\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {connect {u_sample_input.held_word_q\[0\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {connect {u_sample_input.held_word_q\[16\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {connect {u_sample_input.held_word_q\[22\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {connect {u_sample_input.held_word_q\[12\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {connect {u_sample_input.held_word_q\[19\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {connect {u_sample_input.held_word_q\[30\]$_DFFE_PP0P_} RESET_B eco_held_word_high_2}
-    {spare inv {Y eco_held_word_high_2}}
-    {connect {u_sample_input.held_word_q\[28\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {connect {u_sample_input.held_word_q\[14\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {connect {u_sample_input.held_word_q\[29\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {connect {u_sample_input.held_word_q\[31\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {connect {u_sample_input.held_word_q\[5\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {connect {u_sample_input.held_word_q\[18\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {connect {u_sample_input.held_word_q\[20\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {connect {u_sample_input.held_word_q\[21\]$_DFFE_PP0P_} RESET_B eco_held_word_high_3}
-    {spare inv {Y eco_held_word_high_3}}
   }
 }

@@ -102,10 +102,13 @@ proc check_eco_spares {stage mix} {
           incr driving
         }
       }
+      # A taken spare whose inputs all stay tied drives a constant, which a change may want
       if {$state eq "taken"} {
         dict incr taken $kind
-        if {$driving == 0 || $tied == [llength $inputs]} {
-          lappend problems "is recorded as taken but drives nothing or has every input tied"
+        if {$driving == 0} {
+          lappend problems "is recorded as taken but drives nothing"
+        } elseif {$tied == [llength $inputs]} {
+          report_to $report [list puts "eco spares: $name keeps every input tied $tie and drives a constant"]
         }
         report_taken_spare $inst $report
       } else {
