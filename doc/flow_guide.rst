@@ -210,7 +210,8 @@ more than ``trunk_tolerance`` before the latest at the slow corner, and not afte
 gets buffers from ``trunk_balance_cells`` at its head. The stage writes each branch's arrivals to
 ``cts_branches.rpt``.
 The clock tree and global route stages repair hold to ``clock_hold_margin`` and ``route_hold_margin``, and
-the memories' inputs to ``memory_hold_margin``. Set it at or above both stage margins. The memories' clock pins
+the memories' inputs to ``memory_hold_margin``, which you set at or above both stage margins. Ingoda-DFE sets
+it below them, at the 0.09 ns that its frozen layout carries. The memories' clock pins
 take the clock's own hold uncertainty, read from their hold checks, plus the memory margin less the stage's
 margin, because an uncertainty set on a pin replaces the clock's. Each stage writes the values it applied and
 the memory inputs' worst hold slack to ``STAGE_memory_hold.rpt``, and ``make check-hold-margins`` judges the
@@ -309,11 +310,14 @@ stage's spare check then counts them apart from the free ones, by kind against t
 to their ties and open outputs, and gives the distance from each taken spare's pins to the farthest pin of
 each of its nets. The tie report gives the pins on tie nets before and after.
 
-Ingoda-DFE keeps two rehearsals besides ``main``. ``resize`` gives the weakest cell on the
+Ingoda-DFE keeps two rehearsals and two changes besides ``main``. ``resize`` gives the weakest cell on the
 slowest functional path at the slow corner its next drive. ``spare_buffer`` lets a spare buffer take the far
 half of the loads of the longest signal net with six loads or more. Both ran on release 1.3's layout (ECO
-rehearsal). Release 1.4 was a functional change made on spares alone (Release 1.4 run); its change set and
-patch were dropped once release 1.5 was laid out from the RTL that holds it.
+rehearsal). ``read_clear`` is release 1.4, a functional change made on spares alone (Release 1.4 run), and
+``held_word`` is release 1.5, which follows it (``after read_clear``): it starts from ``read_clear``'s result,
+and its patched copy takes ``eco/read_clear.patch`` before ``eco/held_word.patch`` (Release 1.5 run). A spare
+inverter whose input stays on its tie-low net holds a net at 1, which is how that change takes clear pins
+off a reset tree.
 
 Functional changes
 ~~~~~~~~~~~~~~~~~~
