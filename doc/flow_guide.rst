@@ -327,7 +327,8 @@ this way:
 
 1. Make the change to the RTL, the reference model and the testbench in a working copy, and keep the
    difference as ``eco/NAME.patch`` (``git diff > eco/NAME.patch``). The released RTL, model and testbench
-   stay as they are, so that make still rebuilds the release.
+   stay as they are, so that make still rebuilds the release. For a change that follows another, apply
+   that change's patch to the working copy first and keep only the new difference.
 2. Run ``make eco-synth ECO=NAME``. make copies the project to ``build/DESIGN/eco/NAME/source``, applies the
    patch there and synthesizes the copy. Its netlist, ``source/build/synth/DESIGN.v``, is the reference of
    the change, and ``source/design.signoff.json`` names the copy's RTL, model and testbench from the
