@@ -32,6 +32,20 @@ is short by 10 ps and stands in ``signoff/pending``: the shields are drawn
 after routing, and no estimate sees their load on the trunk (Release 1.3
 run).
 
+The SRAM inputs' margin is applied as an uncertainty on the SRAM clock pins
+while hold is repaired, and an uncertainty set on a pin replaces the
+clock's 0.05 ns instead of adding to it. Until release 1.5 the flow set the
+pin's uncertainty to the SRAM margin less the stage margin, so the SRAM
+inputs carried 0.05 ns less than this record gave them: 0.11 ns in releases
+1.0 and 1.1 (given as 0.16 ns, against 0.13 ns sized), 0.08 ns in release
+1.2 (given as 0.13 ns, against 0.11 ns sized) and 0.09 ns in release 1.3
+(given as 0.14 ns, against 0.09 ns sized). The flow now adds the clock's
+uncertainty, read from the SRAMs' hold checks, and each stage writes the
+margins that it applied, from which ``make check-hold-margins`` takes the
+SRAM inputs' figure. Releases 1.4 and 1.5 keep release 1.3's cells, so the
+block's setting is now the 0.09 ns that they carry, below the stage margins
+of 0.14 and 0.13 ns (``signoff/pending``).
+
 Rule-based estimates
 --------------------
 
@@ -173,20 +187,23 @@ within 0.1 ns of the margin, rounded up to 10 ps, and the SRAM inputs are
 sized apart, because their margin is applied as an extra uncertainty on the
 SRAM clock pins. Only the fast corner has such endpoints. ``make
 check-hold-margins`` fails when a stage carries less than its sized margin,
-and when an endpoint that met the global route margin fails hold after
-extraction.
+when the SRAM inputs carry less than theirs, less than the stage's margin or
+other than the flow's setting, and when an endpoint that met the global
+route margin fails hold after extraction.
 
 =====================  ============================  =========  =========
 Stage                  Largest loss, endpoint        Sized      Carried
 =====================  ============================  =========  =========
 After the clock tree   0.073 ns, a scan connection   0.08 ns    0.13 ns
 At global route        0.072 ns, a scan connection   0.08 ns    0.10 ns
-SRAM inputs            0.127 ns, a tap SRAM's data   0.13 ns    0.16 ns
+SRAM inputs            0.127 ns, a tap SRAM's data   0.13 ns    0.11 ns
 =====================  ============================  =========  =========
 
-The carried values are those of release 1.0. Run 23 carried 0.08, 0.08
-and 0.15 ns, passed the check with 196 hold buffers, and took another
-global route that came out 0.18 ns lower in setup, so the release keeps
+The carried values are those of release 1.0, the SRAM inputs' as the
+repair margin plus the SRAM clock pins' uncertainty less the clock's (the
+flow's setting was 0.16 ns, and the check then judged the setting, so it
+passed). Run 23 set 0.08, 0.08 and 0.15 ns, passed the check with 196
+hold buffers, and took another global route that came out 0.18 ns lower in setup, so the release keeps
 the values that every run of this record passed with. The release run's
 worst extracted hold slack is +0.065 ns at the fast corner, and no endpoint
 that met the global route margin misses hold after extraction (``make
