@@ -145,7 +145,7 @@ APPLIED_HOLD_MARGINS = cts=$(CORRELATION_FROM)/reports/cts_memory_hold.rpt route
 # Hold slack lost by stage, the margins sized from it, and hold buffers by class
 check-hold-margins: $(HOLD_TABLES)
 	python3 -B checks/correlation/hold_margins.py --work $(CORRELATION_WORK) --carried $(CARRIED_HOLD_MARGINS) \
-	  --applied $(APPLIED_HOLD_MARGINS) 2>&1 | tee $(CORRELATION_WORK)/hold_margins.rpt
+	  --applied $(APPLIED_HOLD_MARGINS) $(HOLD_MARGIN_OPTIONS) 2>&1 | tee $(CORRELATION_WORK)/hold_margins.rpt
 	$(call correlation_env,$(CORRELATION_WORK)) HOLD_DATABASE=$(CORRELATION_FINAL).odb $(PNR) checks/correlation/hold_buffers.tcl 2>&1 \
 	  | grep "^hold_buffers:" | tee -a $(CORRELATION_WORK)/hold_margins.rpt
 

@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--scenes", nargs="+", default=["func_slow", "func_fast", "shift_slow", "shift_fast"])
     parser.add_argument("--carried", nargs="+", required=True, help="STAGE=NS and memory=NS, as the flow's settings give them")
     parser.add_argument("--applied", nargs="+", required=True, help="STAGE=REPORT, the memory hold report of each stage")
+    parser.add_argument("--skip-removed", action="store_true",
+                        help="skip stage endpoints missing from the extraction, as a change that ties pins removes them")
     args = parser.parse_args()
 
     carried = {}
@@ -113,7 +115,12 @@ def main():
             estimated = read_table(f"{args.work}/{stage}_{scene}.tsv")
             extracted = read_table(f"{args.work}/extracted_{scene}.tsv")
             missing = [name for name in estimated if name not in extracted]
-            if missing:
+            if missing and args.skip_removed:
+                print(f"hold margins: {stage} {scene}: {len(missing)} endpoints are not in the extracted table and are "
+                      f"skipped as removed by the change, first {missing[0]}")
+                for name in missing:
+                    del estimated[name]
+            elif missing:
                 failures.append(f"{len(missing)} endpoints of {stage} {scene} are not in the extracted table, first {missing[0]}")
                 continue
             registers = [value for value, kind in estimated.values() if kind == "register"]

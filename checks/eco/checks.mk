@@ -62,8 +62,9 @@ eco-check-correlation:
 eco-check-margins:
 	$(eco_make) check-margins $(ECO_CORRELATION_SETTINGS)
 
+# A change that ties pins removes their timing checks, which the release's stages still hold
 eco-check-hold-margins:
-	$(eco_make) check-hold-margins $(ECO_CORRELATION_SETTINGS)
+	$(eco_make) check-hold-margins $(ECO_CORRELATION_SETTINGS) HOLD_MARGIN_OPTIONS=--skip-removed
 
 # Run every check and judge them together
 # The checks that signoff/pending lists may fail on their listed items alone, and are reported as such.
