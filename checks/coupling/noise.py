@@ -352,6 +352,12 @@ def main():
             if len(trees) != len(set(settings.only)):
                 raise CheckError(f"not every net of {settings.only} is a tree net")
         print(f"coupling: {len(trees)} tree nets in {settings.trees}")
+
+        # Leave out tree nets that drive no pin, whose loads a change took, since no glitch on them reaches a cell
+        idle = [row["net"] for row in trees if not row["receivers"].strip()]
+        if idle:
+            print(f"coupling: {len(idle)} tree nets drive no pin and are not judged: {', '.join(idle)}")
+            trees = [row for row in trees if row["receivers"].strip()]
         limits = read_thresholds(settings.thresholds, settings.vdd)
         library = Library(settings.liberty)
         aggressors = Aggressors(settings.slews, library, set(settings.constant_cells))

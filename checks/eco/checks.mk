@@ -53,7 +53,8 @@ eco-check-coupling:
 	$(eco_make) check-coupling COUPLING_DEF=$(ECO_DIR)/eco.def COUPLING_WORK=$(ECO_CHECKS)/coupling
 
 # The stages' estimates stay the release's, and the change's extraction replaces its final one
-ECO_CORRELATION_SETTINGS := CORRELATION_FINAL=$(ECO_DIR)/eco CORRELATION_START=$(ECO_DIR)/start.def \
+# Nets that the release's layout lacks, those of this change and of any change it follows, have no estimate.
+ECO_CORRELATION_SETTINGS := CORRELATION_FINAL=$(ECO_DIR)/eco CORRELATION_START=$(BLOCK_BUILD)/final.def \
   CORRELATION_WORK=$(ECO_CHECKS)/correlation
 
 eco-check-correlation:
