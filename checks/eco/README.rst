@@ -17,7 +17,8 @@ Run the change first, then the check::
 
 ``make check-metal-only`` runs ``make check-eco-start`` first, which compares ``start.def`` and ``start.gds``
 with ``runs/release_1_3_start.digest``. The check then reads ``start.def``, ``start.gds``, ``eco.def`` and
-``eco.gds`` in ``build/ingoda_dfe/eco/NAME``. The logs are ``logs/start_digest.log`` and
+``eco.gds`` in ``build/ingoda_dfe/eco/NAME``. The start of a change that follows another is that change's
+result, which keeps release 1.3's cells and base layers, so it is held to the same record. The logs are ``logs/start_digest.log`` and
 ``logs/metal_only.log`` there. On Ingoda-DFE with three threads the digest takes about two minutes, with about
 8 GB in its largest process, and the check under two minutes.
 
@@ -183,18 +184,23 @@ The release's targets take their inputs from variables, which keep the release's
 ``CHECK_LAYOUT`` and ``CHECK_LOGS`` for the floorplan, reset domain and tie checks, ``SCAN_WORK``,
 ``RESET_X_SOURCE``, ``RESET_X_NETLIST`` and ``RESET_X_WORK``, ``COUPLING_DEF``, and ``CORRELATION_FINAL``
 and ``CORRELATION_START`` for the correlation records. The spare check after a change is
-``checks/eco/spares.tcl``, which holds the free spares to their ties and the taken ones to their use.
+``checks/eco/spares.tcl``, which holds the free spares to their ties and the taken ones to their use. A
+taken spare must drive a net, and one that keeps every input tied is reported as driving a constant.
 
-Nets that the change added have no global route in the release. The correlation table leaves out every
-routed net that ``start.def`` lacks and names them, and any other net without a global route still fails.
+Nets that the change added, or a change that it follows, have no global route in the release. The
+correlation table leaves out every routed net that the release's ``final.def`` lacks and names them, and any
+other net without a global route still fails. The hold margin check skips, and counts, the stage endpoints
+that the change's extraction no longer holds, such as the clear pins of registers that a change ties, and the
+coupling check leaves out, and names, tree nets that a change left without a load.
 
 Verdicts
 --------
 
 A check passes when it exits with 0 and has printed its result lines. Two checks may fail on the items that
-release 1.3 lists in ``signoff/pending`` alone, and are then reported as ``PENDING``: the correlation on the
-capacitance share, and the hold margins on the margin behind the clock tree. Any other failure line in
-them, or a key that the pending list no longer holds, fails the run.
+``signoff/pending`` lists alone, and are then reported as ``PENDING``: the correlation on the
+capacitance share, and the hold margins on the margin behind the clock tree and on the SRAM inputs' 0.09 ns
+below the stage margins, that figure alone. Any other failure line in them, or a key that the pending list no
+longer holds, fails the run.
 
 The floorplan check's utilization judges the placed cells against the outline. On the routed layout it also
 counts the fill, decap, clock tree and repair cells of the later stages (97.4% on release 1.3's own
