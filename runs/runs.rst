@@ -521,3 +521,30 @@ Placement figures use ideal clocks and estimated wires.
      - 0
      - 995,434 um2, three spares taken
      - Release 1.4 run
+   * - 57
+     - a new layout from the RTL with release 1.4's patch and the held word's mend merged and the fixed flow: routed, then sign-off's lock check failed on the changed model and testbench, which the specification locks; stopped
+     - +1.040 (global route)
+     - 0
+     - +0.130 (global route)
+     - not recorded
+     - not signed off
+     - not recorded
+     - Release 1.5 run
+   * - 58
+     - release 1.3's layout rebuilt with the fixed flow library, byte for byte as before; the changes ``read_clear`` and ``held_word`` on it, the change's sign-off and own checks (trial of release 1.5)
+     - +1.045 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - not recorded
+     - 0
+     - 995,434 um2, seven spares taken
+     - Release 1.5 run
+   * - 59
+     - release 1.5: commit ``eb7a762``, ``make signoff`` from a clean checkout: release 1.3's layout rebuilt and signed off, the changes ``read_clear`` and ``held_word`` on it, the change signed off (SIGNOFF PASS, 30 passed), own checks; ``signoff run --release`` on the change, not finished
+     - +1.045 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - not recorded
+     - 0
+     - 995,434 um2, seven spares taken
+     - Release 1.5 run

@@ -2,7 +2,7 @@
 
 Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It takes two antennas of half-chip samples, filters them with 96 complex taps per antenna on two multiply-accumulate lanes, adds a 16-tap feedback filter driven by re-spread decisions, and delivers one equalized chip per chip period. The taps adapt by normalized LMS against pilot chips and data decisions. The block is one flat level, `ingoda_dfe`, on IHP SG13G2 with six kit SRAMs and a 133 MHz core clock.
 
-![Routed layout of release 1.4, spare groups highlighted and the taken spares with their nets](runs/images/release_1_4.png)
+![Routed layout of release 1.5, spare groups highlighted and the taken spares of releases 1.4 and 1.5 with their nets](runs/images/release_1_5.png)
 
 ## Releases
 
@@ -13,10 +13,13 @@ Ingoda-DFE is the decision-feedback equalizer of a 1xEV-DO handset modem. It tak
 | 1.2 | `61b9ef8` | 42 | `make signoff`: SIGNOFF PASS, 28 passed; own checks pass but the capacitance correlation, 73.3% (open), and the coupling check, four nets (open); `signoff run --release`: SIGNOFF PASS, 29 passed, record 17 of 17 | clock gates inferred in synthesis; a designed core clock trunk with balanced branches; tie cells by location, kept from repair; outline sized anew for 52% utilization of the gated netlist |
 | 1.3 | `45a9221` | 51 | `make signoff`: SIGNOFF PASS, 29 passed; own checks pass but the capacitance correlation, 72.0% (open), and the hold margin behind the clock tree, 0.14 ns carried against 0.15 ns sized (open); `signoff run --release`: SIGNOFF PASS, 30 passed, record 17 of 17 | spare cells in the placement; the engineering change stage; a shielded clock trunk and bounded tree leaves, so the coupling check passes on every tree, the sample and register clocks' among them; decap cells and fill for the kit's density rules |
 | 1.4 | `e0a888e` | 56 | `make signoff`: release 1.3's layout rebuilt and signed off as before (SIGNOFF PASS, 29 passed), and the change on it: SIGNOFF PASS, 30 passed; own checks on the change pass but the two listed for release 1.3; `signoff run --release` on the change's configuration: SIGNOFF PASS, 31 passed, record 17 of 17 | release 1.3 with one functional change made in the metal layers alone, on three spares: a read clears `OVERRUNS` and `ERROR_DROPS`, and `REVISION` at 0x06 reads 1 |
+| 1.5 | `eb7a762` | 59 | `make signoff`: release 1.3's layout rebuilt and signed off as before (SIGNOFF PASS, 29 passed), and the change on release 1.4's: SIGNOFF PASS, 30 passed; own checks on the change pass but the capacitance correlation and the hold margins, all listed; `signoff run --release` on the change's configuration: not finished (Release 1.5 run) | release 1.4 with the held sample word's reset removed in the metal layers alone, on four spare inverters; the flow adds the clock's hold uncertainty to the SRAMs' margin, and the block states the 0.09 ns that its layout carries |
 
-Releases 1.0 to 1.3 have the same registers: a read of `OVERRUNS` or `ERROR_DROPS` leaves the count, only a write clears it, and address 0x06 reads 0. From release 1.4 a read returns the count and clears it in the same core cycle, and `REVISION` at 0x06 reads 1, so that software can tell the two apart (interface specification, Registers). The frozen RTL, model and testbench in `rtl/`, `model/` and `tb/` are release 1.3's, from which make rebuilds its layout; release 1.4's change to them is the patch `eco/read_clear.patch`, which make applies to a copy.
+Releases 1.0 to 1.3 have the same registers: a read of `OVERRUNS` or `ERROR_DROPS` leaves the count, only a write clears it, and address 0x06 reads 0. From release 1.4 a read returns the count and clears it in the same core cycle, and `REVISION` at 0x06 reads 1, so that software can tell the two apart (interface specification, Registers). From release 1.5 the sample reset clears the change flag of the sample crossing but not its held word, which the ports do not show (interface specification, Resets). The frozen RTL, model and testbench in `rtl/`, `model/` and `tb/` are release 1.3's, from which make rebuilds its layout. Release 1.4's change to them is the patch `eco/read_clear.patch`, and release 1.5's, `eco/held_word.patch`, follows it. make applies both, in that order, to a copy.
 
-Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Later commits change only records and documents until the next release; after release 1.3 they also highlight the spare groups in the layout picture, rename one cell in the spare check's bad twin, and have `make signoff-eco` record a change's figures. All five releases build from their commits.
+Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Release 1.5's run began from a clean checkout of `d8dfac8` and was advanced to `eb7a762`, which changes two own checks of a change alone, before the change's own checks ran (Release 1.5 run). Later commits change only records and documents until the next release; after release 1.3 they also highlight the spare groups in the layout picture, rename one cell in the spare check's bad twin, and have `make signoff-eco` record a change's figures. All six releases build from their commits.
+
+Release 1.5 is commit `eb7a762`. `make signoff TOOL_THREADS=12` from a clean checkout with an empty build folder (run 59) rebuilt release 1.3's layout and signed it off (SIGNOFF PASS, 29 passed, run 51's figures to the last digit), ran its own checks, made release 1.4's change `read_clear` on it and then release 1.5's change `held_word` on that result, signed off the change with `signoff/ingoda_dfe_eco_metal.toml` (SIGNOFF PASS, 30 passed, release 1.4's figures) and ran the own checks on its result. `signoff run --release` on the change's configuration did not finish: a first one, started beside the change's sign-off, stopped without a verdict while the machine was short of memory, and a second, started once `make signoff` had finished, had passed the 12 checks that it had finished when the work ended, so release 1.5 has no `--release` verdict. The change passes the metal-only check, its start matches release 1.3's recorded digest, and no instance was added, removed, moved or resized. The kit's extra DRC rule sets are clean on the change's GDS, and its density rules fail only on TopMetal2, as before. The own checks pass on the change but the capacitance correlation (71.9%), the hold margin behind the clock tree (0.15 ns sized against 0.14 ns carried) and the SRAM inputs' hold margin (0.09 ns carried, below the stages' 0.14 and 0.13 ns), all three listed in `signoff/pending`, so the job's completion condition is still not met. On release 1.3's layout, the start, the own checks also fail on the reset domain check, which names the held word there. The extended reset domain check, which release 1.4's layout fails, passes on the change. The faults, the gate-level change and the checks are in Release 1.5 run.
 
 Release 1.4 is commit `e0a888e`. `make signoff TOOL_THREADS=12` from a clean checkout with an empty build folder (run 56) rebuilt release 1.3's layout, signed it off (SIGNOFF PASS, 29 passed, run 51's figures to the last digit; its start matches release 1.3's recorded digest) and ran its own checks, then made the change `read_clear` on it, signed off the change with `signoff/ingoda_dfe_eco_metal.toml` (SIGNOFF PASS, 30 passed) and ran the own checks on the change's result. `signoff run --release` on the change's configuration then gave SIGNOFF PASS, 31 passed, its record check matching all 17 figures of `runs/signoff.csv`. The change passes the metal-only check, its start matches release 1.3's recorded digest, and no instance was added, removed, moved or resized. The kit's extra DRC rule sets are clean on the change's GDS, and its density rules fail only on TopMetal2, as before. The own checks of release 1.3 pass again on the change but the two that release 1.3 lists, the capacitance correlation (71.9%) and the hold margin behind the clock tree (0.15 ns sized against 0.14 ns carried), so the job's completion condition is still not met. The gate-level patch, the spares and the tests are in Release 1.4 run. A first build of commit `43d7185` (run 55), which lacks only the counters' formal check among the change's own checks, gave the same figures, with a DEF and netlist of release 1.3's layout byte for byte those of run 51, but its build folder was lost before its `--release` run had finished.
 
@@ -26,23 +29,25 @@ For the chip team, the integration notes (`doc/integration.rst`) describe the ha
 
 ## Targets and results
 
-Release 1.4's own targets were set for the change: SIGNOFF PASS on the change's configuration with `--release`, the metal-only check passing, no instance added, removed, moved or resized, setup at the slow corner within 50 ps of release 1.3, hold met, workload power within 0.5% of release 1.3's 44.31 mW, the extra DRC sets clean and density failing on nothing but TM2.c, every own check of release 1.3 passing again but the two that it lists, and the scan shift running through every chain of the change's netlist. All figures are from run 56.
+Release 1.5's own targets were set for the change: SIGNOFF PASS on the change's configuration with `--release`, the metal-only check passing, no instance added, removed, moved or resized, setup at the slow corner within 50 ps of release 1.4, hold met, workload power within 0.5% of release 1.4's 44.305 mW, the extra DRC sets clean and density failing on nothing but TM2.c, the reset domain check passing with its new rule, the SRAM inputs' hold margin stated as repair applied it, every other own check passing but those listed, and the scan shift running through every chain of the change's netlist. All figures are from run 59.
 
-| Target of release 1.4 | Bound | Measured | Source |
+| Target of release 1.5 | Bound | Measured | Source |
 |---|---|---|---|
-| Sign-off of the change | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 30 passed; `--release`: SIGNOFF PASS, 31 passed, record 17 of 17 | sign-off |
+| Sign-off of the change | SIGNOFF PASS, also with `--release` | SIGNOFF PASS, 30 passed; `--release` not finished (missed) | sign-off |
 | Metal-only | cells and every layer below Metal1 as the start, base fill unchanged, metal fill redrawn only where the metal changed | passes; the start matches release 1.3's recorded digest | `make check-metal-only` |
-| Instances | none added, removed, moved or resized | 154,148 before and after; three spares taken | metal-only check, sign-off's frozen table |
-| Setup, slow corner | at least +1.018 ns | +1.045 ns (release 1.3: +1.068) | sign-off |
-| Hold, both corners and modes | met | +0.022 ns (release 1.3: +0.021) | sign-off |
-| Workload power | within 0.5% of 44.31 mW | 44.305 mW, 0.02% below | sign-off |
+| Instances | none added, removed, moved or resized | 154,148 before and after; four spares taken, seven with release 1.4's | metal-only check, sign-off's frozen table |
+| Setup, slow corner | at least +0.995 ns | +1.045 ns (release 1.4: +1.045) | sign-off |
+| Hold, both corners and modes | met | +0.022 ns (release 1.4: +0.022) | sign-off |
+| Workload power | within 0.5% of 44.305 mW | 44.305 mW | sign-off |
 | Extra DRC rule sets and density | clean; density fails only on TM2.c | clean; density fails only on TM2.c | `make eco-extra-rules`, `make eco-density` |
-| Own checks of release 1.3 | pass but the two it lists | pass but the capacitance correlation and the hold margin behind the clock tree, as listed | `make eco-checks` |
+| Reset domains | no register cleared, or capturing data cleared, by another domain's reset outside a synchronizer | passes on the change; on release 1.4's layout it names `held_word_q` captured by `entry_data_q` | `make eco-checks`, `make check-reset-domains-frozen` |
+| SRAM inputs' hold margin | as repair applied it, stated | 0.09 ns over the constraints behind the clock tree and at global route, against 0.07 ns sized and the stages' 0.14 and 0.13 ns (pending) | `make eco-checks` |
+| Own checks | pass but those listed | pass but the capacitance correlation and the hold margins, as listed | `make eco-checks` |
 | Scan shift | through every chain of the change's netlist | 7,977 flip-flops in 8 chains, 2,620 bits each | `make eco-checks` |
 | Equivalence | with the changed RTL | the change's netlist equal to the changed RTL's synthesis, and sign-off's RTL comparison with the changed RTL passes | sign-off |
-| Bench | the change's test, latency and capacity | pass; latency 14, chip spacing 72 core cycles | sign-off |
+| Bench | release 1.4's tests, latency and capacity | pass; latency 14, chip spacing 72 core cycles | sign-off |
 
-The table below gives the specification's targets. Its figures are release 1.3's (run 51), which run 56 rebuilt to the same sign-off figures and run 55 to the same DEF, netlist and GDS; where the change moved a figure, the table above gives it. Release 1.3's own targets were set for that release: setup at least release 1.2's, at most 420 hold buffers, power at most 1% above release 1.2's, and every own check passing but the capacitance correlation. Three of them were missed, and stay so (Known limitations).
+The table below gives the specification's targets. Its figures are release 1.3's (run 51), which runs 56 and 59 rebuilt to the same sign-off figures and run 55 to the same DEF, netlist and GDS; where a change moved a figure, the table above gives it. Release 1.3's own targets were set for that release: setup at least release 1.2's, at most 420 hold buffers, power at most 1% above release 1.2's, and every own check passing but the capacitance correlation. Three of them were missed, and stay so (Known limitations).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -61,19 +66,25 @@ The table below gives the specification's targets. Its figures are release 1.3's
 | Capacitance correlation, nets over 100 um | 90% within 10% | 72.0% (open; release 1.2: 73.3%) | own check |
 | WNS correlation, global route against extracted | within 0.376 ns | 0.123 ns (release 1.2: 0.100) | own check |
 | Setup margins: each stage carries its sized margin, and no endpoint meeting its clock-tree margin fails after extraction | none | met: placement, clock tree and global route carry 0.40, 0.52 and 1.00 ns against 0.29, 0.20 and 0.22 ns sized | own check |
-| Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | clock tree missed: 0.14 ns carried against 0.15 ns sized; global route 0.13 against 0.12 and SRAM inputs 0.14 against 0.09 met (open) | own check |
+| Hold margins sized from measurement, no endpoint meeting the global-route margin failing after extraction | none | clock tree missed: 0.14 ns carried against 0.15 ns sized; global route 0.13 against 0.12 met; SRAM inputs 0.09 ns carried against 0.09 sized, below the stage margins (open; the record gave 0.14 while the SRAM pins' uncertainty replaced the clock's) | own check |
 | Hold buffers | this release: at most 420 | 732 (missed, Known limitations; release 1.2: 396) | own check |
 | Core clock insertion delay | release 1.2's: at most 2.2 ns | 2.02 ns mean latency at the slow corner by sign-off (release 1.2: 1.75 ns), the shields' load on the trunk; `make clock-baseline` was not run on this release | sign-off |
 | Core clock skew with derates, slow corner | release 1.2's: at most 200 ps | 358 ps by sign-off's skew figure (release 1.2: 260 ps by that figure, 380 ps by `make clock-baseline`); missed as in release 1.2 (Designed core clock tree) | sign-off |
 | DRC, LVS, antennas | clean | clean (main rule sets; sign-off takes the kit's SRAMs as black boxes); the kit's extra rule sets clean on the release's GDS | sign-off, `make check-extra-rules` |
 | Density | the kit's rules, after fill | every rule passes but TM2.c (TopMetal2 0%, which belongs to the chip); release 1.2 failed 13 rules | `signoff/ingoda_dfe_density.toml` |
 | Scan | full scan, eight chains, none across domains | 7,977 scan flip-flops in 6 + 1 + 1 chains, shifted through on the routed netlist; every clock gate opened by `scan_en`; 204 spare flip-flops tied off, on no chain | own checks |
-| Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; trees of buffers held from repair | own checks |
+| Resets | each domain cleared by its own reset only; a designed distribution | no register cleared by another domain's reset apart from synchronizer first stages; trees of buffers held from repair; the core takes the held sample word, which the sample reset clears, outside a synchronizer (mended in release 1.5) | own checks |
 | Equivalence and RTL comparison | equal | pass | sign-off |
 | Bench, coverage, mutants, gate-level | pass | pass | sign-off |
 | Coupling noise on the quiet trees | none in the specification; this release: the check passes on every tree | passes on 5,907 nets; smallest margins 0.269 V core clock, 0.336 V register clock, 0.428 V sample clock, 0.270 V scan enable, 0.292 V core reset, 0.406 V register reset, 0.473 V sample reset, against 0.264 V (Coupling on the quiet trees) | own check |
 | Spare cells | this release: a full group within a stated distance of every register | 1,530 spares in 102 groups of 15, 25,910 um2, 0.33 uW leakage at the typical corner; every register and clock gate within 147.0 um of a group | flow, own check |
-| Engineering changes | the flow's ECO file per block | release 1.4 is a functional change made on spares alone through `make eco-synth`, `make eco` and the change's own sign-off (Release 1.4 run); rehearsed before on release 1.3's layout with a spare buffer and a resize (ECO rehearsal) | sign-off, own checks |
+| Engineering changes | the flow's ECO file per block | releases 1.4 and 1.5 are functional changes made on spares alone through `make eco-synth`, `make eco` and the change's own sign-off, release 1.5 following release 1.4 (Release 1.4 run, Release 1.5 run); rehearsed before on release 1.3's layout with a spare buffer and a resize (ECO rehearsal) | sign-off, own checks |
+
+### Changes from release 1.4
+
+The sample reset no longer clears the held sample word, only its change flag, so it can't change the word while the core takes it into its queue (interface specification, Resets; design review, D1). On the layout the 32 held word flip-flops' clear pins leave the sample reset tree's five leaves for four nets held at 1 by spare inverters whose inputs stay on their tie-low nets, eight pins to a net. The change set `held_word` follows `read_clear` and starts from its result, and its patched copy takes both patches. The reset domain check now also fails where a register, clock gate or SRAM captures, outside a synchronizer, data from a register that another domain's reset clears. It names `held_word_q` captured by `entry_data_q` on release 1.4's layout and netlist, and passes on the change.
+
+The flow gives the SRAM clock pins the clock's own hold uncertainty plus the SRAMs' margin over the stage's while hold is repaired, because an uncertainty set on a pin replaces the clock's. Each stage writes the margins that it applied, and `make check-hold-margins` judges the SRAM inputs' margin from them. Release 1.3's layout was repaired with the uncertainty that replaced the clock's, so its SRAM inputs carry 0.09 ns where 0.14 ns was recorded. The release keeps that layout, and the block's setting states the 0.09 ns (design review, D2). The comment on the core clock trunk gives its 16 taps.
 
 ### Changes from release 1.3
 
@@ -98,9 +109,12 @@ Global route repairs setup to 1.0 ns and gives the slack beyond it back as small
 - The fill is drawn in the GDS alone, after the flow's extraction. Timing, the coupling check and sign-off extract the routed DEF without it, so the fill's capacitance, kept the kit's fill spacing from every drawn wire, is not in any timing or noise figure.
 - The coupling check takes every aggressor as switching at once, without timing windows, and does not follow a glitch through the next buffer (Coupling on the quiet trees).
 - The feedback filter settles only under the start-up sequence of the interface specification: if it adapts while the feedforward taps are still training, it learns from wrong decisions. The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on a channel whose strongest path comes three chips late, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95% (Feedback adaptation on the late-path channel).
-- Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass). The release run of release 1.4 listed a sixth, `u_sequencer.slot_valid_q` never reset, which the change's first sign-off run of the same design had proved equivalent; in the release run the proof reached its processor limit without an answer (Release 1.4 run).
+- Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass). On release 1.5's change a sixth survives in the changed logic, `u_sample_input.held_word_q[9]` stuck at 1 on its hold path, which no legal stream shows, because the core takes every word before the next sample clock edge (Release 1.5 run). The release run of release 1.4 listed `u_sequencer.slot_valid_q` never reset, which the change's first sign-off run of the same design had proved equivalent; in that release run the proof reached its processor limit without an answer (Release 1.4 run).
 - No bench run can place an overrun in the cycle of a clearing read or write, and none drops an error, so the clearing counters' rule for that cycle and every `ERROR_DROPS` count rest on the formal check at the sequencer's ports (`make check-eco-counters`) alone (design review, C4, C10, C12 to C15).
 - A read of a counter that a register-domain reset abandons after the core has performed it clears the count, which is then lost. The interface specification says so; no bench run abandons such a read (design review, C11).
+- The SRAM inputs carry 0.09 ns of hold margin over their constraints behind the clock tree and at global route, below the stages' 0.14 and 0.13 ns, because release 1.3's layout was repaired while the SRAM pins' uncertainty replaced the clock's, and releases 1.4 and 1.5 keep its cells. Measured on the change, their largest loss to extraction sizes 0.07 ns, so they meet their own sized margin (`signoff/pending`, Release 1.5 run).
+- The four nets that hold the held word's clear pins at 1 reach up to 134 um from their spare inverters (`sg13g2_inv_1`), where tie nets keep within about 100 um. The coupling check takes a clear pin behind a tie cell, through inverters, as tied off and does not judge these nets.
+- Release 1.3's layout, which `make signoff` rebuilds as the start, fails the reset domain check on the held word, as it should; only the change's result passes it.
 - The floorplan check's utilization judges placed cells, so on the change's routed layout it is reported and not judged; the placed figure of release 1.3, 53.7%, stands for the change, which keeps every cell.
 - The change's SDC views name another reference pin for the register clock's port budgets than release 1.3's (`hold_addr[0]` for `hold_wdata[31]`), since the budgets count from the registers' mean clock arrival and the change's parasitics move which register stands for it; the files are otherwise equal line for line, and their read-back check passes.
 
@@ -117,7 +131,7 @@ These changes were made after the freeze, each for the reason given:
 | `9a1aa47` | the synchronizer's last stage has no reset where none is wanted, in place of a clear tied high | the constant asynchronous clear in the RTL |
 | `824eb48` | a strobe's offset and modulation are captured on every strobe | sign-off's RTL comparison left 3,352 registers unpaired (Review fixes and the full pass) |
 
-Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four, and releases 1.0 to 1.3 were built from the same RTL, unchanged since. Release 1.4 keeps it too: its change is the patch `eco/read_clear.patch`, which make applies to a copy of the project, for the interface specification's changed registers.
+Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four, and releases 1.0 to 1.3 were built from the same RTL, unchanged since. Releases 1.4 and 1.5 keep it too: their changes are the patches `eco/read_clear.patch`, for the interface specification's changed registers, and `eco/held_word.patch`, for the held word that the sample reset cleared while the core took it, which make applies to a copy of the project.
 
 ## Layout of the repository
 
@@ -125,7 +139,7 @@ Run 13 signed off the RTL of commit `fbbeb1a`, which holds all four, and release
 |---|---|
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes (`integration.rst`, with tables in `doc/generated/` written by `doc/integration_tables.py`), the flow guide for a new block (`flow_guide.rst`), the correlation and margin record (`correlation.rst`) |
 | `rtl/` | the RTL, one module per file; `rtl/files.f` lists it |
-| `eco/` | the RTL, model and testbench patch of each functional change (`read_clear.patch`, release 1.4) |
+| `eco/` | the RTL, model and testbench patch of each functional change (`read_clear.patch`, release 1.4; `held_word.patch`, release 1.5) |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC for the functional and scan shift modes |
@@ -146,8 +160,8 @@ The test command is:
 make ci
 ```
 
-It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, the reset domain check, each with its failure on a bad case, the endpoint check's failure on shift constraints without the functional inputs' bound, the tie net check's failure on a damaged layout, the hold margin check's failure on a bad case, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL and the equivalence check's failure on a netlist with one gate's enable inverted, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, each with its failure on a bad case, the reset domain check on the frozen RTL's placement, where it must name the held sample word, on the release's change synthesized from its patches, where it must pass, and on that netlist damaged, the endpoint check's failure on shift constraints without the functional inputs' bound, the tie net check's failure on a damaged layout, the hold margin check's failure on two bad cases, one with an SRAM pin uncertainty that replaces the clock's, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL and the equivalence check's failure on a netlist with one gate's enable inverted, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth` (with clock gates inferred from register enables; `CLOCK_GATING=0` leaves them out), `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS with fill on the kit's filler layers, and picture; `make check-fill-bad` must see the fill step refuse settings outside the kit's fill rules), `make trunk-picture` (the core clock trunk on the routed layout), `make views` (for hand-off, from the current release's change, or with `VIEW_SOURCE=build/ingoda_dfe/final` from the release's layout: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist, then the current release's change `RELEASE_ECO`: its sign-off run and the own checks on its result), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-spares`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Engineering changes on the released layout run with `make eco ECO=NAME` (a change set of `flow/ingoda_dfe/eco.tcl` into `build/ingoda_dfe/eco/NAME/`), `make eco-synth ECO=NAME` (synthesis of a copy patched with `eco/NAME.patch`), `make signoff-eco ECO=NAME` and `make check-metal-only ECO=NAME` (the start against release 1.3's recorded digest, then cells, layers below Metal1 and metal fill against the start, `checks/eco/README.rst`, with a `-bad` twin, as have `check-eco-fill-bad` and `check-digest-bad`; `make digest-record` records a release's digest in `runs/`), `make eco-checks ECO=NAME` (release 1.3's own checks on the change's result, with the formal check of the clearing counters `check-eco-counters` and its `-bad` twin), `make eco-views ECO=NAME` (the change's hand-off views with their checks and the abstract held equal to release 1.3's), `make eco-extra-rules` and `make eco-density` (the kit's extra rule sets and density rules on the change's GDS) and `make signoff-eco-release ECO=NAME` (the release bars on the change's configuration); the flow guide and `checks/eco/README.rst` describe them. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
+Other targets: `make synth` (with clock gates inferred from register enables; `CLOCK_GATING=0` leaves them out), `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS with fill on the kit's filler layers, and picture; `make check-fill-bad` must see the fill step refuse settings outside the kit's fill rules), `make trunk-picture` (the core clock trunk on the routed layout), `make views` (for hand-off, from the current release's change, or with `VIEW_SOURCE=build/ingoda_dfe/final` from the release's layout: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist, then the current release's change `RELEASE_ECO`: its sign-off run and the own checks on its result), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-spares`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Engineering changes on the released layout run with `make eco ECO=NAME` (a change set of `flow/ingoda_dfe/eco.tcl` into `build/ingoda_dfe/eco/NAME/`), `make eco-synth ECO=NAME` (synthesis of a copy patched with `eco/NAME.patch`, after the patch of the change that it follows), `make signoff-eco ECO=NAME` and `make check-metal-only ECO=NAME` (the start against release 1.3's recorded digest, then cells, layers below Metal1 and metal fill against the start, `checks/eco/README.rst`, with a `-bad` twin, as have `check-eco-fill-bad` and `check-digest-bad`; `make digest-record` records a release's digest in `runs/`), `make eco-checks ECO=NAME` (release 1.3's own checks on the change's result, with the formal check of the clearing counters `check-eco-counters` and its `-bad` twin), `make eco-views ECO=NAME` (the change's hand-off views with their checks and the abstract held equal to release 1.3's), `make eco-extra-rules` and `make eco-density` (the kit's extra rule sets and density rules on the change's GDS) and `make signoff-eco-release ECO=NAME` (the release bars on the change's configuration); the flow guide and `checks/eco/README.rst` describe them. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
 
-Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges; the correlation and margin records, with the hold margins; current density against the kit's DC limits; the coupling check, which bounds or simulates the glitch that neighbours can cause on each net of the reset, scan enable and clock trees at the fast corner. The kit's density rules run on the filled GDS with `signoff run signoff/ingoda_dfe_density.toml --only drc` (its own folder through `--out`), apart from the main run, like the extra rule sets. `make equivalence-synth` proves the synthesized netlist equal to the RTL, with the clock gates that synthesis infers, and stood in for sign-off's RTL comparison while that failed on release 1.1. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
+Where the sign-off command does not measure a target, the project's own script stands in: the floorplan check for utilization with the keep-out, the keep-out, pin sides, macro orientation, chains and layers; the scan shift simulation; the four-state reset check; the reset domain check, which fails where another domain's reset can clear a register between its clock edges, or clear a register whose data another domain captures outside a synchronizer (`make check-reset-domains-change` runs it on the release's change, `check-reset-domains-frozen` on the frozen RTL); the correlation and margin records, with the hold margins; current density against the kit's DC limits; the coupling check, which bounds or simulates the glitch that neighbours can cause on each net of the reset, scan enable and clock trees at the fast corner. The kit's density rules run on the filled GDS with `signoff run signoff/ingoda_dfe_density.toml --only drc` (its own folder through `--out`), apart from the main run, like the extra rule sets. `make equivalence-synth` proves the synthesized netlist equal to the RTL, with the clock gates that synthesis infers, and stood in for sign-off's RTL comparison while that failed on release 1.1. `make check-wells` runs the kit deck's well tables on the block's own GDS; it stood in for sign-off's DRC while that reported markers inside the kit's SRAMs, and is kept as a target.
