@@ -281,6 +281,10 @@ that it had passed by then:
    PASS  slack        39 of 39 items passed, 1682 s
    PASS  corners      12 of 12 items passed, 1682 s
    PASS  lvs          11 of 11 items passed, 2108 s
+   PASS  placement    3 of 3 items passed, 3969 s
+   PASS  routing      6 of 6 items passed, 4064 s
+   PASS  coverage     3 of 3 items passed, 4111 s
+   PASS  antenna      1 of 1 items passed, 4130 s
 
 The mutant check lists a survivor in the changed logic,
 ``u_sample_input.held_word_q[9]`` stuck at 1 on its hold path, which sets

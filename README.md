@@ -19,7 +19,7 @@ Releases 1.0 to 1.3 have the same registers: a read of `OVERRUNS` or `ERROR_DROP
 
 Each release is named by the commit that its release run was built from: `make signoff` from a clean checkout of that commit with an empty build folder, then `signoff run --release` on the same layout. Release 1.5's run began from a clean checkout of `d8dfac8` and was advanced to `eb7a762`, which changes two own checks of a change alone, before the change's own checks ran (Release 1.5 run). Later commits change only records and documents until the next release; after release 1.3 they also highlight the spare groups in the layout picture, rename one cell in the spare check's bad twin, and have `make signoff-eco` record a change's figures. All six releases build from their commits.
 
-Release 1.5 is commit `eb7a762`. `make signoff TOOL_THREADS=12` from a clean checkout with an empty build folder (run 59) rebuilt release 1.3's layout and signed it off (SIGNOFF PASS, 29 passed, run 51's figures to the last digit), ran its own checks, made release 1.4's change `read_clear` on it and then release 1.5's change `held_word` on that result, signed off the change with `signoff/ingoda_dfe_eco_metal.toml` (SIGNOFF PASS, 30 passed, release 1.4's figures) and ran the own checks on its result. `signoff run --release` on the change's configuration did not finish: a first one, started beside the change's sign-off, stopped without a verdict while the machine was short of memory, and a second, started once `make signoff` had finished, had passed the 12 checks that it had finished when the work ended, so release 1.5 has no `--release` verdict. The change passes the metal-only check, its start matches release 1.3's recorded digest, and no instance was added, removed, moved or resized. The kit's extra DRC rule sets are clean on the change's GDS, and its density rules fail only on TopMetal2, as before. The own checks pass on the change but the capacitance correlation (71.9%), the hold margin behind the clock tree (0.15 ns sized against 0.14 ns carried) and the SRAM inputs' hold margin (0.09 ns carried, below the stages' 0.14 and 0.13 ns), all three listed in `signoff/pending`, so the job's completion condition is still not met. On release 1.3's layout, the start, the own checks also fail on the reset domain check, which names the held word there. The extended reset domain check, which release 1.4's layout fails, passes on the change. The faults, the gate-level change and the checks are in Release 1.5 run.
+Release 1.5 is commit `eb7a762`. `make signoff TOOL_THREADS=12` from a clean checkout with an empty build folder (run 59) rebuilt release 1.3's layout and signed it off (SIGNOFF PASS, 29 passed, run 51's figures to the last digit), ran its own checks, made release 1.4's change `read_clear` on it and then release 1.5's change `held_word` on that result, signed off the change with `signoff/ingoda_dfe_eco_metal.toml` (SIGNOFF PASS, 30 passed, release 1.4's figures) and ran the own checks on its result. `signoff run --release` on the change's configuration did not finish: a first one, started beside the change's sign-off, stopped without a verdict while the machine was short of memory, and a second, started once `make signoff` had finished, had passed the 16 checks that it had finished, the bench, RTL comparison, gate-level runs and mutants not among them when the work ended, so release 1.5 has no `--release` verdict. The change passes the metal-only check, its start matches release 1.3's recorded digest, and no instance was added, removed, moved or resized. The kit's extra DRC rule sets are clean on the change's GDS, and its density rules fail only on TopMetal2, as before. The own checks pass on the change but the capacitance correlation (71.9%), the hold margin behind the clock tree (0.15 ns sized against 0.14 ns carried) and the SRAM inputs' hold margin (0.09 ns carried, below the stages' 0.14 and 0.13 ns), all three listed in `signoff/pending`, so the job's completion condition is still not met. On release 1.3's layout, the start, the own checks also fail on the reset domain check, which names the held word there. The extended reset domain check, which release 1.4's layout fails, passes on the change. The faults, the gate-level change and the checks are in Release 1.5 run.
 
 Release 1.4 is commit `e0a888e`. `make signoff TOOL_THREADS=12` from a clean checkout with an empty build folder (run 56) rebuilt release 1.3's layout, signed it off (SIGNOFF PASS, 29 passed, run 51's figures to the last digit; its start matches release 1.3's recorded digest) and ran its own checks, then made the change `read_clear` on it, signed off the change with `signoff/ingoda_dfe_eco_metal.toml` (SIGNOFF PASS, 30 passed) and ran the own checks on the change's result. `signoff run --release` on the change's configuration then gave SIGNOFF PASS, 31 passed, its record check matching all 17 figures of `runs/signoff.csv`. The change passes the metal-only check, its start matches release 1.3's recorded digest, and no instance was added, removed, moved or resized. The kit's extra DRC rule sets are clean on the change's GDS, and its density rules fail only on TopMetal2, as before. The own checks of release 1.3 pass again on the change but the two that release 1.3 lists, the capacitance correlation (71.9%) and the hold margin behind the clock tree (0.15 ns sized against 0.14 ns carried), so the job's completion condition is still not met. The gate-level patch, the spares and the tests are in Release 1.4 run. A first build of commit `43d7185` (run 55), which lacks only the counters' formal check among the change's own checks, gave the same figures, with a DEF and netlist of release 1.3's layout byte for byte those of run 51, but its build folder was lost before its `--release` run had finished.
 
