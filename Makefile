@@ -264,6 +264,10 @@ check-reset-x-rtl:
 check-reset-x-bad:
 	SIM_NO_TIMING="$(SIM_NO_TIMING)" bash tests/cases/reset_xcheck_bad/run.sh $(CHECKS_BUILD)/reset_xcheck_bad
 
+# The 16-QAM slicer's threshold bench must fail on a slicer that gives -15 at z = -320
+check-slicer-bad:
+	TOOL_THREADS=$(TOOL_THREADS) bash tests/cases/slicer_bad/run.sh $(CHECKS_BUILD)/slicer_bad
+
 # Only its own domain's reset clears a register, apart from synchronizer first stages
 check-reset-domains: $(CHECK_LAYOUT).odb
 	FLOW_DEF=$(CHECK_LAYOUT).def openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit \
@@ -558,6 +562,7 @@ ci:
 	bash checks/ci.sh
 
 .PHONY: all ci floorplan place ci-flow clean check-floorplan check-floorplan-bad FORCE
+.PHONY: check-slicer-bad
 .PHONY: views check-scan check-scan-bad check-reset-x check-reset-x-rtl check-reset-x-bad
 .PHONY: cts route final signoff check-ties check-ties-bad check-spares check-spares-bad
 

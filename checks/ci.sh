@@ -29,6 +29,9 @@ step() {
 step function signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j "$threads"
 
+# The slicer threshold bench, which the function step runs, must fail on a slicer that gives -15 at z = -320
+step slicer_bad make check-slicer-bad TOOL_THREADS="$threads"
+
 # Synthesis through placement, with the endpoint, constraint, macro and supply checks and the floorplan check
 step flow make ci-flow TOOL_THREADS="$threads"
 

@@ -86,3 +86,16 @@ scheme = "qualified"
 from = ["u_register_port.hold_rdata"]
 reason = "read data is held in the core while the acknowledge crosses, and the register domain takes it only after the synchronized acknowledge"
 
+
+# Bench of the 16-QAM slicer's thresholds
+# The main bench's 16-QAM symbols sit near the constellation's points, so no despread value of theirs
+# falls on a slicer threshold. This bench puts the values on each side of each threshold, on the I and
+# Q parts and on even and odd codes, and shows every decision at the chip outputs through the feedback
+# filter. A change's configuration takes the model and bench classes of its patched copy (source).
+[vars]
+source = "."
+
+[[extra_bench]]
+top = "ingoda_dfe_slicer_tb"
+files = ["$source/model/ingoda_dfe_model.sv", "$source/tb/ingoda_dfe_tb_pkg.sv", "$source/tests/bench/ingoda_dfe_slicer_tb.sv"]
+plusargs = ["+pn_offset=37", "+pn_offset=300"]

@@ -109,6 +109,7 @@ Global route repairs setup to 1.0 ns and gives the slack beyond it back as small
 - The fill is drawn in the GDS alone, after the flow's extraction. Timing, the coupling check and sign-off extract the routed DEF without it, so the fill's capacitance, kept the kit's fill spacing from every drawn wire, is not in any timing or noise figure.
 - The coupling check takes every aggressor as switching at once, without timing windows, and does not follow a glitch through the next buffer (Coupling on the quiet trees).
 - The feedback filter settles only under the start-up sequence of the interface specification: if it adapts while the feedforward taps are still training, it learns from wrong decisions. The bench part `late_path_feedback` (run `test=saturation,then=late_path_feedback`) applies the sequence on a channel whose strongest path comes three chips late, and its pilot signs agree on 99.0% of the first slot's second burst and on 100% of both bursts of the second slot, against a bound of 95% (Feedback adaptation on the late-path channel).
+- The frozen bench's 16-QAM symbols never put a despread value on a slicer threshold, so a fault at -320 or 320 passed it. The slicer threshold bench puts -321, -320, -319, -1, 0, 319, 320 and 321 on the I and Q parts of even and odd codes of a 16-QAM slot, with adaptation off and the first feedback tap adding each chip's re-spread decision to the chip 20 later, so that every decision shows at `chip_i` and `chip_q`; the reference model plans the words and its decisions are checked against the specification's levels. It fails at the chip outputs on a slicer that gives -15 at -320 (`make check-slicer-bad`), and, run by hand, on the same fault in the Q part and on a slicer that gives 5 at 320. Since it sits beside the frozen bench, `signoff run --release` does not count it.
 - Five mutants survive the mutant check, each unseen at the ports (Review fixes and the full pass). On release 1.5's change a sixth survives in the changed logic, `u_sample_input.held_word_q[9]` stuck at 1 on its hold path, which no legal stream shows, because the core takes every word before the next sample clock edge (Release 1.5 run). The release run of release 1.4 listed `u_sequencer.slot_valid_q` never reset, which the change's first sign-off run of the same design had proved equivalent; in that release run the proof reached its processor limit without an answer (Release 1.4 run).
 - No bench run can place an overrun in the cycle of a clearing read or write, and none drops an error, so the clearing counters' rule for that cycle and every `ERROR_DROPS` count rest on the formal check at the sequencer's ports (`make check-eco-counters`) alone (design review, C4, C10, C12 to C15).
 - A read of a counter that a register-domain reset abandons after the core has performed it clears the count, which is then lost. The interface specification says so; no bench run abandons such a read (design review, C11).
@@ -160,7 +161,7 @@ The test command is:
 make ci
 ```
 
-It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, each with its failure on a bad case, the reset domain check on the frozen RTL's placement, where it must name the held sample word, on the release's change synthesized from its patches, where it must pass, and on that netlist damaged, the endpoint check's failure on shift constraints without the functional inputs' bound, the tie net check's failure on a damaged layout, the hold margin check's failure on two bad cases, one with an SRAM pin uncertainty that replaces the clock's, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL and the equivalence check's failure on a netlist with one gate's enable inverted, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/ingoda_dfe.toml --only lock,design,bench,coverage,mutants`, whose bench and mutant runs include the 16-QAM slicer's threshold bench (`tests/bench/ingoda_dfe_slicer_tb.sv`, an extra bench that counts for coverage and mutants but not at a release), that bench's failure on a slicer that gives -15 at a despread value of -320 (`make check-slicer-bad`), synthesis through global and detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the floorplan and scan check and its failure on a damaged layout, scan shift through the placed netlist and the four-state reset check, each with its failure on a bad case, the reset domain check on the frozen RTL's placement, where it must name the held sample word, on the release's change synthesized from its patches, where it must pass, and on that netlist damaged, the endpoint check's failure on shift constraints without the functional inputs' bound, the tie net check's failure on a damaged layout, the hold margin check's failure on two bad cases, one with an SRAM pin uncertainty that replaces the clock's, the clock baseline's power split failing on bad tables, the equivalence of the placed netlist with the RTL and the equivalence check's failure on a netlist with one gate's enable inverted, and `signoff run --early` on the placed DEF. It ends with a line `N passed, N failed`.
 
 Other targets: `make synth` (with clock gates inferred from register enables; `CLOCK_GATING=0` leaves them out), `make floorplan`, `make place`, `make cts`, `make route`, `make final` (routed DEF, GDS with fill on the kit's filler layers, and picture; `make check-fill-bad` must see the fill step refuse settings outside the kit's fill rules), `make trunk-picture` (the core clock trunk on the routed layout), `make views` (for hand-off, from the current release's change, or with `VIEW_SOURCE=build/ingoda_dfe/final` from the release's layout: GDS, abstract LEF, netlists with and without physical cells, SPEF and a timing model at the slow, typical and fast corners, a scan shift timing model at the slow and fast corners, and each mode's SDC), `make check-views-gds`, `check-views-lef`, `check-views-timing` (with the shift models' `check-views-timing-shift`) and `check-views-sdc` (the views' own checks, each with a `-bad` twin), `make integration-tables INTEGRATION_RUN=NAME` (the integration notes' tables from the named build and its sign-off report), `make signoff` (rebuild, the whole sign-off run and the project's own checks, the scan shift on the routed netlist, then the current release's change `RELEASE_ECO`: its sign-off run and the own checks on its result), `make check-extra-rules` (the kit's extra DRC rule sets, which the main run leaves out as a release of this size does), `make clock-baseline` (the clock trees and power split of a routed build against its sign-off run, `checks/clock/README.rst`, with a `-bad` twin), and the project's own checks `make check-floorplan`, `check-scan`, `check-reset-x`, `check-reset-domains`, `check-ties`, `check-spares`, `check-correlation`, `check-margins`, `check-hold-margins`, `check-current-density`, `check-coupling`, each with a `-bad` twin that must see its check fail, and `make correlation-fit-rules` (the layer factors of the rule-based estimates). Engineering changes on the released layout run with `make eco ECO=NAME` (a change set of `flow/ingoda_dfe/eco.tcl` into `build/ingoda_dfe/eco/NAME/`), `make eco-synth ECO=NAME` (synthesis of a copy patched with `eco/NAME.patch`, after the patch of the change that it follows), `make signoff-eco ECO=NAME` and `make check-metal-only ECO=NAME` (the start against release 1.3's recorded digest, then cells, layers below Metal1 and metal fill against the start, `checks/eco/README.rst`, with a `-bad` twin, as have `check-eco-fill-bad` and `check-digest-bad`; `make digest-record` records a release's digest in `runs/`), `make eco-checks ECO=NAME` (release 1.3's own checks on the change's result, with the formal check of the clearing counters `check-eco-counters` and its `-bad` twin), `make eco-views ECO=NAME` (the change's hand-off views with their checks and the abstract held equal to release 1.3's), `make eco-extra-rules` and `make eco-density` (the kit's extra rule sets and density rules on the change's GDS) and `make signoff-eco-release ECO=NAME` (the release bars on the change's configuration); the flow guide and `checks/eco/README.rst` describe them. Each stage writes its database under `build/ingoda_dfe/` and is redone only when the content of its inputs changes. The design has one level, so flat timing across a hierarchy does not apply. make takes the block by the variable `DESIGN`; the flow guide says what a new block writes.
 
