@@ -18,6 +18,8 @@ ECO_PATCHES := $(wildcard $(foreach name,$(ECO_AFTER) $(ECO),eco/$(name).patch))
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_SYNTH ?= $(if $(ECO_PATCHES),$(ECO_SOURCE)/build/synth/$(DESIGN).v,$(SYNTH_NETLIST))
 ECO_DESIGN := $(if $(ECO_PATCHES),$(ECO_SOURCE)/design.signoff.json,design.json)
+# The root whose model and bench classes the extra benches take
+ECO_BENCH_ROOT := $(if $(ECO_PATCHES),$(ECO_SOURCE),.)
 
 $(ECO_DIR)/settings.txt: FORCE
 	@mkdir -p $(ECO_DIR)
@@ -109,13 +111,13 @@ eco-synth: $(if $(ECO_PATCHES),$(ECO_SYNTH) $(ECO_DESIGN))
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco_$(ECO)
 signoff-eco: eco eco-synth
 	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
-	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) \
+	signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) -D source=$(ECO_BENCH_ROOT) \
 	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT) --record
 
 # The release bars on the change's configuration, nothing open, on the same change
 signoff-eco-release: eco eco-synth
 	@[ -n "$(ECO_KIND)" ] || { echo "signoff-eco-release: flow/$(DESIGN)/eco.tcl has no change set $(ECO)"; exit 1; }
-	signoff run $(ECO_SIGNOFF) --release -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) \
+	signoff run $(ECO_SIGNOFF) --release -D eco=$(ECO) -D synth=$(ECO_SYNTH) -D design=$(ECO_DESIGN) -D source=$(ECO_BENCH_ROOT) \
 	  -j $(TOOL_THREADS) --out $(ECO_SIGNOFF_OUT)_release
 
 # The kit's extra rule sets and density rules on the change's GDS, each in its own folder
